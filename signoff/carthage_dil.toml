@@ -1,0 +1,41 @@
+include = "signoff/carthage_dil.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_2_yosys.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
+reason = "in shift the reset synchronizers pass the ports straight through, and the tester holds them inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
+reason = "asynchronous reset ports, sampled by a two-stage synchronizer in each domain that acts on them"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
