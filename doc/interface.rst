@@ -314,7 +314,7 @@ Bits        Field            Meaning
 0           answer           this beat is an answer
 1           first            first beat of a frame
 2           reserved         0
-23:3        descriptor       the frame's west descriptor (west bits 23:3); 0 on answers
+23:3        descriptor       west bits 23:3 of the frame-start beat, reserved bits included; 0 on answers
 ==========  ===============  ================================================
 
 m_axis_tlast is set on the last beat of every frame and on every answer.
@@ -468,6 +468,10 @@ If a reset port rises at least 1 ns before a rising edge ``e1`` of a
 domain's clock, the domain leaves that reset at the next edge ``e2`` and
 acts normally from edge ``e3`` on. Assertion takes the same two edges. When
 test_mode is 1 the synchronizers pass the ports straight through.
+
+A reset must be held low for at least eight cycles, so that clk_div4 sees
+it. At start-up the chip pulses sync_strobe while every reset is low, and
+keeps the resets low for at least 16 cycles after edge ``S + 2``.
 
 The west port is in reset while clk_div2 sees rst_div2_n or rst_core_n
 asserted. The east port is in reset while clk_div4 sees rst_div4_n or

@@ -1,0 +1,433 @@
+Carthage-DIL plan
+=================
+
+Carthage-DIL is the DVB-S2X superframe and VL-SNR soft deinterleaver of the
+terminal demodulator. It takes equalized symbols from the header decoder on
+its west side, strips PL headers, superframe fields and pilots, descrambles,
+combines VL-SNR spread pairs, demaps every payload symbol to 5-bit LLRs and
+deinterleaves them through six 2048x64 single-port SRAMs. The LDPC/BCH
+decoder on the east side receives each frame as 100-bit beats of 20 LLRs.
+The block is flat (top module ``carthage_dil``), in IHP SG13G2, with
+clk_core at 87.5 MHz.
+
+Everything seen at the ports is specified in :doc:`interface`. This note
+covers how the block meets it, and derives the main sizes and margins. No
+synthesis, placement or bench run has been made yet, so every count and
+timing figure below is an estimate unless a run is named.
+
+Units
+-----
+
+The data flows west to east through these units. The cell counts are our
+estimates at synthesis, and the measured counts are added beside them after
+the first synthesis run.
+
+=========================  ===================  =============================================================  ================
+Unit                       Clock                Job                                                            Cells (estimate)
+=========================  ===================  =============================================================  ================
+West receiver              clk_div2, clk_core   registers each beat, hands both symbols to clk_core            400
+Parser and tables          clk_core             decodes configuration beats, holds the per-beam context        5,000
+                                                table and the per-modcod table, queues answers, counters       at depth 16
+Stripper                   clk_core             drops superframe fields and PL headers, descrambles, drops     2,500
+                                                pilots, combines spread pairs
+Demapper                   clk_core             max-log LLRs for all five modulations, one symbol a cycle      12,000
+Deinterleaver writer       clk_core             column accumulators (double-buffered), write queue             4,000
+Memory interface           clk_core             six SRAM wrappers, input and DOUT registers, read mux          2,000
+Read packer                clk_core, clk_div4   reads a set in column order, packs 20 LLRs a beat, merges      4,500
+                                                answers
+Clocks and resets          all                  phase counter, divider gates, root mux, reset synchronizers    200
+**Total**                                                                                                      **30,600**
+=========================  ===================  =============================================================  ================
+
+The context table sets the area. CONTEXT_DEPTH is planned at 16. At the
+first synthesis we set it to the value between 8 and 32 that comes nearest
+to 31,000 cells. Throughput does not depend on it. A context entry holds 23
+bits (superframe format, LLR shift, gold_init), and the modcod table holds
+40 entries of 18 bits (five modulations by eight rates).
+
+For one frame:
+
+* The descriptor on the frame-start beat selects the context entry and the
+  modcod entry. Both are read once, so a configuration write during a frame
+  takes effect from the next frame.
+* The stripper counts the frame's symbols from its descriptor, so it flags
+  the last symbol when it arrives. The last symbol is always a payload
+  symbol because no pilot block follows the last slot.
+* The Gold code runs over every symbol after the PL header. Pilots are
+  dropped and spread pairs combined only after descrambling.
+* The demapper has the same depth for every modulation. It feeds up to five
+  LLRs a cycle to the column accumulators, and after 12 rows up to five
+  words go to the write queue, one written per cycle.
+* The frame end travels east through a fixed delay line and starts the
+  reader, which reads the set in column order.
+
+Clocks and the divider
+----------------------
+
+=========  ==========  ===========  =================================================
+Clock      Frequency   Period (ns)  Source
+=========  ==========  ===========  =================================================
+clk_core   87.5 MHz    11.428       chip clock generator, north port
+clk_div2   43.75 MHz   22.857       clock gate on the clk_core tree
+clk_div4   21.875 MHz  45.714       clock gate on the clk_core tree
+scan_clk   25 MHz      40.0         north port, shift mode only
+=========  ==========  ===========  =================================================
+
+The divider is a two-bit phase counter on clk_core. Two clock gates (wrappers
+around sg13g2_slgcp_1) take clk_div2 and clk_div4 from the clk_core tree,
+enabled from that counter, so the divided clocks rise on every second and
+every fourth clk_core edge. Their high phase is one clk_core high phase, and
+only rising edges are used. We chose gates over divider flops because a
+divider flop and its mux would need about 0.95 ns of lead over the divided
+leaves, which the clk_core skew budget cannot carry (see the clock tree
+section).
+
+The phase counter and the sync_strobe sampler have no reset. No domain reset
+can stop a divided clock or move its phase, and a strobe during the start-up
+reset is never lost. The strobe loads the counter so that edge S + 2 is the
+first common divided edge, as :doc:`interface` defines. Every core-side use
+of the phase reads this one counter, and phase_div2 and phase_div4 show it at
+the boundary.
+
+scan_clk enters through one clock mux right after the clk_core port. In
+shift the mux selects scan_clk and test_mode holds both divider gates open.
+
+All functional clocks come from one root, so every crossing is timed as an
+ordinary path. The tightest relation between a clk_core edge and a divided
+edge is one clk_core period, and the RTL is built so that every crossing
+path fits in one period. We plan no false path, no clock group and no
+multicycle path between functional clocks. Any multicycle path added later
+gets a written reason and a bench assertion.
+
+Modes
+-----
+
+=====  =========  =======  =============================================
+Mode   test_mode  scan_en  Clocks
+=====  =========  =======  =============================================
+func   0          0        clk_core, with clk_div2 and clk_div4 from it
+shift  1          1        scan_clk on every flop
+=====  =========  =======  =============================================
+
+Both pins are set by case analysis in each mode's constraints. There is no
+capture mode in sign-off.
+
+Resets
+------
+
+There is one active-low reset port per domain. The ports are asynchronous,
+but both edges of every reset are synchronized (reset_sync has no
+asynchronous path), so assertion and release both land on the domain's own
+clock edges. We do it this way because an asynchronous assertion reaches
+clk_core logic that keeps running, and can miss its setup window.
+
+* Each reset port has a two-stage synchronizer in every domain that acts on
+  it.
+* Another domain's reset is used only as synchronous data. clk_core's view
+  of the east port's reset is taken from the clk_div4 synchronizer's
+  output, so clk_core never sees the port ready before the port can launch a
+  beat.
+* Registers that feed a running domain are cleared synchronously.
+* With test_mode at 1 the synchronizer passes its port straight through, so
+  scan data in a synchronizer never clears a domain during shift.
+
+The outcome of each reset alone is tabled in :doc:`interface`. In short, a
+clk_div2 reset drops the frame being received, a clk_div4 reset abandons or
+drops the frames due at the east port while answers wait, and a clk_core
+reset clears tables, counters, queue and frames.
+
+Latency
+-------
+
+East beats leave only on clk_div4 edges, while the beat holding a frame's
+last symbol is captured on a clk_div2 edge ``C`` in either half of a clk_div4
+cycle. A count from ``C`` itself therefore cannot be constant. We count from
+``E``, the first clk_div4 edge at or after ``C``, and launch the first beat on
+``E + 24`` for every modcod, length, pilot and spread setting.
+
+Every clk_div4 edge is a clk_div2 edge and every second clk_div2 edge is a
+clk_div4 edge, so ``E - C`` is 0 or 2 cycles. Counted from ``C`` the latency
+is 24 or 26 cycles, within the specification's 28.
+
+The first beat holds LLRs 0 to 19 of the east stream, which were written at
+the start of the frame. The reader therefore needs only the frame-end event,
+not the frame's last LLRs. The tighter case is ``E = C``:
+
+=================================================================  ==================  ============
+Step                                                               Cycles (estimate)   Done by
+=================================================================  ==================  ============
+clk_core takes both symbols of the last beat                       1                   C + 1
+the stripper sees the last symbol and raises the frame end         1                   C + 2
+delay line                                                         11                  C + 13
+reader, from its start to a packed beat                            about 10            C + 23
+packed beat set up at the clk_div4 port register                   1                   C + 24
+=================================================================  ==================  ============
+
+The reader's ten cycles cover the address, the macro read, the DOUT
+register, the read mux stages and the packer. The delay line takes whatever
+the other steps leave, so stages added for timing shorten it and do not
+move the latency. About 11 cycles are spare today.
+
+The frame's own last LLRs reach the column accumulators 16 cycles after
+``C`` (FRONT_LATENCY in dil_pkg). Up to five last words are then queued and
+written, with one or two cycles of wait where the reader holds the macro,
+so the set is complete by about ``C + 23``. Those words are first read at the
+end of column 0. The shortest column 0 is in a short 32APSK frame (3,240
+LLRs, 162 beats), so the read comes at least 648 cycles after the first
+beat.
+
+Throughput
+----------
+
+The west port carries at most two symbols per clk_div2 beat, which is 87.5
+Msym/s, one symbol per clk_core cycle. The east port carries 20 LLRs per
+clk_div4 beat, so a frame of ``N`` LLRs leaves in ``N / 5`` cycles. The
+shortest frame of each length is 32APSK without pilots or spreading, which
+is the PL header plus ``N / 5`` symbols:
+
+======  ======  =====  ==================  ===============  ================  ==============
+Length  LLRs    Beats  Output (us)         Shortest frame   Input at 87.5     Input at 80
+                                           (symbols)        Msym/s (us)       Msym/s (us)
+======  ======  =====  ==================  ===============  ================  ==============
+normal  64,800  3,240  148.1               13,050           149.1             163.1
+medium  32,400  1,620  74.1                6,570            75.1              82.1
+short   16,200  810    37.0                3,330            38.1              41.6
+======  ======  =====  ==================  ===============  ================  ==============
+
+At the full line rate every frame takes at least 90 cycles longer to arrive
+than to leave. Back-to-back frames of one length therefore never meet the
+overlap rule. Mixed lengths can, and the dwell-plan condition for them is
+given in :doc:`integration`. The demapper takes one symbol a cycle, which is
+the full line rate, and spread frames and pilots only leave it idle
+cycles.
+
+Memory organisation
+-------------------
+
+Two sets of three RM_IHPSG13_1P_2048x64_c2_bm_bist macros alternate as ping
+and pong. A frame is written into one set while the previous frame is read
+from the other. A set holds words 0 to 6,143, word ``w`` in macro
+``w / 2048`` at address ``w mod 2048``. Each word holds 12 LLRs in bits 59:0,
+and bits 63:60 are masked off at write. A_DLY is tied to 1 and the BIST
+inputs are tied inactive.
+
+For 8PSK, 16APSK and 32APSK each column starts at a whole word and is padded
+to a whole word. pi/2-BPSK and QPSK frames are stored as one stream in
+demapping order.
+
+=================  ==================  ==================  ===============================
+Modulation         normal              medium              short
+=================  ==================  ==================  ===============================
+pi/2-BPSK, QPSK    5,400               2,700               1,350
+8PSK               3 x 1,800 = 5,400   3 x 900 = 2,700     3 x 450 = 1,350
+16APSK             4 x 1,350 = 5,400   4 x 675 = 2,700     4 x 338 = 1,352 (337.5 padded)
+32APSK             5 x 1,080 = 5,400   5 x 540 = 2,700     5 x 270 = 1,350
+=================  ==================  ==================  ===============================
+
+The largest frame takes 5,400 of the 6,144 words of a set. Only short
+16APSK needs padding.
+
+The reader has priority at each macro and reads whenever the packer needs a
+word. That is five reads in 12 cycles on average (5 LLRs a cycle) and six at
+a padded column end, where one beat spans two columns. Reader and writer meet
+on one set only at a frame's end, while the writer's last words wait one or
+two cycles for the macro.
+
+SRAM timing
+-----------
+
+Each A_DOUT goes straight into a register at the macro's edge, with no logic
+in between. The macro is clocked from the same tree as these registers and
+gets no useful skew. The read path at the slow corner, from the kit's
+Liberty:
+
+=======================================================  ===========
+Item                                                     ns
+=======================================================  ===========
+clk_core period                                          11.43
+clock to A_DOUT (9.0 to 9.2 ns over the load range)      -9.20
+5% OCV on the macro's delay                              -0.46
+setup uncertainty                                        -0.34
+DOUT register setup                                      about -0.15
+wire and unshared clock branches (estimate)              about -0.25
+**slack**                                                **about 1.0**
+=======================================================  ===========
+
+The macro inputs need 0.85 to 1.05 ns of hold at the slow corner (A_MEN the
+most) and about 0.4 ns at the fast corner. A register's clock to Q is about
+0.35 ns slow and 0.15 ns fast, and one sg13g2_dlygate4sd3_1 adds about 0.6
+ns slow and 0.25 ns fast. With the 50 ps hold uncertainty, one delay cell
+covers most inputs and two are needed where the shortfall is largest.
+
+Each macro has 74 driven inputs (A_ADDR 11, A_DIN 60, A_MEN, A_WEN and
+A_REN). A_BM, A_DIN[63:60], A_DLY and the BIST inputs are constants and need
+no fix. Six macros give 444 driven inputs and 444 to 888 delay cells, and we
+budget about 1,000. The input paths have about 9 ns to spare at the slow
+corner, so two delay cells cost no setup.
+
+The kit's fast SRAM view is characterized at -55 C and its fast cells at
+-40 C. The flow names the SRAM fast view explicitly, and sign-off's fast
+corner pairs the two.
+
+Floorplan
+---------
+
+Each macro is 784.48 x 626.7 um, so the six cover 2.95 mm2. They stand in two
+rows of three with 40 um between columns:
+
+* The width of a row is 3 x 784.48 + 2 x 40 = 2,433.4 um.
+* The height of both rows and a 450 um channel is 2 x 626.7 + 450 =
+  1,703.4 um.
+
+We expect about 0.75 mm2 of standard cells after scan, clock tree and repair
+(estimate). We measure utilization as standard-cell area over the core less
+the macro footprints. At 52% that gives 0.75 / 0.52 = 1.44 mm2 of free area,
+so the core is 2.95 + 1.44 = 4.39 mm2, or about 2.57 x 1.71 mm at 1.5 to 1.
+The height matches the two rows and the channel. The floorplan sets the core
+to 2,569.92 x 1,708.56 um (4.39 mm2, 1.50 to 1), which leaves a channel of
+455 um and strips of about 68 um west and east of the array. The outline is
+fixed from the measured cell area at RTL freeze.
+
+Both utilization figures are reported by our own script. Sign-off's
+utilisation_pct is the second:
+
+============================================  ===================  ==========================
+Count                                         Utilization          Core needed for 52%
+============================================  ===================  ==========================
+cells over core less macros (ours)            0.75 / 1.44 = 52%    4.39 mm2, macros 67% of it
+cells and macros over core (OpenROAD)         3.70 / 4.39 = 84%    7.1 mm2, macros 42% of it
+============================================  ===================  ==========================
+
+We count without the macros because the specification says the macros
+block Metal1 to Metal4 over most of the area. That holds only for the
+smaller core, where they cover 67% of it.
+
+* Set A is the north row, in R0, flush with the core's north edge. Set B is
+  the south row, in MX, flush with the south edge. Every macro's pin edge
+  faces the channel.
+* The logic follows the data along the channel: west receiver, parser,
+  tables and stripper at the west end, the demapper next, the writer in the
+  middle, then the read mux and packer at the east end.
+* Each macro column's DOUT registers and input drivers sit along its macro
+  edge. The read mux is a chain of registered stages running east from
+  column to column.
+* Halos of 10 um surround each macro, with soft blockages where the placer
+  would crowd the channel mouths.
+
+Most cells sit in the channel (1.12 mm2 after halos). With all 0.75 mm2 there
+its density would be 67%, and about 57% with 0.1 mm2 in the strips and gaps.
+We judge it at placement and global route, and move free area from the gaps
+and strips into the channel if it overflows.
+
+The ports are placed on three sides:
+
+* West: the 57 s_axis ports on Metal3 across the channel's west mouth.
+* East: the 126 m_axis ports on Metal3 across the east mouth.
+* North: the 26 other signal ports on Metal2, over the gap between the
+  first and second north macros. Metal2 to Metal4 cannot cross a macro, so
+  these nets come down that gap into the channel.
+
+Power grid
+----------
+
+* Metal1 followpins on every row.
+* Metal5 horizontal straps over the whole core, crossing the macros'
+  Metal4 VDD!, VDDARRAY! and VSS! pins. VDDARRAY! is on VDD.
+* TopMetal1 vertical straps, which are the block's supply pins.
+* TopMetal2 is left to the chip, and signals stay on Metal1 to Metal5.
+
+64 of the 68 Metal4 ports of a macro's VDD! run only 38.8 um in from its pin
+edge. A uniform Metal5 pitch can miss that band, so a VDD and VSS pair of
+Metal5 straps is placed inside the band of each macro, found by query from
+the macro's pins.
+
+Static IR drop is held to 2% per rail (24 mV at 1.20 V) at the workload's
+power. The block is flat, so it takes the whole 2%. No power or IR figure
+exists yet.
+
+Clock tree
+----------
+
+==================================================  ===================
+Target                                              Value
+==================================================  ===================
+clk_core mean insertion delay, slow corner          2.7 ns
+clk_div2 and clk_div4 mean insertion delay          3.2 ns
+skew within a domain, macro clock pins included     0.6 ns
+skew between crossing registers                     0.5 ns
+sinks per leaf cluster                              8 at most
+==================================================  ===================
+
+The clk_core tree has root delay cells ahead of a balanced tree. The divided
+trees start at the divider gates on that tree, one gate longer than
+clk_core. The insertion delays balance the block with its neighbours on the
+same root.
+
+The two means alone put crossing registers 0.5 ns apart, which is the whole
+budget. Every divided-domain register is a port or crossing register and
+sits at 3.2 ns. The clk_core registers that meet them are placed on late
+taps at about 2.9 ns, which leaves 0.3 ns at the crossings and keeps the
+clk_core spread (about 2.4 to 2.95 ns) within 0.6 ns. The 0.3 ns that a
+divided register lags its clk_core source is added to hold at those paths.
+
+Sign-off's clock figures cover only the level's own registers, so insertion
+delay, skew and crossing skew are measured by our own scripts on the
+clock-tree and routed databases.
+
+Scan and clock gating
+---------------------
+
+* Every flop is scanned, in eight chains of about equal length stitched by
+  location. Chain lengths follow from the flop count at synthesis.
+* No chain ends on the first stage of a synchronizer.
+* Lock-up latches are placed where a chain passes from one clock branch to
+  another.
+* Clock gates are wrappers around sg13g2_slgcp_1 with scan_en as test
+  enable. They gate each context entry, the modcod table and the answer
+  queue on their write enables, and the datapath stages on frame activity.
+* In shift the reset synchronizers pass their ports through and the tester
+  holds the resets inactive.
+
+Verification
+------------
+
+The specification (:doc:`interface`) and a Python reference model come
+before the RTL. The model gives the east output and the latency of any west
+stream. A self-checking SystemVerilog testbench is written from the
+specification by someone other than the RTL's author. Its runs cover:
+
+* every modulation with short frames, normal and medium frames, a pilot-on
+  normal 32APSK frame and a VL-SNR spread frame
+* the sustained workload (workload run), with back-to-back normal 32APSK
+  frames at the full line rate, which prints FIGURE msym_per_s
+* configuration and answers up to a full queue, with a ninth request
+* each reset alone in mid-traffic, with a beat or answer in the first cycle
+  after it ends (reset runs, reset_div4 among them)
+* sync_strobe (strobe run), and in every run a check of the divider phase
+  against an independent divider
+* every drop case (descriptor run), medium then short 32APSK, and normal
+  then dummy then short 32APSK.
+
+Every run checks the latency of 24 cycles from ``E`` on every frame, with
+frames ending on both clk_div4 phases, and prints FIGURE latency_cycles (its
+largest count from ``C``). The specification's goals are at least 80 Msym/s
+and at most 28 cycles.
+
+Sign-off is the ``signoff`` command with signoff/carthage_dil.toml. CI runs
+``signoff run --only lock,design,bench`` with mutants (and coverage from RTL
+freeze), the flow through global placement, and ``signoff run --early`` on
+the placed database. ``make signoff`` builds the whole block to GDS and runs
+every check, outside CI.
+
+Our own scripts cover what the command does not:
+
+* scan shift simulation through every chain
+* a short four-state Icarus run in which no control output is unknown after
+  reset
+* insertion delay, skew and crossing skew
+* utilization (both counts), aspect ratio and pin sides
+* a CI check of the placed design and flow settings against the floorplan
+  and scan targets (utilization, keep-outs, pin sides, macro orientation,
+  chains, routing layers).
+
+The block is one level, so no timing across a hierarchy is needed.
