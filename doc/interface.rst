@@ -464,10 +464,13 @@ Resets
 Each reset port is asynchronous and active low. Each domain that acts on a
 reset samples it through a two-stage synchronizer of its own clock, so both
 the start and the end of a reset take effect on that domain's clock edges.
-If a reset port rises at least 1 ns before a rising edge ``e1`` of a
-domain's clock, the domain leaves that reset at the next edge ``e2`` and
-acts normally from edge ``e3`` on. Assertion takes the same two edges. When
-test_mode is 1 the synchronizers pass the ports straight through.
+Let ``e1`` be the first rising edge of a domain's clock at least 1 ns after
+a reset port changes, and ``e2`` and ``e3`` the next two. The domain acts
+normally at ``e2`` and is in reset from ``e3`` on when the port falls, and
+is still in reset at ``e2`` and acts normally from ``e3`` on when it rises.
+The port registers are cleared synchronously, so a beat that the east port
+launches at ``e2`` is held for its whole clk_div4 cycle. When test_mode is
+1 the synchronizers pass the ports straight through.
 
 A reset must be held low for at least eight cycles, so that clk_div4 sees
 it. At start-up the chip pulses sync_strobe while every reset is low, and
