@@ -46,7 +46,7 @@
     "files": ["tb/carthage_dil_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=short_frames", "+test=long_frames", "+test=pilots_spread", "+test=overlap", "+test=descriptor", "+test=config", "+test=reset_core", "+test=reset_div2", "+test=reset_div4", "+test=strobe"]
+    "plusargs": ["+test=workload", "+test=short_frames", "+test=long_frames", "+test=pilots_spread", "+test=overlap", "+test=descriptor", "+test=config", "+test=reset_core", "+test=reset_div2", "+test=reset_div4", "+test=strobe", "+test=scan_clock"]
   },
   "goal": null,
   "lineage": {"kind": "own", "documents": []}

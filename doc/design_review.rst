@@ -1,9 +1,9 @@
 Carthage-DIL design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and worked only from the specification and the plan. Each finding below
-is a case that they worked through and showed to fail. The fixes are
+The plan was reviewed before any design work, from the specification and
+the plan alone. Each finding below is a concrete case that was worked
+through and shown to fail. The fixes are
 carried in :doc:`plan` and :doc:`interface`. A second review of the reset,
 divider and frame-boundary rules added cases S1 to S5.
 

@@ -2,7 +2,7 @@ import argparse
 import bisect
 import sys
 
-CONTEXT_DEPTH = 16
+CONTEXT_DEPTH = 8
 FRAME_LATENCY = 24
 QUEUE_DEPTH = 8
 COUNTER_MAX = 65535

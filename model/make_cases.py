@@ -60,6 +60,7 @@ class Case:
         self.sent = {}
         self.request_lines = []
         self.closing = []
+        self.table_reads = []
         self.expected = {}
         self.checks = []
 
@@ -127,6 +128,13 @@ class Case:
 
     def read_counter(self, index):
         return self.request((5 << 28) | (index << 25))
+
+    def read_tables(self):
+        """Read every context entry and every modcod entry."""
+        lines = [self.read_context(beam) for beam in range(model.CONTEXT_DEPTH)]
+        for modulation in range(5):
+            lines.extend(self.read_modcod(modulation, rate) for rate in range(8))
+        return lines
 
     def gold_code(self):
         return self.rng.randrange(1, 1 << 18)
@@ -298,6 +306,25 @@ def check(case, result):
     return problems
 
 
+def reset_values(result, lines, written=()):
+    """Every table read on the given lines is answered with its entry's reset value."""
+    requests = {request["line"]: request for request in result["requests"]}
+    context_reset = (model.CONTEXT_RESET[0] << 21) | (model.CONTEXT_RESET[1] << 18) | model.CONTEXT_RESET[2]
+    modcod_reset = (model.MODCOD_RESET[0] << 15) | model.MODCOD_RESET[1]
+    for line in lines:
+        request = requests[line]
+        word = request["word"]
+        if word >> 28 == 3:
+            if (word >> 23) & 31 in written:
+                continue
+            expected = context_reset
+        else:
+            expected = modcod_reset
+        if request["status"] or not request["kept"] or request["data"] != expected:
+            return False
+    return bool(lines)
+
+
 # CASES
 def workload():
     case = Case("workload", 101, [
@@ -345,37 +372,43 @@ def short_frames():
 def long_frames():
     case = Case("long_frames", 103, [
         "A normal 32APSK frame without pilots that ends on an even line (C = E), then a medium "
-        "QPSK frame with pilots that ends on an odd line (E = C + 2).",
+        "QPSK frame with pilots that ends on an odd line (E = C + 2), then a medium 16APSK frame "
+        "whose column order is not the identity.",
     ])
     case.write_context(2, 5, case.gold_code())
     case.write_context(7, 6, case.gold_code())
+    case.write_context(6, 3, case.gold_code())
     case.write_modcod(4, 3, 4, [1, 3, 4, 0, 2])
     case.write_modcod(1, 2, 5, [0, 1])
+    case.write_modcod(3, 5, 3, [2, 0, 3, 1])
     case.idle(5)
     case.frame(4, rate=3, length=0, beam=2, end_parity=0)
     case.idle(11)
     case.frame(1, rate=2, length=1, beam=7, pilots=True, end_parity=1)
+    case.idle(6)
+    case.frame(3, rate=5, length=1, beam=6, end_parity=0)
     case.close()
-    case.expected = {0: 2, 1: 0, 2: 0, 3: 0, 4: 0, 5: 0, 6: 0, 7: 0}
+    case.expected = {0: 3, 1: 0, 2: 0, 3: 0, 4: 0, 5: 0, 6: 0, 7: 0}
     return case
 
 
 def pilots_spread():
     case = Case("pilots_spread", 104, [
-        "A normal 32APSK frame with pilots (eight pilot blocks), a short QPSK frame with VL-SNR "
-        "spreading and pilots, and a short 16APSK frame, whose padded column ends need six reads "
-        "in twelve cycles. The frames end on both phases.",
+        "A normal 32APSK frame with pilots (eight pilot blocks), a short pi/2-BPSK frame with VL-SNR "
+        "spreading and pilots, whose constellation alternates with the combined payload symbol and not "
+        "with the wire symbol, and a short 16APSK frame, whose padded column ends need six reads in "
+        "twelve cycles. The frames end on both phases.",
     ])
     case.write_context(4, 4, case.gold_code())
     case.write_context(5, 6, case.gold_code())
     case.write_context(6, 3, case.gold_code())
     case.write_modcod(4, 7, 5, [3, 0, 4, 1, 2])
-    case.write_modcod(1, 0, 6, [0, 1])
+    case.write_modcod(0, 0, 7, [0])
     case.write_modcod(3, 1, 6, [1, 3, 2, 0])
     case.idle(2)
     case.frame(4, rate=7, length=0, beam=4, pilots=True, end_parity=1)
     case.idle(4)
-    case.frame(1, rate=0, beam=5, pilots=True, spread=True, end_parity=0)
+    case.frame(0, rate=0, beam=5, pilots=True, spread=True, end_parity=0)
     case.idle(9)
     case.frame(3, rate=1, beam=6, end_parity=1)
     case.close()
@@ -416,21 +449,26 @@ def overlap():
 
 def descriptor():
     case = Case("descriptor", 106, [
-        "Frames with beam 16 (CONTEXT_DEPTH), modulation 5 and length 3 are ignored up to the next frame "
+        "Frames with beam 8 (CONTEXT_DEPTH), modulation 5 and length 3 are ignored up to the next frame "
         "start. A superframe of format 2 (720 field symbols) has a frame start 200 symbols into its "
         "fields, which is lost, and a frame start on the first beat after its fields, which is honoured. "
         "A short 32APSK frame is cut 2,000 symbols in by a new frame start, and the new frame is "
         "delivered. A short 8PSK frame is cut by a superframe start of format 1, and the frame that "
         "follows the fields is delivered. A format-0 superframe beat that also starts a frame starts an "
-        "ordinary frame, and its reserved descriptor bits (0b10110) come back in the east TUSER. Symbol "
+        "ordinary frame, and its reserved descriptor bits (0b10110) come back in the east TUSER. A short "
+        "8PSK frame is cut by a frame start on the beat right after its PL header, and a short 16APSK "
+        "frame by a frame start two symbols after its seventh complete group of 12 rows, while that "
+        "group's words are still queued. Each is followed by a frame of another modulation, which is delivered. Symbol "
         "beats inside frames carry random descriptor bits.",
     ])
     case.write_context(2, 5, case.gold_code())
     case.write_context(3, 4, case.gold_code())
     case.write_context(6, 2, case.gold_code(), superframe_format=2)
-    case.write_context(9, 1, case.gold_code(), superframe_format=1)
+    case.write_context(5, 1, case.gold_code(), superframe_format=1)
+    case.write_context(4, 3, case.gold_code())
     case.write_modcod(4, 1, 4, [1, 0, 2, 4, 3])
     case.write_modcod(2, 5, 5, [2, 1, 0])
+    case.write_modcod(3, 4, 4, [3, 1, 0, 2])
     case.idle(4)
     case.frame(4, rate=1, beam=model.CONTEXT_DEPTH, stop_after=80)
     case.frame(5, rate=1, beam=2, stop_after=80)
@@ -444,12 +482,18 @@ def descriptor():
     case.frame(4, rate=1, beam=3)
     case.idle(2)
     case.frame(2, rate=5, beam=3, stop_after=1200)
-    case.field_beats(9, 135)
+    case.field_beats(5, 135)
     case.frame(4, rate=1, beam=3)
     case.idle(5)
     case.frame(4, rate=1, beam=2, superframe=True, reserved=0b10110)
+    case.idle(4)
+    case.frame(2, rate=5, beam=3, stop_after=model.HEADER)
+    case.frame(3, rate=4, beam=4)
+    case.idle(3)
+    case.frame(3, rate=4, beam=4, stop_after=model.HEADER + 12 * 7 + 2)
+    case.frame(4, rate=1, beam=2)
     case.close()
-    case.expected = {0: 4, 1: 4, 2: 0, 3: 2, 4: 0, 5: 0, 6: 0, 7: 0}
+    case.expected = {0: 6, 1: 4, 2: 0, 3: 4, 4: 0, 5: 0, 6: 0, 7: 0}
     return case
 
 
@@ -458,16 +502,19 @@ def config():
         "Requests of every kind around and during frames. A context write on the line before a normal "
         "32APSK frame's start beat is used by that frame. The context and modcod writes on the line after "
         "the start beat are not, and reads inside the frame already return the new values. Bad requests "
-        "are a context write to beam 20, a context read of beam 16, modcod requests with modulations 6 "
+        "are a context write to beam 20, a context read of beam 8, modcod requests with modulations 6 "
         "and 7, opcodes 0 and 9, and a 16APSK column order that is not a permutation (the entry keeps "
         "its value). A QPSK column order that is not a permutation is stored. Nine requests are made "
         "while the normal frame leaves, with the queue empty before them. Eight answers wait for the "
         "frame's last beat, and the ninth answer is lost and counted. The ninth request, a context write "
-        "to beam 9, is read back afterwards and used by the last frame, which also uses the modcod entry "
-        "written after the normal frame's start.",
+        "to beam 0, is read back afterwards and used by the last frame, which also uses the modcod entry "
+        "written after the normal frame's start. Every context and modcod entry is read right after the "
+        "start-up reset, where each must hold its reset value, and again after the first writes, where "
+        "each must hold only its own writes.",
     ])
     beam_first = 7
-    beam_last = 9
+    beam_last = 0
+    case.table_reads = case.read_tables()
     case.write_context(beam_first, 4, case.gold_code())
     case.write_context(beam_last, 3, case.gold_code())
     case.write_modcod(4, 2, 4, [0, 2, 4, 1, 3])
@@ -484,6 +531,7 @@ def config():
     case.read_modcod(3, 6)
     case.write_modcod(1, 4, 3, [7, 7, 7, 7, 7])
     case.read_modcod(1, 4)
+    case.read_tables()
     case.idle(60)
     case.write_context(beam_first, 5, case.gold_code())
 
@@ -511,6 +559,8 @@ def config():
     case.frame(4, rate=2, beam=beam_last)
     case.close()
     case.expected = {0: 2, 1: 0, 2: 0, 3: 0, 4: 0, 5: 0, 6: 1, 7: 7}
+    case.checks.append(("table reads after the start-up reset do not all give reset values",
+                        lambda result: reset_values(result, case.table_reads)))
     return case
 
 
@@ -521,12 +571,15 @@ def reset_core():
         "and the tables and counters return to their reset values. A context write on the line after the "
         "release (e2 of clk_div2) must be ignored, and a context write on the next line (e3) is the first "
         "beat captured. Reads then show the delivered count back at 0 and reset values in the entries "
-        "written before the reset and in the one of the ignored write. A short 32APSK frame that follows "
-        "is delivered with the usual latency.",
+        "written before the reset and in the one of the ignored write, and every context and modcod "
+        "entry is read back. A short 32APSK frame that follows is delivered with the usual latency.",
     ])
     case.write_context(1, 5, case.gold_code())
     case.write_context(2, 4, case.gold_code())
+    case.write_context(0, 6, case.gold_code(), superframe_format=3)
     case.write_modcod(4, 3, 4, [2, 3, 4, 0, 1])
+    case.write_modcod(3, 6, 7, [3, 2, 1, 0])
+    case.write_modcod(0, 0, 5, [0])
     case.idle(4)
     case.frame(4, rate=3, beam=1, end_parity=1)
     case.settle()
@@ -543,6 +596,7 @@ def reset_core():
         c.read_context(1)
         c.read_modcod(4, 3)
         c.read_context(5)
+        c.table_reads = c.read_tables()
         c.write_modcod(4, 3, 4, [1, 0, 3, 4, 2])
 
     case.frame(4, rate=3, beam=2, stop_after=1700, actions={800: fall, 806: release})
@@ -550,6 +604,8 @@ def reset_core():
     case.frame(4, rate=3, beam=2, end_parity=0)
     case.close()
     case.expected = {0: 1, 1: 0, 2: 0, 3: 0, 4: 0, 5: 0, 6: 0, 7: 0}
+    case.checks.append(("table reads after the reset do not all give reset values",
+                        lambda result: reset_values(result, case.table_reads, written=[2])))
     return case
 
 

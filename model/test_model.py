@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pytest
@@ -7,6 +8,31 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import carthage_model as model  # noqa: E402
 import make_cases  # noqa: E402
+
+
+RTL_TOP = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "carthage_dil.sv")
+
+
+# CONTEXT DEPTH
+def rtl_context_depth(path):
+    """Default of CONTEXT_DEPTH in the top module's parameter list."""
+    with open(path) as handle:
+        text = handle.read()
+    found = re.findall(r"parameter\s+int\s+CONTEXT_DEPTH\s*=\s*(\d+)", text)
+    if len(found) != 1:
+        raise ValueError("%s: %d defaults of CONTEXT_DEPTH found, expected one" % (path, len(found)))
+    return int(found[0])
+
+
+def test_context_depth_matches_rtl():
+    assert model.CONTEXT_DEPTH == rtl_context_depth(RTL_TOP)
+
+
+def test_context_depth_reader_refuses_a_top_without_it(tmp_path):
+    top = tmp_path / "top.sv"
+    top.write_text("module carthage_dil #(\n  parameter int DEPTH = 8\n) ();\nendmodule\n")
+    with pytest.raises(ValueError):
+        rtl_context_depth(str(top))
 
 
 # GOLD CODE
