@@ -1,0 +1,89 @@
+BUILD ?= build
+FLOW_BUILD = $(BUILD)/flow
+STAMPS = $(FLOW_BUILD)/stamps
+RESULTS = $(FLOW_BUILD)/results
+NUM_CORES ?= 4
+
+RTL_FILES ?= rtl/dil_pkg.sv $(filter-out rtl/dil_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONFIG = flow/config.mk
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(CONFIG)) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	RESULTS_DIR=$(abspath $(RESULTS)) \
+	LOG_DIR=$(abspath $(FLOW_BUILD))/logs \
+	REPORTS_DIR=$(abspath $(FLOW_BUILD))/reports \
+	OBJECTS_DIR=$(abspath $(FLOW_BUILD))/objects \
+	NUM_CORES=$(NUM_CORES)
+
+# STAGE INPUTS
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc $(CONFIG)
+FLOORPLAN_INPUTS = $(CONFIG) flow/make_tracks.tcl flow/global_route.tcl flow/scan_replace.tcl \
+	flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS = $(CONFIG) flow/scan_stitch.tcl
+PLACE_INPUTS = $(CONFIG)
+CTS_INPUTS = $(CONFIG) constraints/func.sdc flow/post_cts.tcl
+ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl
+FINAL_INPUTS = $(CONFIG)
+
+# A stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed. ORFS's own
+# make goes by file dates, so its do- targets are called directly.
+# $(call stage,NAME,INPUTS,ORFS TARGETS)
+stage = mkdir -p $(STAMPS); \
+	hash=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null)" ]; then \
+		echo "$(1) is up to date"; \
+	else \
+		rm -f $(STAMPS)/$(1).sha && $(ORFS) $(3) && echo $$hash > $(STAMPS)/$(1).sha; \
+	fi
+
+.PHONY: synth floorplan global_place place cts route final flow-ci check-floorplan ci FORCE
+
+synth: $(STAMPS)/synth.sha
+floorplan: $(STAMPS)/floorplan.sha
+global_place: $(STAMPS)/global_place.sha
+place: $(STAMPS)/place.sha
+cts: $(STAMPS)/cts.sha
+route: $(STAMPS)/route.sha
+final: $(STAMPS)/final.sha
+
+$(STAMPS)/synth.sha: FORCE
+	@$(call stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	@$(call stage,floorplan,$(STAMPS)/synth.sha $(FLOORPLAN_INPUTS),do-floorplan)
+
+$(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
+	@$(call stage,global_place,$(STAMPS)/floorplan.sha $(GLOBAL_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
+	@$(call stage,place,$(STAMPS)/global_place.sha $(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts)
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	@$(call stage,route,$(STAMPS)/cts.sha $(ROUTE_INPUTS),do-route)
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	@$(call stage,final,$(STAMPS)/route.sha $(FINAL_INPUTS),do-finish do-gds)
+
+# CI
+# The flow through global placement, then the floorplan and scan targets and signoff's early checks on the placed
+# database.
+SIGNOFF_CONFIG = signoff/carthage_dil.toml
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_LEGAL ?= 0
+
+flow-ci: global_place
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL) CHECK_CONFIG=$(CONFIG) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+ci:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
