@@ -38,7 +38,7 @@ stage = mkdir -p $(STAMPS); \
 		rm -f $(STAMPS)/$(1).sha && $(ORFS) $(3) && echo $$hash > $(STAMPS)/$(1).sha; \
 	fi
 
-.PHONY: synth floorplan global_place place cts route final flow-ci check-floorplan ci FORCE
+.PHONY: synth floorplan global_place place cts route final flow-ci check-floorplan ci picture FORCE
 
 synth: $(STAMPS)/synth.sha
 floorplan: $(STAMPS)/floorplan.sha
@@ -85,5 +85,28 @@ check-floorplan:
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory scan-shift
+
+# PICTURES
+# $(BUILD)/pictures/STAGE.png from a stage's database, e.g. make picture PICTURE_STAGE=3_place
+PICTURE_STAGE ?= 3_place
+picture:
+	mkdir -p $(BUILD)/pictures
+	echo 'read_db $(RESULTS)/$(PICTURE_STAGE).odb; write_def $(BUILD)/pictures/$(PICTURE_STAGE).def' > $(BUILD)/pictures/write_def.tcl
+	openroad -exit -no_init $(BUILD)/pictures/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/$(PICTURE_STAGE).def $(BUILD)/pictures/$(PICTURE_STAGE).png
+
+# SCAN SHIFT AND FOUR-STATE CHECKS
+# scan-shift reads the placed database unless SCAN_ODB names another, such as $(RESULTS)/6_final.odb.
+SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: scan-shift fourstate
+
+scan-shift:
+	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --out $(BUILD)/scan_shift
+
+fourstate:
+	scripts/fourstate.sh --out $(BUILD)/fourstate
