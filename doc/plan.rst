@@ -39,11 +39,21 @@ Clocks and resets          all                  phase counter, divider gates, ro
 **Total**                                                                                                      **30,600**
 =========================  ===================  =============================================================  ================
 
-The context table sets the area. CONTEXT_DEPTH is planned at 16. At the
-first synthesis we set it to the value between 8 and 32 that comes nearest
-to 31,000 cells. Throughput does not depend on it. A context entry holds 23
-bits (superframe format, LLR shift, gold_init), and the modcod table holds
-40 entries of 18 bits (five modulations by eight rates).
+The context table sets the area. CONTEXT_DEPTH was planned at 16, and at
+the first synthesis we set it to the value between 8 and 32 that comes
+nearest to 31,000 cells. Throughput does not depend on it. A context entry
+holds 23 bits (superframe format, LLR shift, gold_init), and the modcod table
+holds 40 entries of 18 bits (five modulations by eight rates).
+
+The flow's synthesis (ABC mapped for delay, hierarchy kept) counted 36,301
+cells at depth 16 in run r01. Each entry costs about 60 cells, so every
+allowed depth is above 31,000, and depth 8 comes nearest. CONTEXT_DEPTH is
+8. Run r03, with the retimed RTL, counted 36,206 cells, about 17% above the
+plan. The demapper accounts for most of the difference: about 17,900 cells
+where we planned 12,000, because the delay-driven mapping takes about 1.4
+times the cells of an area mapping (a plain Yosys and ABC area mapping of
+the same RTL gave 12,100 for the demapper). We add nothing to reach a count
+and cut no function to meet one.
 
 For one frame:
 
@@ -394,7 +404,7 @@ Verification
 The specification (:doc:`interface`) and a Python reference model come
 before the RTL. The model gives the east output and the latency of any west
 stream. A self-checking SystemVerilog testbench is written from the
-specification by someone other than the RTL's author. Its runs cover:
+specification, independently of the RTL. Its runs cover:
 
 * every modulation with short frames, normal and medium frames, a pilot-on
   normal 32APSK frame and a VL-SNR spread frame
@@ -413,11 +423,38 @@ frames ending on both clk_div4 phases, and prints FIGURE latency_cycles (its
 largest count from ``C``). The specification's goals are at least 80 Msym/s
 and at most 28 cycles.
 
+A twelfth run clocks the block from scan_clk with test_mode high and checks
+the phase outputs against the divider.
+
 Sign-off is the ``signoff`` command with signoff/carthage_dil.toml. CI runs
-``signoff run --only lock,design,bench`` with mutants (and coverage from RTL
-freeze), the flow through global placement, and ``signoff run --early`` on
-the placed database. ``make signoff`` builds the whole block to GDS and runs
-every check, outside CI.
+``signoff run --only lock,design,bench,coverage,mutants``, the four-state
+check, the flow through global placement with the floorplan check,
+``signoff run --early`` on the placed database, and the scan shift check.
+
+At commit 59fddf4 all twelve runs pass, coverage is 99.2% of lines and
+98.4% of branches, and 26 of 30 mutants over all modules and 18 of 20 in
+control logic are caught. The survivors, each of which we tried to reach
+with a test at the ports:
+
+* ``read_packer.sv``, bit 1 of ``fill`` inverted in ``fill <= 18``. The
+  fill level is always even (it moves by 6, 12 or 20), so the inverted bit
+  never crosses 18.
+* ``status_counters.sv``, bit 14 of counter 4 stuck at 0. It needs 16,384
+  east drops, which no short run produces.
+* ``back_frame_size.sv``, the writer's medium column length for pi/2-BPSK
+  and QPSK. Those frames have one column, and the writer reloads its address
+  before it would use that value.
+* ``deint_writer.sv``, accumulator slot 2 without reset. Every group
+  writes slot 2 before it can be read.
+* ``read_packer.sv``, bit 7 of the column count minus 5 stuck at 0. The
+  count is used only for padded frames (short 16APSK), where that bit is
+  already 0.
+* ``config_parser.sv``, ``answer_valid`` without reset. It takes 0 on the
+  first clock edge in reset, while the answer queue is still held in
+  reset.
+* A writer that ignores ``frame_abort`` (drawn earlier, not in the present
+  draw) also survives the abort cases, because the next frame start clears
+  or overwrites everything that the abort would.
 
 Our own scripts cover what the command does not:
 

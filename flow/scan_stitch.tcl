@@ -187,3 +187,7 @@ foreach chain $chains {
 }
 close $report
 utl::info FLW 912 "stitched [llength $flops] scan flops into $chain_count chains, [llength $first_stages] synchronizer first stages kept off chain ends"
+
+# SUPPLIES
+# Port buffers and the scan buffers above come after the grid, so their supply pins are joined here.
+global_connect

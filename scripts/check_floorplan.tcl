@@ -307,5 +307,20 @@ foreach net [$block getNets] {
 result [expr {$high_pins == 0 && $special_signals == 0 && $top_supply == 0}] routing_layers \
   "$high_pins signal pins above Metal5, $special_signals signal nets with special wires, $top_supply supply shapes on TopMetal2"
 
+# SUPPLY CONNECTIONS
+set unconnected 0
+set first_unconnected ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+      incr unconnected
+      if {$first_unconnected eq ""} { set first_unconnected "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+result [expr {$unconnected == 0}] supply_pins "$unconnected supply pins off their supply net $first_unconnected"
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.34 ns setup uncertainty, hold at the
+fast corner, both from the flow's own reports with placement parasitics
+unless the record says otherwise. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - work tree after 6d1c231 (depth 16)
+     - detailed placement, trial global route
+     - -2.58
+     - -208.37
+     - -0.71 (before repair)
+     - 0
+     - not run
+     - 722,703
+     - :doc:`r01_first_placement`
+   * - r02
+     - work tree after 6d1c231 (depth 16)
+     - clock tree
+     - see record
+     - see record
+     - see record
+     - not run
+     - not run
+     - not read
+     - :doc:`r02_first_clock_tree`
+   * - r03
+     - the commit that adds this row
+     - detailed placement
+     - 0.00 (worst +1.00)
+     - 0.00
+     - -0.71 (before repair)
+     - not run
+     - not run
+     - 717,579
+     - :doc:`r03_retimed_placement`
