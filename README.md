@@ -18,7 +18,7 @@ grid over them.
 ## Status
 
 The block is placed, not routed, and **not signed off**. Figures below come
-from commit 59fddf4 and the runs named beside them.
+from commit 2d2215f (the RTL of 59fddf4) and the runs named beside them.
 
 | Target (specification) | Measured | Where |
 |---|---|---|
