@@ -18,12 +18,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 # STAGE INPUTS
-SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc $(CONFIG)
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc constraints/flow.sdc $(CONFIG)
 FLOORPLAN_INPUTS = $(CONFIG) flow/make_tracks.tcl flow/global_route.tcl flow/scan_replace.tcl \
 	flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(CONFIG) flow/scan_stitch.tcl
 PLACE_INPUTS = $(CONFIG)
-CTS_INPUTS = $(CONFIG) constraints/func.sdc flow/post_cts.tcl
+CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/post_cts.tcl
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl
 FINAL_INPUTS = $(CONFIG)
 

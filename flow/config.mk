@@ -7,8 +7,8 @@ export FLOW_DIR = $(PROJECT_DIR)/flow
 
 # SOURCES
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/dil_pkg.sv $(filter-out %/dil_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # MACROS
 export SRAM_NAME = RM_IHPSG13_1P_2048x64_c2_bm_bist
