@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] func.sdc]
+# The flow copies this file into its results folder, so func.sdc is found from the project folder.
+source [file join $::env(PROJECT_DIR) constraints func.sdc]
 
 # SCAN ENABLE
 # The flow times func mode with scan_en free, so that repair buffers the scan enable net and fixes hold on the
