@@ -110,3 +110,12 @@ scan-shift:
 
 fourstate:
 	scripts/fourstate.sh --out $(BUILD)/fourstate
+
+# SIGN-OFF
+# The whole block to GDS, then every check of signoff and our own checks on the final database.
+.PHONY: signoff
+signoff: final
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory fourstate
+	signoff run $(SIGNOFF_CONFIG)
