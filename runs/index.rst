@@ -49,3 +49,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - not run
      - 717,579
      - :doc:`r03_retimed_placement`
+   * - r04
+     - ac2638e
+     - global route, stopped (no convergence)
+     - -9.25 (after the tree, east port timed as clk_core)
+     - -1066.64
+     - not read
+     - over 11,000 tiles
+     - not run
+     - 832,114 (86% with macros)
+     - :doc:`r04_first_route_attempt`
