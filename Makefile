@@ -19,11 +19,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # STAGE INPUTS
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc constraints/flow.sdc $(CONFIG)
-FLOORPLAN_INPUTS = $(CONFIG) flow/make_tracks.tcl flow/global_route.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS = $(CONFIG) flow/make_tracks.tcl flow/routing_layers.tcl flow/scan_replace.tcl \
 	flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(CONFIG) flow/scan_stitch.tcl
 PLACE_INPUTS = $(CONFIG)
-CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/post_cts.tcl
+CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl
 FINAL_INPUTS = $(CONFIG)
 
@@ -117,5 +117,13 @@ fourstate:
 signoff: final
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory fourstate
 	signoff run $(SIGNOFF_CONFIG)
+
+# CLOCK TREE CHECK
+# Insertion delay, skew and crossing skew against the plan, on the clock-tree database unless CLOCK_ODB names another.
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+.PHONY: clock-report
+clock-report:
+	CLOCK_ODB=$(CLOCK_ODB) openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl

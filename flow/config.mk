@@ -33,11 +33,13 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 11428
 
 # FLOORPLAN
-# Core of 5354 sites by 452 rows. The margins are whole sites and whole rows, the grid that initialize_floorplan snaps to.
-export DIE_AREA = 0 0 2590.08 1731.24
-export CORE_AREA = 10.08 11.34 2580.00 1719.90
+# Core of 5418 sites by 468 rows, 1.47 to 1, for 52% of the free area at 850,000 um2 of cells after the clock tree. The
+# ratio sits low in its range so that the added area goes mostly into the channel (516 um) rather than the side strips.
+# The margins are whole sites and whole rows, the grid that initialize_floorplan snaps to.
+export DIE_AREA = 0 0 2620.80 1791.72
+export CORE_AREA = 10.08 11.34 2610.72 1780.38
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
-export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
@@ -52,9 +54,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
+# Repeaters every 250 um put the clk_core mean at 2.7 ns with the skew under 0.6 ns. At 100 um the mean was 3.2 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_dividers.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # REPAIR
@@ -64,6 +68,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,3 +1,215 @@
+# INSERTION DELAY
+# Means at the slow corner, in ns. The placement constraints are still loaded here, and their generated clocks keep
+# the latency that the divider gates had before they were moved. They are deleted, so that clk_core runs through the
+# gates and every arrival counts from the clk_core port. The constraints are read again below.
+set core_target 2.7
+set divided_target 3.2
+set late_tap_target 2.9
+set ::tolerance 0.05
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock pins below a net, through buffers, inverters and clock gates, leaving out the gates given. The builder's
+# dummy loads have no output net and drop out.
+proc tree_sinks {net {skip {}}} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {[$inst getName] in $skip} continue
+    if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master]} {
+      if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm GATE]} continue
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [$output getNet] $skip]
+      }
+    } else {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+# Rising-edge arrival in ns at each pin, midway between early and late, averaged over the pins.
+proc mean_arrival {pin_names} {
+  worst_slack -max
+  set total 0.0
+  foreach name $pin_names {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (slow|default) .*\(clock prop\)} [$path tag]]} {
+          lappend times [expr {[$path arrival] * 1e9}]
+        }
+      }
+      $paths finish
+    }
+    set total [expr {$total + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  }
+  expr {$total / [llength $pin_names]}
+}
+
+# Pin objects from names, one at a time, because a list of names with escaped brackets does not match as a whole.
+proc pin_objects {names} {
+  concat {*}[lmap name $names {get_pins $name}]
+}
+
+# Delay cells in front of the load pins until the mean of the sinks reaches the target. A cell that overshoots is
+# swapped for the next smaller one.
+set ::delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+proc pad_to_target {net_name load_pins sinks target location name} {
+  set count 0
+  set mean [mean_arrival $sinks]
+  while {$mean < $target - $::tolerance} {
+    if {$count == 12} {
+      error "$name: still [format %.3f $mean] ns after $count delay cells"
+    }
+    set inserted ""
+    foreach cell $::delay_cells {
+      if {$inserted eq ""} {
+        set inserted [insert_buffer -net $net_name -load_pins $load_pins -buffer_cell $cell -location $location \
+          -buffer_name ${name}_delay -net_name ${name}_delay]
+      } else {
+        replace_cell [get_cells $inserted] $cell
+      }
+      estimate_parasitics -placement
+      set mean [mean_arrival $sinks]
+      if {$mean <= $target + $::tolerance} break
+    }
+    incr count
+    set load_pins [get_pins -of_objects [get_cells $inserted] -filter "direction == input"]
+    set net_name [get_full_name [get_nets -of_objects $load_pins]]
+  }
+  puts [format "%s: %d delay cells, mean %.3f ns" $name $count $mean]
+}
+
+# ROOT
+set root_mux [get_cells -of_objects [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
+set root_net [$block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $root_mux -filter "direction == output"]]]]
+set root_location [lmap coordinate [[$block findInst [get_full_name $root_mux]] getLocation] {ord::dbu_to_microns $coordinate}]
+
+# DIVIDER GATES AND DETACHED SINKS
+# cts_dividers.tcl took the divider gates and the distant divided sinks off their nets before the tree was built. A
+# clone of a gate shares the original's enable net and is found by it.
+set divider_copies {}
+foreach clock_name {clk_div2 clk_div4} {
+  foreach source [get_property [get_clocks $clock_name] sources] {
+    set gate [$block findInst [get_full_name [get_cells -of_objects $source]]]
+    foreach iterm [[[$gate findITerm GATE] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        dict lappend divider_copies $clock_name [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+set all_copies [concat {*}[dict values $divider_copies]]
+set detached_sinks {}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst detached_clock]
+  if {$property ne "NULL" && [$inst getName] ni $all_copies} {
+    dict lappend detached_sinks [$property getValue] [$inst getName]
+  }
+}
+delete_generated_clock [get_clocks {clk_div2 clk_div4}]
+
+# CLK_CORE ROOT DELAY
+# Delay cells go between the root mux and the builder's root buffers, ahead of the divider gates joining the root.
+set core_sinks [tree_sinks $root_net $all_copies]
+set core_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+pad_to_target [$root_net getName] [pin_objects $core_loads] $core_sinks $core_target $root_location clk_core_root
+
+# DIVIDED CLOCK ROOTS
+# Each copy is fed from a small buffer of its own at the root mux, which keeps the load on the mux low, with delay
+# cells next to the gate. The detached sinks get a copy of their gate of their own, placed among them and fed in the
+# same way, so that no long wire hangs on a gate output. constraints/func.sdc puts the divided clock on every copy.
+dict for {clock_name copies} $divider_copies {
+  foreach name $copies {
+    set gate [$block findInst $name]
+    [$gate findITerm CLK] connect $root_net
+    estimate_parasitics -placement
+    set gate_clock [get_pins $name/CLK]
+    insert_buffer -net [$root_net getName] -load_pins $gate_clock -buffer_cell sg13g2_buf_4 -location $root_location \
+      -buffer_name ${clock_name}_root -net_name ${clock_name}_root
+    set gate_location [lmap coordinate [$gate getLocation] {ord::dbu_to_microns $coordinate}]
+    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+    pad_to_target [get_full_name [get_nets -of_objects $gate_clock]] $gate_clock $sinks $divided_target $gate_location $clock_name
+  }
+}
+dict for {net_name names} $detached_sinks {
+  set gate [[[$block findNet $net_name] getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$gate getMaster] far_[$gate getName]]
+  foreach term {GATE SCE} {
+    [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+  }
+  set far_net [odb::dbNet_create $block far_$net_name]
+  [$copy findITerm GCLK] connect $far_net
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set pin [[odb::dbStringProperty_find $inst detached_pin] getValue]
+    [$inst findITerm $pin] connect $far_net
+    lappend pins $name/$pin
+    lappend xs [lindex [$inst getLocation] 0]
+    lappend ys [lindex [$inst getLocation] 1]
+  }
+  $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm CLK] connect $root_net
+  estimate_parasitics -placement
+  set copy_clock [get_pins [$copy getName]/CLK]
+  insert_buffer -net [$root_net getName] -load_pins $copy_clock -buffer_cell sg13g2_buf_4 -location $root_location \
+    -buffer_name far_root -net_name far_root
+  set location [lmap coordinate [$copy getLocation] {ord::dbu_to_microns $coordinate}]
+  pad_to_target [get_full_name [get_nets -of_objects $copy_clock]] $copy_clock $pins $divided_target $location far_$net_name
+  lappend all_copies [$copy getName]
+}
+
+# LATE TAPS
+# The clk_core registers that launch to or capture from a divided register and arrive well before the late tap target
+# move to a tap of their own on their leaf net. The cell is chosen by the shortfall: one sg13g2_buf_2 adds about
+# 0.1 ns here, and the three delay cells about 0.25, 0.4 and 0.55 ns.
+set divided_sinks {}
+foreach name $all_copies {
+  lappend divided_sinks {*}[tree_sinks [[[$block findInst $name] findITerm GCLK] getNet]]
+}
+set divided_cells [lmap pin $divided_sinks {get_cells [file dirname $pin]}]
+set core_sinks [tree_sinks $root_net $all_copies]
+foreach pin $core_sinks {
+  set core_clock_pin([string map {\\ ""} [file dirname $pin]]) $pin
+}
+set core_cells [lmap pin $core_sinks {expr {[string match */A_CLK $pin] ? [continue] : [get_cells [file dirname $pin]]}}]
+set crossing {}
+foreach {from to} [list $core_cells $divided_cells $divided_cells $core_cells] {
+  foreach end [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+      set instance [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+      if {[info exists core_clock_pin($instance)]} {
+        set clock_pin $core_clock_pin($instance)
+        dict set crossing [[[$block findITerm $clock_pin] getNet] getName] $clock_pin 1
+      }
+    }
+  }
+}
+set moved 0
+dict for {leaf pins} $crossing {
+  set pins [dict keys $pins]
+  set shortfall [expr {$late_tap_target - [mean_arrival $pins]}]
+  if {$shortfall < 2 * $::tolerance} continue
+  set cell [expr {$shortfall > 0.45 ? "sg13g2_dlygate4sd3_1" : $shortfall > 0.3 ? "sg13g2_dlygate4sd2_1" : $shortfall > 0.18 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  set location [lmap coordinate [[$block findInst [file dirname [lindex $pins 0]]] getLocation] {ord::dbu_to_microns $coordinate}]
+  insert_buffer -net $leaf -load_pins [pin_objects $pins] -buffer_cell $cell -location $location -buffer_name late_tap -net_name late_tap
+  incr moved [llength $pins]
+}
+estimate_parasitics -placement
+puts "late taps: $moved of [llength [concat {*}[lmap pins [dict values $crossing] {dict keys $pins}]]] crossing clk_core registers moved"
+
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only now, so the constraints are
 # read again with the tree built. ORFS has unset SDC_FILE by this stage, hence FUNC_SDC.

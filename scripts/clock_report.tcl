@@ -77,7 +77,7 @@ if {$spef_file eq ""} {
   read_spef $spef_file
   set parasitics [file tail $spef_file]
 }
-sta::worst_slack_cmd max
+worst_slack -max
 note setup "[file tail $odb_file], [file tail $sdc_file], slow corner only, parasitics from $parasitics"
 note pins "flop and latch clock pins (clock gates excluded) and SRAM A_CLK pins, rising edge, midway between early and late"
 
