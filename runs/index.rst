@@ -59,3 +59,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - not run
      - 832,114 (86% with macros)
      - :doc:`r04_first_route_attempt`
+   * - r05
+     - e3c1018 and the outline of 84f7e3d
+     - global route (trial builds e0 to e2)
+     - not read
+     - not read
+     - not read
+     - 0 (e1, e2)
+     - not run
+     - 850,094 (e2, after the tree)
+     - :doc:`r05_routability_trials`
