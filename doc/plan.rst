@@ -293,10 +293,20 @@ We expect about 0.75 mm2 of standard cells after scan, clock tree and repair
 (estimate). We measure utilization as standard-cell area over the core less
 the macro footprints. At 52% that gives 0.75 / 0.52 = 1.44 mm2 of free area,
 so the core is 2.95 + 1.44 = 4.39 mm2, or about 2.57 x 1.71 mm at 1.5 to 1.
-The height matches the two rows and the channel. The floorplan sets the core
-to 2,569.92 x 1,708.56 um (4.39 mm2, 1.50 to 1), which leaves a channel of
-455 um and strips of about 68 um west and east of the array. The outline is
-fixed from the measured cell area at RTL freeze.
+The height matches the two rows and the channel. The first floorplan set
+the core to 2,569.92 x 1,708.56 um (4.39 mm2, 1.50 to 1), with a channel of
+455 um and strips of about 68 um west and east of the array.
+
+That channel did not route (runs r04 and r05). The global router cannot use
+Metal5 over the macros while Metal5 is the top routing layer, so every
+route stays in the channel, and its west end, where the parser, the tables
+and the stripper sit at 71 to 78% density, overflowed. The clock tree and
+repair had also brought the cells to 0.85 mm2. We therefore moved free area
+into the channel as planned: the core is now 2,600.64 x 1,769.04 um
+(4.60 mm2, 1.47 to 1), with a 516 um channel and 83.5 um strips. After the
+tree that is 51.5% by our count and 82.6% with the macros (run r05, build
+e2). The outline is fixed again from the measured cell area after routing
+at RTL freeze.
 
 Both utilization figures are reported by our own script. Sign-off's
 utilisation_pct is the second:
@@ -324,10 +334,9 @@ smaller core, where they cover 67% of it.
 * Halos of 10 um surround each macro, with soft blockages where the placer
   would crowd the channel mouths.
 
-Most cells sit in the channel (1.12 mm2 after halos). With all 0.75 mm2 there
-its density would be 67%, and about 57% with 0.1 mm2 in the strips and gaps.
-We judge it at placement and global route, and move free area from the gaps
-and strips into the channel if it overflows.
+Most cells sit in the channel. In the first floorplan it held 42,700 of
+45,200 cells after the tree (run r04). We judge it at placement and global
+route.
 
 The ports are placed on three sides:
 
