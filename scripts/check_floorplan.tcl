@@ -228,7 +228,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     result 0 scan_chain_$index "no scan_out\[$index\] port"
     continue
   }
-  # Walk back from scan_out through buffers and scan flops to scan_in.
+  # Walk back from scan_out through buffers, hold delay cells and scan flops to scan_in.
   set net [$bterm getNet]
   set length 0
   set last ""
@@ -248,7 +248,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       set enable [[$inst findITerm SCE] getNet]
       if {$enable eq "NULL"} { incr enable_missing }
       set net [[$inst findITerm SCD] getNet]
-    } elseif {[llength [$inst getITerms]] > 0 && [$inst findITerm A] ne "NULL" && [string match *buf* [[$inst getMaster] getName]]} {
+    } elseif {[$inst findITerm A] ne "NULL" && [regexp {buf|dlygate} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
     } else {
       set start "[$inst getName] ([[$inst getMaster] getName])"
