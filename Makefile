@@ -23,7 +23,8 @@ FLOORPLAN_INPUTS = $(CONFIG) flow/make_tracks.tcl flow/routing_layers.tcl flow/s
 	flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(CONFIG) flow/scan_stitch.tcl
 PLACE_INPUTS = $(CONFIG)
-CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl
+CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl \
+	flow/reset_tree.tcl
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl
 FINAL_INPUTS = $(CONFIG)
 

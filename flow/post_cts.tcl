@@ -210,6 +210,9 @@ dict for {leaf pins} $crossing {
 estimate_parasitics -placement
 puts "late taps: $moved of [llength [concat {*}[lmap pins [dict values $crossing] {dict keys $pins}]]] crossing clk_core registers moved"
 
+# RESET TREE
+log_cmd source [file join $::env(FLOW_DIR) reset_tree.tcl]
+
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only now, so the constraints are
 # read again with the tree built. ORFS has unset SDC_FILE by this stage, hence FUNC_SDC.
@@ -221,3 +224,8 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# SUPPLIES
+# Tree, reset and repair buffers join the supply nets here rather than at the final stage, so that the floorplan
+# check can be run on this database.
+global_connect
