@@ -69,3 +69,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - not run
      - 850,094 (e2, after the tree)
      - :doc:`r05_routability_trials`
+   * - r06
+     - 84f7e3d
+     - detailed route, antenna round not finished
+     - 0.00 at global route (worst +0.03)
+     - 0.00
+     - -0.47 (scan shift path)
+     - 0
+     - 76 (unfinished round)
+     - 842,417 (82% with macros)
+     - :doc:`r06_second_route_attempt`
