@@ -17,19 +17,20 @@ grid over them.
 
 ## Status
 
-The block is placed, not routed, and **not signed off**. Figures below come
-from commit 2d2215f (the RTL of 59fddf4) and the runs named beside them.
+The block is placed and globally routed, not yet detail-routed, and **not
+signed off**. The figures below come from commit 61111c1 (the RTL of
+59fddf4, the flow of 84f7e3d) and the runs named beside them.
 
 | Target (specification) | Measured | Where |
 |---|---|---|
-| clk_core 87.5 MHz, setup at the slow corner with 5% OCV | WNS 0.00 ns, worst slack +1.00 ns after placement, ideal clocks | run r03 |
-| Hold at the fast corner | -0.71 ns before repair (SRAM inputs, as budgeted) | run r03, open |
-| Input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4 | in constraints/func.sdc; held to the limits by `signoff --early` | CI |
+| clk_core 87.5 MHz, setup at the slow corner with 5% OCV | WNS 0.00 ns, worst slack +0.03 ns at global route, after the tree | run r06 |
+| Hold at the fast corner | -0.47 ns at global route, on a scan shift path | run r06, open |
+| Input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4 | in constraints/func.sdc, held to the limits by `signoff --early`; not timed after routing | CI |
 | Latency at most 28 cycles, the same for every frame | 24 from the aligned clk_div4 edge on every frame, at most 26 from the capture edge | `signoff --only bench` |
 | Throughput up to 80 Msym/s | 87.5 Msym/s sustained over three normal 32APSK frames | `signoff --only bench` |
-| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided) | 3.23 ns and 6.70/3.05 ns in a first tree | run r02, open |
-| Skew 0.6 ns in a domain, 0.5 ns at crossings | crossing skew missed by about 3.5 ns | run r02, open |
-| Utilization 52% (cells over core less macros), 1.5:1 | 49.80% (83.52% with macros), core 2569.92 x 1708.56 um, 1.504 | run r03 |
+| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided) | 2.782, 3.290 and 3.326 ns (clk_div4 outside our 0.1 ns band) | run r06, clock report |
+| Skew 0.6 ns in a domain, 0.5 ns at crossings | 0.435 / 0.075 / 0.129 ns in the domains; 0.511 and 0.514 ns at the crossings | run r06, open |
+| Utilization 52% (cells over core less macros), 1.5:1 | 51.5% after the tree (82.6% with macros), core 2600.64 x 1769.04 um, 1.47:1 | run r05 |
 | Pins west, east and north | all 209 signal pins on their edges | floorplan check, CI |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | settings and placed database hold it | floorplan check, CI |
 | Static IR drop within 2% per rail | not run | open |
@@ -38,13 +39,16 @@ from commit 2d2215f (the RTL of 59fddf4) and the runs named beside them.
 Closed: the specification and interface (doc/), the reference model and its
 cases, the full RTL, the testbench (12 runs pass), coverage (lines 99.2%,
 branches 98.4%), mutants (26 of 30 and 18 of 20), both mode SDCs, the
-floorplan, grid, pins and scan chains, and placement within the period.
+floorplan, grid, pins and scan chains, placement within the period, and a
+global route without overflow.
 
-Open: the clock tree to plan, hold repair, an SDC that leaves scan_en free
-in the flow so the scan enable net is buffered, lock-up latches, routing,
-GDS, the full `signoff run`, IR drop, and the hand-off views. The mutants
-that survive, and why no test at the ports reaches them, are listed in
-doc/plan.rst.
+Open, and listed in signoff/pending: the clock tree's clk_div4 mean and
+crossing skews, detailed routing (run r06 stopped in its antenna round),
+the GDS, the whole `signoff run`, IR drop, the hand-off views, hold on the
+shift paths, fanout on the first buffer of small gated trees, the
+phase_div4 output budget, and lock-up latches. RTL freeze is not declared.
+The mutants that survive, and why no test at the ports reaches them, are
+listed in doc/plan.rst.
 
 ## Tools
 
