@@ -24,8 +24,9 @@ FLOORPLAN_INPUTS = $(CONFIG) flow/make_tracks.tcl flow/routing_layers.tcl flow/s
 GLOBAL_PLACE_INPUTS = $(CONFIG) flow/scan_stitch.tcl
 PLACE_INPUTS = $(CONFIG)
 CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl \
-	flow/reset_tree.tcl
-ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl
+	flow/reset_tree.tcl flow/clock_fanout.tcl
+ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl flow/antennas.tcl
+ECO_INPUTS = $(CONFIG) flow/eco.tcl
 FINAL_INPUTS = $(CONFIG)
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed. ORFS's own
@@ -39,7 +40,8 @@ stage = mkdir -p $(STAMPS); \
 		rm -f $(STAMPS)/$(1).sha && $(ORFS) $(3) && echo $$hash > $(STAMPS)/$(1).sha; \
 	fi
 
-.PHONY: synth floorplan global_place place cts route final flow-ci check-floorplan ci picture FORCE
+.DEFAULT_GOAL := final
+.PHONY: synth floorplan global_place place cts route eco final flow-ci check-floorplan ci picture FORCE
 
 synth: $(STAMPS)/synth.sha
 floorplan: $(STAMPS)/floorplan.sha
@@ -47,6 +49,7 @@ global_place: $(STAMPS)/global_place.sha
 place: $(STAMPS)/place.sha
 cts: $(STAMPS)/cts.sha
 route: $(STAMPS)/route.sha
+eco: $(STAMPS)/eco.sha
 final: $(STAMPS)/final.sha
 
 $(STAMPS)/synth.sha: FORCE
@@ -64,11 +67,16 @@ $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts)
 
+# The router's database is kept as 5_2_route_drt.odb; the ECO stage (flow/eco.tcl) reads it and writes 5_2_route.odb,
+# which ORFS's fill step then reads.
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	@$(call stage,route,$(STAMPS)/cts.sha $(ROUTE_INPUTS),do-route)
+	@$(call stage,route,$(STAMPS)/cts.sha $(ROUTE_INPUTS),do-5_1_grt do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb)
 
-$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
-	@$(call stage,final,$(STAMPS)/route.sha $(FINAL_INPUTS),do-finish do-gds)
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	@$(call stage,eco,$(STAMPS)/route.sha $(ECO_INPUTS),run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+	@$(call stage,final,$(STAMPS)/eco.sha $(FINAL_INPUTS),do-finish do-gds)
 
 # CI
 # The flow through global placement, then the floorplan and scan targets and signoff's early checks on the placed
@@ -128,3 +136,8 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 .PHONY: clock-report
 clock-report:
 	CLOCK_ODB=$(CLOCK_ODB) openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl
+
+# A script of one's own in ORFS's environment, for a look at a stage's database: make flow-run SCRIPT=path.tcl
+.PHONY: flow-run
+flow-run:
+	$(ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=flow_run

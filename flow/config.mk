@@ -69,6 +69,12 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Antennas are repaired once after global routing, with a ratio margin, so that detailed routing needs no second
+# round: in run r06 the round after detailed routing (26 antenna faults) had not converged after 25 minutes.
+# Whatever remains after detailed routing is left to the ECO stage (flow/eco.tcl).
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -2,9 +2,12 @@
 # Means at the slow corner, in ns. The placement constraints are still loaded here, and their generated clocks keep
 # the latency that the divider gates had before they were moved. They are deleted, so that clk_core runs through the
 # gates and every arrival counts from the clk_core port. The constraints are read again below.
+# The divided targets sit 0.08 ns under the plan's 3.2 ns, since run r06 read the divided means 0.09 and 0.13 ns above
+# the padded value on the finished tree database. The late taps aim at 3.0 ns, which with r06's 2.9 left crossing
+# skews of 0.51 ns.
 set core_target 2.7
-set divided_target 3.2
-set late_tap_target 2.9
+set divided_target 3.12
+set late_tap_target 3.0
 set ::tolerance 0.05
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -117,6 +120,17 @@ foreach inst [$block getInsts] {
 }
 delete_generated_clock [get_clocks {clk_div2 clk_div4}]
 
+# CLOCK FANOUT
+# Ahead of the padding, so that the padded means include the added stages.
+source [file join $::env(FLOW_DIR) clock_fanout.tcl]
+set fanout_roots [list $root_net]
+foreach name $all_copies {
+  lappend fanout_roots [[[$block findInst $name] findITerm GCLK] getNet]
+}
+set fanout_buffers [split_clock_fanout $fanout_roots]
+estimate_parasitics -placement
+puts "clock fanout: $fanout_buffers buffers added, $::clock_dummies_removed dummy loads removed"
+
 # CLK_CORE ROOT DELAY
 # Delay cells go between the root mux and the builder's root buffers, ahead of the divider gates joining the root.
 set core_sinks [tree_sinks $root_net $all_copies]
@@ -201,7 +215,7 @@ set moved 0
 dict for {leaf pins} $crossing {
   set pins [dict keys $pins]
   set shortfall [expr {$late_tap_target - [mean_arrival $pins]}]
-  if {$shortfall < 2 * $::tolerance} continue
+  if {$shortfall < $::tolerance} continue
   set cell [expr {$shortfall > 0.45 ? "sg13g2_dlygate4sd3_1" : $shortfall > 0.3 ? "sg13g2_dlygate4sd2_1" : $shortfall > 0.18 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
   set location [lmap coordinate [[$block findInst [file dirname [lindex $pins 0]]] getLocation] {ord::dbu_to_microns $coordinate}]
   insert_buffer -net $leaf -load_pins [pin_objects $pins] -buffer_cell $cell -location $location -buffer_name late_tap -net_name late_tap
@@ -224,6 +238,11 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# CLOCK FANOUT, AFTER THE TREE HOOKS
+foreach miss [clock_fanout_misses [list $root_net]] {
+  puts "clock fanout: still over the limit: $miss"
+}
 
 # SUPPLIES
 # Tree, reset and repair buffers join the supply nets here rather than at the final stage, so that the floorplan

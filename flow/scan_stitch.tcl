@@ -1,12 +1,15 @@
 # SCAN CHAINS
 # Every scan flop goes into one of eight chains from scan_in[i] to scan_out[i]. The flops are cut into eight slices
 # of equal count from west to east, and each slice is ordered by clock net and then in a serpentine over 20 um bands,
-# so that a chain changes clock branch as seldom as possible. No chain may end on the first stage of a synchronizer.
+# so that a chain changes clock branch as seldom as possible, and each change gets a lock-up latch. No chain may end
+# on the first stage of a synchronizer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set band [expr {round(20.0 * $dbu)}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
@@ -148,6 +151,29 @@ foreach chain $chains {
         [$inst findITerm $pin] disconnect
       }
     }
+    # LOCK-UP LATCH
+    # Where the chain passes to another clock net, a latch that is open while the launching clock is low holds the
+    # bit for half a shift cycle, so that the branches' insertion delays may differ by up to that much.
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set name scan_lockup_${index}_$crossings
+      set latch [odb::dbInst_create $block $latch_master $name]
+      $latch setLocation {*}[$inst getLocation]
+      $latch setPlacementStatus PLACED
+      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+      $tie setLocation {*}[$inst getLocation]
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block ${name}_reset_n]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [$block findNet $previous_clock]
+      [$latch findITerm D] connect $previous
+      set previous [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $previous
+      incr crossings
+      puts $report "chain $index: lock-up latch $name before [$inst getName] ($previous_clock to $clock)"
+    }
+    set previous_clock $clock
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $enable_net
     set q [$inst findITerm Q]
@@ -155,12 +181,6 @@ foreach chain $chains {
       $q connect [odb::dbNet_create $block scan_q_[$inst getId]]
     }
     set previous [$q getNet]
-    set clock [[[$inst findITerm CLK] getNet] getName]
-    if {$previous_clock ne "" && $clock ne $previous_clock} {
-      incr crossings
-      puts $report "chain $index: lock-up latch needed before [$inst getName] ($previous_clock to $clock)"
-    }
-    set previous_clock $clock
   }
 
   # Output: the RTL ties scan_out low. A buffer that buffer_ports put behind the tie is reused, else one is added.
@@ -182,7 +202,7 @@ foreach chain $chains {
   }
   [$buffer findITerm A] connect $previous
 
-  puts $report "chain $index: [llength $chain] flops, $crossings clock-branch changes, first [[lindex $chain 0] getName], last [[lindex $chain end] getName]"
+  puts $report "chain $index: [llength $chain] flops, $crossings lock-up latches, first [[lindex $chain 0] getName], last [[lindex $chain end] getName]"
   incr index
 }
 close $report

@@ -1,0 +1,113 @@
+# ECO ON THE ROUTED DATABASE
+# Reads the detailed router's database (5_2_route_drt.odb), extracts it, and mends what is left at the slow and the
+# fast corner: slew, capacitance and fanout, then hold and setup, then antennas. Only nets whose pins changed lose
+# their wires, and the router routes them again. The result is 5_2_route.odb, which the fill step reads. With nothing
+# to mend, the database passes through unchanged. Run by 'make eco' through ORFS's run target.
+source $::env(SCRIPTS_DIR)/load.tcl
+# 5_1_grt.sdc holds the constraints as post_cts.tcl read them with the tree built. Reading func.sdc again here made
+# the fanout count crash (sta::CheckFanouts).
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+# The flow leaves scan_en free so that shift paths get hold repair; sign-off holds it constant in both modes, so its
+# own paths to the scan enable pins are not timed here.
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set hold_margin 0.05
+set report_file [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
+
+# Both corners get the nominal extraction. Hold under 0.02 ns starts a round, which repairs to 0.05 ns, to cover the
+# fast corner's smaller RC.
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+  }
+}
+
+# report_check_types goes first: the violation counts crashed in a session that had not run it.
+proc summary {label} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay min -corner fast -group_path_count 5 -format end
+  report_checks -path_delay max -corner slow -group_path_count 5 -format end
+  set line [format "%s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d, antenna nets %d" $label \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count] [check_antennas]]
+  puts $line
+  puts $::report_file $line
+  flush $::report_file
+}
+
+# Each net's pins with their cell and place, to find the nets that an edit touched.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+    }]]
+  }
+  return $pins
+}
+
+proc route_changed {before} {
+  set block [ord::get_db_block]
+  set after [net_pins]
+  set changed 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  puts $::report_file "rerouted nets: $changed"
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 30 -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$arguments
+  return $changed
+}
+
+extract
+summary "routed"
+
+# TIMING AND ELECTRICAL
+# Fanout is reported but starts no repair: the antenna diodes count as loads here and not at sign-off.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical > 0 || [worst_slack -min] < 0.02 || [worst_slack -max] < 0} {
+  set before [net_pins]
+  global_route -start_incremental
+  if {$electrical > 0} {
+    repair_design -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  global_connect
+  route_changed $before
+  extract
+  summary "after the timing round"
+}
+
+# ANTENNAS
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+  set before [net_pins]
+  global_route -start_incremental
+  repair_antennas -iterations 1 -ratio_margin 10
+  check_placement -verbose
+  global_route -end_incremental
+  global_connect
+  route_changed $before
+  extract
+  summary "after antenna round $round"
+}
+
+close $report_file
+write_db $::env(RESULTS_DIR)/5_2_route.odb
