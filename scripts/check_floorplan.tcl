@@ -196,7 +196,8 @@ foreach inst [$block getInsts] {
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && [$master findMTerm SCD] eq "NULL" && [$master findMTerm GCLK] eq "NULL" && [$master findMTerm D] ne "NULL"} {
+  # Lock-up latches (GATE_N) are not flops.
+  if {[$master isSequential] && [$master findMTerm SCD] eq "NULL" && [$master findMTerm GCLK] eq "NULL" && [$master findMTerm GATE_N] eq "NULL" && [$master findMTerm D] ne "NULL"} {
     incr plain_flops
   }
 }
@@ -228,9 +229,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
     result 0 scan_chain_$index "no scan_out\[$index\] port"
     continue
   }
-  # Walk back from scan_out through buffers, hold delay cells and scan flops to scan_in.
+  # Walk back from scan_out through buffers, hold delay cells, lock-up latches and scan flops to scan_in.
   set net [$bterm getNet]
   set length 0
+  set lockups 0
   set last ""
   set start ""
   while {1} {
@@ -250,6 +252,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
       set net [[$inst findITerm SCD] getNet]
     } elseif {[$inst findITerm A] ne "NULL" && [regexp {buf|dlygate} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[$inst findITerm GATE_N] ne "NULL" && [string match scan_lockup_* [$inst getName]]} {
+      incr lockups
+      set net [[$inst findITerm D] getNet]
     } else {
       set start "[$inst getName] ([[$inst getMaster] getName])"
       break
@@ -264,7 +269,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     foreach iterm [[[$last findITerm Q] getNet] getITerms] { if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "D"} { incr loads } }
     set ends_on_first_stage [expr {$data ne "NULL" && $data in $reached && $loads == 1}]
   }
-  result [expr {$ok && !$ends_on_first_stage}] scan_chain_$index "$length flops from $start[expr {$ends_on_first_stage ? ", ends on a synchronizer first stage [$last getName]" : ""}]"
+  result [expr {$ok && !$ends_on_first_stage}] scan_chain_$index "$length flops and $lockups lock-up latches from $start[expr {$ends_on_first_stage ? ", ends on a synchronizer first stage [$last getName]" : ""}]"
   lappend lengths $length
 }
 set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
