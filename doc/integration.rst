@@ -65,7 +65,8 @@ the neighbours on the same root. Skew is held to 0.6 ns within a domain and
 The divided clocks are not ports. phase_div2 and phase_div4 give their phase
 at the boundary. Each is high in the clk_core cycle that ends on a rising
 edge of its divided clock, so the chip can compare our divider with a
-neighbour's.
+neighbour's. Both leave the block straight from a clk_core register of their
+own, placed by the north pins.
 
 sync_strobe
 ~~~~~~~~~~~

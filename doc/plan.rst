@@ -97,7 +97,9 @@ can stop a divided clock or move its phase, and a strobe during the start-up
 reset is never lost. The strobe loads the counter so that edge S + 2 is the
 first common divided edge, as :doc:`interface` defines. Every core-side use
 of the phase reads this one counter, and phase_div2 and phase_div4 show it at
-the boundary.
+the boundary. The two ports have registers of their own, which repeat the
+counter's phase: shared with the gate enables, the combinational outputs
+missed their 5.7 ns budget by 0.81 ns after the clock tree in run r06.
 
 scan_clk enters through one clock mux right after the clk_core port. In
 shift the mux selects scan_clk and test_mode holds both divider gates open.
@@ -399,8 +401,12 @@ Scan and clock gating
 * Every flop is scanned, in eight chains of about equal length stitched by
   location. Chain lengths follow from the flop count at synthesis.
 * No chain ends on the first stage of a synchronizer.
-* Lock-up latches are placed where a chain passes from one clock branch to
-  another.
+* Lock-up latches are placed where a chain passes from one clock net to
+  another (at the flow's global placement, before the tree is built). Each is
+  an sg13g2_dllrq_1 with its reset tied high, open while the launching clock
+  is low, so the two branches may differ by up to half a shift cycle. The
+  chains are ordered by clock net within each slice to keep them few: 193 in
+  run r07.
 * Clock gates are wrappers around sg13g2_slgcp_1 with scan_en as test
   enable. They gate each context entry, the modcod table and the answer
   queue on their write enables, and the datapath stages on frame activity.

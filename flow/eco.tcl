@@ -65,12 +65,12 @@ proc route_changed {before} {
     incr changed
   }
   puts $::report_file "rerouted nets: $changed"
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 30 -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend arguments -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$arguments
+  reroute
   return $changed
+}
+
+proc reroute {} {
+  reroute
 }
 
 extract
@@ -107,6 +107,45 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   route_changed $before
   extract
   summary "after antenna round $round"
+}
+
+# ROUTING
+# Nets that the router's checker still marks lose their wires and are routed again, at most twice. In run r07 the
+# router stopped its own iterations with 17 spacing markers, mostly beside the non-default-rule clock nets.
+proc marked_nets {file} {
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "ECO: net $name in $file is not in the database"
+      }
+      if {[$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set marker_file $::env(REPORTS_DIR)/5_2_eco_drc_$round.rpt
+  drt::check_drc -output_file $marker_file
+  set nets [marked_nets $marker_file]
+  puts $report_file "routing round $round: [llength $nets] nets with markers"
+  if {[llength $nets] == 0} break
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  reroute
 }
 
 close $report_file
