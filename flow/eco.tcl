@@ -70,7 +70,11 @@ proc route_changed {before} {
 }
 
 proc reroute {} {
-  reroute
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 10 -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$arguments
 }
 
 extract
