@@ -26,7 +26,7 @@ PLACE_INPUTS = $(CONFIG)
 CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl \
 	flow/reset_tree.tcl flow/clock_fanout.tcl
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl flow/antennas.tcl
-ECO_INPUTS = $(CONFIG) flow/eco.tcl
+ECO_INPUTS = $(CONFIG) flow/eco.tcl flow/eco_extract.tcl
 FINAL_INPUTS = $(CONFIG)
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed. ORFS's own

@@ -16,13 +16,15 @@ set hold_margin 0.05
 set report_file [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
 
 # Both corners get the nominal extraction. Hold under 0.02 ns starts a round, which repairs to 0.05 ns, to cover the
-# fast corner's smaller RC.
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# fast corner's smaller RC. The extraction runs in a session of its own (flow/eco_extract.tcl) on a database written
+# for it, so that this session's wires are never rewritten.
+proc extract {odb_file} {
+  set ::env(ECO_ODB) $odb_file
+  set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_eco.spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [file join $::env(FLOW_DIR) eco_extract.tcl] \
+    >@ stdout 2>@ stderr
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
 
@@ -77,7 +79,7 @@ proc reroute {} {
   detailed_route {*}$arguments
 }
 
-extract
+extract $::env(RESULTS_DIR)/5_2_route_drt.odb
 summary "routed"
 
 # TIMING AND ELECTRICAL
@@ -96,7 +98,8 @@ if {$electrical > 0 || [worst_slack -min] < 0.02 || [worst_slack -max] < 0} {
   global_route -end_incremental
   global_connect
   route_changed $before
-  extract
+  write_db $::env(RESULTS_DIR)/5_2_eco_timing.odb
+  extract $::env(RESULTS_DIR)/5_2_eco_timing.odb
   summary "after the timing round"
 }
 
@@ -109,8 +112,7 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   global_route -end_incremental
   global_connect
   route_changed $before
-  extract
-  summary "after antenna round $round"
+  summary "after antenna round $round (timing from the last extraction)"
 }
 
 # ROUTING

@@ -1,0 +1,6 @@
+# Extraction for the ECO stage, in a session of its own: extract_parasitics rewrites the wires that it reads, and the
+# detailed router then refused 52 of them in the same session as non-orthogonal (DRT-1010, run r07).
+read_db $::env(ECO_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
