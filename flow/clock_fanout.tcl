@@ -78,7 +78,7 @@ proc split_clock_fanout {root_nets} {
           [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
         set pins [concat {*}[lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
         insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell -location $location \
-          -buffer_name clock_fanout -net_name clock_fanout
+          -buffer_name clock_fanout -net_name clock_fanout_net
         incr count
       }
       puts "clock fanout: [$net getName] had [llength $loads] loads, now [llength $groups] buffers of $cell"

@@ -77,6 +77,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # REPORTS

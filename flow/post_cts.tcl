@@ -76,7 +76,7 @@ proc pad_to_target {net_name load_pins sinks target location name} {
     foreach cell $::delay_cells {
       if {$inserted eq ""} {
         set inserted [insert_buffer -net $net_name -load_pins $load_pins -buffer_cell $cell -location $location \
-          -buffer_name ${name}_delay -net_name ${name}_delay]
+          -buffer_name ${name}_delay -net_name ${name}_delay_net]
       } else {
         replace_cell [get_cells $inserted] $cell
       }
@@ -148,7 +148,7 @@ dict for {clock_name copies} $divider_copies {
     estimate_parasitics -placement
     set gate_clock [get_pins $name/CLK]
     insert_buffer -net [$root_net getName] -load_pins $gate_clock -buffer_cell sg13g2_buf_4 -location $root_location \
-      -buffer_name ${clock_name}_root -net_name ${clock_name}_root
+      -buffer_name ${clock_name}_root -net_name ${clock_name}_root_net
     set gate_location [lmap coordinate [$gate getLocation] {ord::dbu_to_microns $coordinate}]
     set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
     pad_to_target [get_full_name [get_nets -of_objects $gate_clock]] $gate_clock $sinks $divided_target $gate_location $clock_name
@@ -156,11 +156,14 @@ dict for {clock_name copies} $divider_copies {
 }
 dict for {net_name names} $detached_sinks {
   set gate [[[$block findNet $net_name] getFirstOutput] getInst]
-  set copy [odb::dbInst_create $block [$gate getMaster] far_[$gate getName]]
+  # The copy's names have no '/', which a SPEF reader takes for a level of hierarchy (run r07 lost the far net's
+  # parasitics so).
+  set far_name far_[string map {/ _} $net_name]
+  set copy [odb::dbInst_create $block [$gate getMaster] $far_name]
   foreach term {GATE SCE} {
     [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
   }
-  set far_net [odb::dbNet_create $block far_$net_name]
+  set far_net [odb::dbNet_create $block ${far_name}_net]
   [$copy findITerm GCLK] connect $far_net
   set pins {}
   set xs {}
@@ -179,9 +182,9 @@ dict for {net_name names} $detached_sinks {
   estimate_parasitics -placement
   set copy_clock [get_pins [$copy getName]/CLK]
   insert_buffer -net [$root_net getName] -load_pins $copy_clock -buffer_cell sg13g2_buf_4 -location $root_location \
-    -buffer_name far_root -net_name far_root
+    -buffer_name far_root -net_name far_root_net
   set location [lmap coordinate [$copy getLocation] {ord::dbu_to_microns $coordinate}]
-  pad_to_target [get_full_name [get_nets -of_objects $copy_clock]] $copy_clock $pins $divided_target $location far_$net_name
+  pad_to_target [get_full_name [get_nets -of_objects $copy_clock]] $copy_clock $pins $divided_target $location $far_name
   lappend all_copies [$copy getName]
 }
 
@@ -218,7 +221,7 @@ dict for {leaf pins} $crossing {
   if {$shortfall < $::tolerance} continue
   set cell [expr {$shortfall > 0.45 ? "sg13g2_dlygate4sd3_1" : $shortfall > 0.3 ? "sg13g2_dlygate4sd2_1" : $shortfall > 0.18 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
   set location [lmap coordinate [[$block findInst [file dirname [lindex $pins 0]]] getLocation] {ord::dbu_to_microns $coordinate}]
-  insert_buffer -net $leaf -load_pins [pin_objects $pins] -buffer_cell $cell -location $location -buffer_name late_tap -net_name late_tap
+  insert_buffer -net $leaf -load_pins [pin_objects $pins] -buffer_cell $cell -location $location -buffer_name late_tap -net_name late_tap_net
   incr moved [llength $pins]
 }
 estimate_parasitics -placement
