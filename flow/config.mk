@@ -57,6 +57,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Repeaters every 250 um put the clk_core mean at 2.7 ns with the skew under 0.6 ns. At 100 um the mean was 3.2 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
+# No non-default rule on the tree's root nets: in run r07 the detailed router's last markers all lay beside the
+# doubly spaced roots of the 32 modcod-table gates, in the dense west end of the channel. CTS_ARGS replaces the flow's
+# own arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_dividers.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -75,6 +80,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router stops after ten iterations, the first of its stubborn-tile rounds. In run r07 it held 17 markers from
+# the seventh iteration on, and its tenth took over 12 minutes; the ECO stage reroutes the nets that are still marked.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
