@@ -84,8 +84,12 @@ summary "routed"
 
 # TIMING AND ELECTRICAL
 # Fanout is reported but starts no repair: the antenna diodes count as loads here and not at sign-off.
+# The round runs only with ECO_TIMING=1. As it stands it made both runs worse: setup went from -0.005 to -0.117 ns
+# (run r07) and from +0.394 to -0.480 ns (run r08), and slew misses from 30 to 49 and from 16 to 60, since the new
+# buffers were legalized up to 500 sites away and the nets around them rerouted.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$electrical > 0 || [worst_slack -min] < 0.02 || [worst_slack -max] < 0} {
+set timing_round [expr {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) == 1}]
+if {$timing_round && ($electrical > 0 || [worst_slack -min] < 0.02 || [worst_slack -max] < 0)} {
   set before [net_pins]
   global_route -start_incremental
   if {$electrical > 0} {
