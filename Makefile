@@ -27,7 +27,7 @@ CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_divide
 	flow/reset_tree.tcl flow/clock_fanout.tcl
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl flow/antennas.tcl
 ECO_INPUTS = $(CONFIG) flow/eco.tcl flow/eco_extract.tcl
-FINAL_INPUTS = $(CONFIG) flow/final_names.tcl
+FINAL_INPUTS = $(CONFIG) flow/pre_final.tcl flow/final_supply.tcl flow/final_names.tcl
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed. ORFS's own
 # make goes by file dates, so its do- targets are called directly.

@@ -85,7 +85,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # FINISHING
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # REPORTS
