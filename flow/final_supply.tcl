@@ -7,7 +7,7 @@
 # the cuts stops the flow. (The strap offsets are the cause; see doc/plan.rst.)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set supply_margin [ord::microns_to_dbu 1.0]
+set ::supply_margin [ord::microns_to_dbu 1.0]
 
 proc overlaps {a b} {
   expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
@@ -32,7 +32,7 @@ proc supply_shapes {net} {
 }
 
 proc cut_straps {net other} {
-  global supply_margin
+
   set others {}
   foreach shape [supply_shapes $other] {
     dict lappend others [lindex $shape 0] [lindex $shape 1]
@@ -49,9 +49,9 @@ proc cut_straps {net other} {
       foreach shape [dict get $others [$layer getName]] {
         if {![overlaps $strap $shape]} continue
         if {$horizontal} {
-          lappend gaps [list [expr {[lindex $shape 0] - $supply_margin}] [expr {[lindex $shape 2] + $supply_margin}]]
+          lappend gaps [list [expr {[lindex $shape 0] - $::supply_margin}] [expr {[lindex $shape 2] + $::supply_margin}]]
         } else {
-          lappend gaps [list [expr {[lindex $shape 1] - $supply_margin}] [expr {[lindex $shape 3] + $supply_margin}]]
+          lappend gaps [list [expr {[lindex $shape 1] - $::supply_margin}] [expr {[lindex $shape 3] + $::supply_margin}]]
         }
       }
       if {[llength $gaps] == 0} continue
