@@ -13,36 +13,45 @@ proc overlaps {a b} {
   expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
 
-# {layer {x0 y0 x1 y1}} for each metal shape of a net's special wires, via enclosures included.
+# Rectangles {x0 y0 x1 y1} of each metal shape of a net's special wires, by layer name, via enclosures included.
 proc supply_shapes {net} {
   set shapes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if {[$box isVia]} {
         set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
         foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-          lappend shapes [list [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+          dict lappend shapes [$layer getName] $rect
         }
       } else {
-        lappend shapes [list [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        dict lappend shapes [[$box getTechLayer] getName] $rect
       }
     }
   }
   return $shapes
 }
 
-proc cut_straps {net other} {
-
-  set others {}
-  foreach shape [supply_shapes $other] {
-    dict lappend others [lindex $shape 0] [lindex $shape 1]
-  }
-  set cuts 0
+# {swire box} for each strap of a net.
+proc straps {net} {
+  set result {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
-      set layer [$box getTechLayer]
-      if {![dict exists $others [$layer getName]]} continue
+      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} {
+        lappend result [list $swire $box]
+      }
+    }
+  }
+  return $result
+}
+
+proc cut_straps {net other} {
+  set others [supply_shapes $other]
+  set cuts 0
+  foreach item [straps $net] {
+    lassign $item swire box
+    set layer [$box getTechLayer]
+    if {[dict exists $others [$layer getName]]} {
       set strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       set horizontal [expr {[$box getDX] >= [$box getDY]}]
       set gaps {}
@@ -90,21 +99,16 @@ set cuts [expr {[cut_straps $vss $vdd] + [cut_straps $vdd $vss]}]
 
 # What is left: any shape of one supply inside a strap of the other on the same layer.
 proc strap_overlaps {net other} {
-  set shapes {}
-  foreach shape [supply_shapes $net] {
-    dict lappend shapes [lindex $shape 0] [lindex $shape 1]
-  }
+  set shapes [supply_shapes $net]
   set count 0
-  foreach swire [$other getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
-      set layer [[$box getTechLayer] getName]
-      if {![dict exists $shapes $layer]} continue
-      set strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      foreach rect [dict get $shapes $layer] {
-        if {[overlaps $rect $strap]} {
-          incr count
-        }
+  foreach item [straps $other] {
+    set box [lindex $item 1]
+    set layer [[$box getTechLayer] getName]
+    if {![dict exists $shapes $layer]} continue
+    set strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach rect [dict get $shapes $layer] {
+      if {[overlaps $rect $strap]} {
+        incr count
       }
     }
   }
