@@ -310,6 +310,22 @@ tree that is 51.5% by our count and 82.6% with the macros (run r05, build
 e2). The outline is fixed again from the measured cell area after routing
 at RTL freeze.
 
+RTL freeze (from commit a7d62c3): after routing, run r08 measures 46,066
+standard cells in 854,651 um2 without fill (buffers, antenna diodes, tie
+cells and lock-up latches included), 51.8% of the core less the macros and
+82.7% with them. At 52% and 1.5 to 1 the core would be 2,624.64 x 1,750.14
+um (5,468 sites by 463 rows, 4.59 mm2; die 2,644.80 x 1,772.82 um with the
+present margins of 10.08 and 11.34 um). The present core, 2,600.64 x
+1,769.04 um, has 0.2% more area than that; it stays, since its lower ratio
+gives the channel the added height that routing needed.
+
+The Metal5 straps of the grid are 37.8 um (ten rows) apart, so each VSS strap
+lies over a VDD rail, and the core grid's VDD stacks to TopMetal1 pass
+through it. The final stage cuts the straps around those stacks
+(flow/final_supply.tcl). The lasting fix is to put the straps an odd number
+of rows apart, for example 41.58 um, with each strap over a rail of its
+own supply; it needs a new floorplan and is listed in signoff/pending.
+
 Both utilization figures are reported by our own script. Sign-off's
 utilisation_pct is the second:
 

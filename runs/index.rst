@@ -79,3 +79,23 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - 76 (unfinished round)
      - 842,417 (82% with macros)
      - :doc:`r06_second_route_attempt`
+   * - r07
+     - cea8362 to detailed route, c8f5a7c for the ECO and final stages
+     - GDS (no sign-off run)
+     - -0.117 after the ECO timing round (-0.005 before), nominal extraction
+     - not read
+     - +0.051 after the ECO (-0.092 before)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`r07_first_full_pass`
+   * - r08
+     - b44c699, final stage of a7d62c3
+     - GDS, whole sign-off run in both modes
+     - -0.413 (sign-off, 17 endpoints)
+     - -2.802 (sign-off)
+     - -0.064 (sign-off, one SRAM address pin)
+     - 0
+     - see record
+     - 854,651 (51.8%; 82.7% with macros)
+     - :doc:`r08_signed_off_pass`

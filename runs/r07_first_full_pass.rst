@@ -76,3 +76,12 @@ The fanout count at the routed database includes the antenna diodes, which
 sign-off leaves out. The timing round mended hold but made setup and slew
 worse, since the new buffers were legalized up to 500 sites away; it is off
 from run r08 on.
+
+Final stage
+-----------
+
+The final stage ran with the net renaming of commit 00942d9 and wrote
+``6_final.odb`` and ``6_final.gds``. No sign-off run was made on them: run
+r08, from the same RTL with a faster detailed route and without the ECO
+timing round, had better setup at its routed database (+0.394 ns against
+-0.005 ns) and took the whole sign-off run.

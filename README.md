@@ -9,46 +9,84 @@ LDPC/BCH decoder as 100-bit beats of 20 LLRs. It is one flat block in IHP
 SG13G2 at clk_core = 87.5 MHz, with clk_div2 and clk_div4 divided on the
 block and scan_clk for scan shift.
 
-![Placed design, run r03](runs/r03_place.png)
+![Routed design, run r08](runs/r08_final.png)
 
-The picture is the placed design of run r03: two rows of three macros facing
+The picture is the routed design of run r08: two rows of three macros facing
 the west-to-east channel that holds the logic, with the Metal5 and TopMetal1
-grid over them.
+grid over them. (The picture shows cells and the grid, not the signal wires.)
 
 ## Status
 
-The block is placed and globally routed, not yet detail-routed, and **not
-signed off**. The figures below come from commit 61111c1 (the RTL of
-59fddf4, the flow of 84f7e3d) and the runs named beside them.
+The block is routed, streamed to GDS and has had its first whole
+`signoff run` in both modes (run r08). It is **not signed off**: the misses
+below stand in signoff/pending. RTL freeze is declared (below). The figures
+come from run r08 (flow of commit b44c699, final stage of commit a7d62c3 and
+its successor) and the runs named beside them; runs/ holds the records.
 
 | Target (specification) | Measured | Where |
 |---|---|---|
-| clk_core 87.5 MHz, setup at the slow corner with 5% OCV | WNS 0.00 ns, worst slack +0.03 ns at global route, after the tree | run r06 |
-| Hold at the fast corner | -0.47 ns at global route, on a scan shift path | run r06, open |
-| Input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4 | in constraints/func.sdc, held to the limits by `signoff --early`; not timed after routing | CI |
-| Latency at most 28 cycles, the same for every frame | 24 from the aligned clk_div4 edge on every frame, at most 26 from the capture edge | `signoff --only bench` |
-| Throughput up to 80 Msym/s | 87.5 Msym/s sustained over three normal 32APSK frames | `signoff --only bench` |
-| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided) | 2.782, 3.290 and 3.326 ns (clk_div4 outside our 0.1 ns band) | run r06, clock report |
-| Skew 0.6 ns in a domain, 0.5 ns at crossings | 0.435 / 0.075 / 0.129 ns in the domains; 0.511 and 0.514 ns at the crossings | run r06, open |
-| Utilization 52% (cells over core less macros), 1.5:1 | 51.5% after the tree (82.6% with macros), core 2600.64 x 1769.04 um, 1.47:1 | run r05 |
-| Pins west, east and north | all 209 signal pins on their edges | floorplan check, CI |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | settings and placed database hold it | floorplan check, CI |
-| Static IR drop within 2% per rail | not run | open |
-| About 31,000 cells | 36,206 at CONTEXT_DEPTH 8, the nearest of the allowed depths | run r03 |
+| clk_core 87.5 MHz, setup at the slow corner with 5% OCV | -0.413 ns, 17 of 14,164 endpoints (clock-gate enables of the modcod table) | r08 sign-off, open |
+| Hold at every corner, both modes | -0.061 to -0.067 ns at one SRAM address pin (sram_b2 A_ADDR[7]) | r08 sign-off, open |
+| Slew and capacitance within Liberty's limits | 62 pins over the slew limit at the slow corner (worst 3.42 ns against 2.51), 35 over capacitance | r08 sign-off, open |
+| Input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4 | held to the limits by the sdc check; no port path among the misses | r08 sign-off |
+| Latency at most 28 cycles, the same for every frame | 24 from the aligned clk_div4 edge on every frame, at most 26 from the capture edge | bench |
+| Throughput up to 80 Msym/s | 87.5 Msym/s sustained over three normal 32APSK frames | bench |
+| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided) | 2.779, 3.215 and 3.186 ns | r08, own clock report |
+| Skew 0.6 ns in a domain, 0.5 ns at crossings | 0.597 / 0.075 / 0.090 ns in the domains; 0.258 and 0.200 ns at the crossings | r08, own clock report |
+| Clock slew | 68 of 6,961 clock pins over 150 ps at the typical corner (worst 264 ps, a lock-up latch) | r08 sign-off, open |
+| Utilization 52% (cells over core less macros), 1.5:1 | 51.8% after routing (82.7% with macros), core 2600.64 x 1769.04 um, 1.47:1 | r08 |
+| Pins west, east and north | all signal pins on their edges | floorplan check |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held | floorplan check, sign-off routing |
+| About 31,000 cells | 36,360 synthesized at CONTEXT_DEPTH 8, the nearest of the allowed depths | r08 sign-off (size) |
+
+Whole `signoff run signoff/carthage_dil.toml` on run r08's database and GDS,
+both modes, every corner (`--out` of its own; the summary is in
+runs/r08_signed_off_pass.rst):
+
+* Pass: lock, design, size, bench, coverage, mutants, gatesim (synthesized
+  and final netlists), equiv, rtl, structure, placement, macros, grid,
+  routing, antenna, power, ir, lvs, corners, parasitics, sdc, constrained,
+  exceptions. frozen, rebuilt and levels have nothing to judge here.
+* Fail, each in signoff/pending with its figure: slack (setup -0.413 ns on
+  17 clock-gate enables; hold -0.061 to -0.067 ns on one SRAM address pin),
+  electrical (slew and capacitance on long routed nets), clocks (slew at the
+  typical corner on 68 clock pins, lock-up latches worst).
+* crossings failed in that run on an entry for shift mode, which signoff
+  does not search; with the entry removed, `--only crossings` on the same
+  layout passes.
+* DRC_RESULT_PLACEHOLDER
+
+Our own checks on the same database all pass: the floorplan check, the scan
+shift through all eight chains, the clock report and the four-state run.
 
 Closed: the specification and interface (doc/), the reference model and its
 cases, the full RTL, the testbench (12 runs pass), coverage (lines 99.2%,
 branches 98.4%), mutants (26 of 30 and 18 of 20), both mode SDCs, the
-floorplan, grid, pins and scan chains, placement within the period, and a
-global route without overflow.
+floorplan, grid, pins, scan chains with lock-up latches, the clock trees
+(insertion, skew and crossing skew within the plan), routing with no marker,
+the GDS, LVS, IR drop and power. The mutants that survive, and why no test
+at the ports reaches them, are listed in doc/plan.rst.
 
-Open, and listed in signoff/pending: the clock tree's clk_div4 mean and
-crossing skews, detailed routing (run r06 stopped in its antenna round),
-the GDS, the whole `signoff run`, IR drop, the hand-off views, hold on the
-shift paths, fanout on the first buffer of small gated trees, the
-phase_div4 output budget, and lock-up latches. RTL freeze is not declared.
-The mutants that survive, and why no test at the ports reaches them, are
-listed in doc/plan.rst.
+Open, and listed in signoff/pending: setup on the modcod table's gate
+enables, hold at one SRAM address pin, slew and capacitance on long routed
+nets, clock slew at the lock-up latches, the Metal5 strap offsets (the final
+stage cuts the straps around the other supply's stacks for now), the ECO
+stage's timing round, which is off since it made timing worse, and a run of
+`make` from a clean checkout at the present commit to the end.
+
+## RTL freeze
+
+RTL freeze is declared from commit a7d62c3 on. From here an RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
+Measured after routing (run r08, `6_final.odb`, without fill): 46,066
+standard cells (buffers, antenna diodes and lock-up latches included) in
+854,651 um2; six macros in 2,949,802 um2; core 4,600,636 um2. Utilization is
+51.8% of the core less the macros, and 82.7% with them. At 52% of the free
+area and 1.5 to 1, longer west to east, the core would be 2624.64 x 1750.14
+um (5,468 sites by 463 rows; die 2644.80 x 1772.82 um with the present
+margins). The block keeps its present outline, core 2600.64 x 1769.04 um
+(1.47 to 1, 51.8%), within 0.2% of that area: the lower ratio puts the
+added area into the channel (doc/plan.rst, Outline).
 
 ## Tools
 
@@ -68,11 +106,17 @@ lock,design,bench,coverage,mutants`, the four-state check, the flow through
 global placement with the floorplan check, `signoff run --early` on the
 placed database, and the scan shift check. It takes about 8 minutes.
 
-Other targets: `synth`, `floorplan`, `global_place`, `place`, `cts`,
-`route`, `final` (each saves its database under `build/flow/results` and is
-redone only when the content of its inputs changes), `check-floorplan`,
-`fourstate`, `scan-shift`, `picture`. `python3 model/make_cases.py`
-regenerates `tests/cases/`.
+`make` with no target builds the GDS. The stages are `synth`, `floorplan`,
+`global_place`, `place`, `cts`, `route`, `eco` (flow/eco.tcl on the router's
+database: antenna and marker rounds; its timing round runs only with
+ECO_TIMING=1) and `final` (each saves its database under
+`build/flow/results` and is redone only when the content of its inputs,
+flow/config.mk among them, changes). `make signoff` builds the GDS, runs our
+own checks on it and then the whole `signoff run`. Other targets:
+`check-floorplan`, `clock-report`, `fourstate`, `scan-shift`, `picture`,
+`flow-run SCRIPT=...` (a script of one's own in ORFS's environment).
+`python3 model/make_cases.py` regenerates `tests/cases/`. A whole
+`signoff run` takes about an hour on this machine, most of it in DRC.
 
 ## Layout of the repository
 
