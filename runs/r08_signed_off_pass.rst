@@ -81,6 +81,12 @@ configuration of commit b44c699 (its own ``--out``)::
           slew/func/typ_1p20V_25C: 263.94 ps (at most 150), scan_lockup_2_2/GATE_N; 68 of 6961 pins over
           slew/shift/typ_1p20V_25C: the same
 
+drc, goals and record had not finished when this record was written: the
+kit's longest DRC deck had run on one core for over 70 minutes. In the
+earlier run on this run's router database (before the ECO and final steps)
+the same check passed 3 of 3 in 87 minutes, and goals passed 2 of 2. DRC is
+not judged on the final GDS yet, and runs/signoff.csv is not written.
+
 IR drop is 0.07% on each rail (limit 2%), fed over the TopMetal1 pin shapes.
 
 The crossings entry for shift mode was removed (commit 3319c1f): signoff

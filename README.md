@@ -35,6 +35,7 @@ its successor) and the runs named beside them; runs/ holds the records.
 | Skew 0.6 ns in a domain, 0.5 ns at crossings | 0.597 / 0.075 / 0.090 ns in the domains; 0.258 and 0.200 ns at the crossings | r08, own clock report |
 | Clock slew | 68 of 6,961 clock pins over 150 ps at the typical corner (worst 264 ps, a lock-up latch) | r08 sign-off, open |
 | Utilization 52% (cells over core less macros), 1.5:1 | 51.8% after routing (82.7% with macros), core 2600.64 x 1769.04 um, 1.47:1 | r08 |
+| Static IR drop within 2% per rail | 0.07% on VDD and on VSS, fed over the TopMetal1 pin shapes | r08 sign-off |
 | Pins west, east and north | all signal pins on their edges | floorplan check |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held | floorplan check, sign-off routing |
 | About 31,000 cells | 36,360 synthesized at CONTEXT_DEPTH 8, the nearest of the allowed depths | r08 sign-off (size) |
@@ -54,7 +55,11 @@ runs/r08_signed_off_pass.rst):
 * crossings failed in that run on an entry for shift mode, which signoff
   does not search; with the entry removed, `--only crossings` on the same
   layout passes.
-* DRC_RESULT_PLACEHOLDER
+* drc, goals and record had not finished when this pass ended: the kit's
+  longest DRC deck runs on one core for over an hour. The same DRC passed
+  (3 of 3, 87 minutes) in an earlier sign-off run on this run's router
+  database, before the ECO and final steps; it has not been judged on the
+  final GDS. runs/signoff.csv is not written yet.
 
 Our own checks on the same database all pass: the floorplan check, the scan
 shift through all eight chains, the clock report and the four-state run.
