@@ -76,8 +76,9 @@ Open, and listed in signoff/pending: setup on the modcod table's gate
 enables, hold at one SRAM address pin, slew and capacitance on long routed
 nets, clock slew at the lock-up latches, the Metal5 strap offsets (the final
 stage cuts the straps around the other supply's stacks for now), the ECO
-stage's timing round, which is off since it made timing worse, and a run of
-`make` from a clean checkout at the present commit to the end.
+stage's timing round, which is off since it made timing worse, the DRC of
+the whole run on the final GDS, and a run of `make` from a clean checkout at
+the present commit to the end, with a sign-off run on its layout.
 
 ## RTL freeze
 
