@@ -67,8 +67,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_dividers.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
+# Run r08 lost 0.09 ns of hold at an SRAM address pin between global and detailed routing (-0.064 ns at sign-off
+# against a met margin of 0.03), and its worst setup paths were 0.41 ns short once extracted, though met at global
+# route. The margins cover that difference. Capacitance gets a margin too: the antenna diodes that come after
+# repair put five fanout buffers 20 to 24% over their 600 fF limit in run r08. (The slew limit for repair is in
+# constraints/flow.sdc.)
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.1
+export CAP_MARGIN = 25
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

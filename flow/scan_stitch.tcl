@@ -145,6 +145,7 @@ foreach chain $chains {
 
   set crossings 0
   set previous_clock ""
+  set previous_inst ""
   foreach inst $chain {
     foreach pin {SCD SCE} {
       if {[[$inst findITerm $pin] getNet] ne "NULL"} {
@@ -154,14 +155,17 @@ foreach chain $chains {
     # LOCK-UP LATCH
     # Where the chain passes to another clock net, a latch that is open while the launching clock is low holds the
     # bit for half a shift cycle, so that the branches' insertion delays may differ by up to that much.
+    # The latch is placed at the launching flop, among the other sinks of the clock net that it hangs on, so that the
+    # tree gives it a short leaf wire. In run r08 the latches stood at the capturing flop, away from their own clock
+    # net's sinks, and had the worst clock-pin slews of the block (263.9 ps at the typical corner).
     set clock [[[$inst findITerm CLK] getNet] getName]
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set name scan_lockup_${index}_$crossings
       set latch [odb::dbInst_create $block $latch_master $name]
-      $latch setLocation {*}[$inst getLocation]
+      $latch setLocation {*}[$previous_inst getLocation]
       $latch setPlacementStatus PLACED
       set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-      $tie setLocation {*}[$inst getLocation]
+      $tie setLocation {*}[$previous_inst getLocation]
       $tie setPlacementStatus PLACED
       set tie_net [odb::dbNet_create $block ${name}_reset_n]
       [$tie findITerm L_HI] connect $tie_net
@@ -174,6 +178,7 @@ foreach chain $chains {
       puts $report "chain $index: lock-up latch $name before [$inst getName] ($previous_clock to $clock)"
     }
     set previous_clock $clock
+    set previous_inst $inst
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $enable_net
     set q [$inst findITerm Q]
