@@ -108,7 +108,10 @@ if {$timing_round && ($electrical > 0 || [worst_slack -min] < 0.02 || [worst_sla
 }
 
 # ANTENNAS
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+# Up to four rounds: each repair reroutes the nets that it gave diodes, and a rerouted net can break the rule again.
+# In run r10 two rounds left one net (u_memory/column_data[160], Metal3 at a ratio of 551 against 200 at sign-off),
+# after 23 and then 3 nets had been mended.
+for {set round 1} {$round <= 4 && [check_antennas] > 0} {incr round} {
   set before [net_pins]
   global_route -start_incremental
   repair_antennas -iterations 1 -ratio_margin 10
@@ -158,5 +161,7 @@ for {set round 1} {$round <= 2} {incr round} {
   reroute
 }
 
+# What the marker rounds' rerouting left for antennas is reported, not repaired.
+puts $report_file "antenna nets at the end: [check_antennas]"
 close $report_file
 write_db $::env(RESULTS_DIR)/5_2_route.odb
