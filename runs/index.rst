@@ -99,3 +99,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - see record
      - 854,651 (51.8%; 82.7% with macros)
      - :doc:`r08_signed_off_pass`
+   * - r09
+     - f41ab84 (clean checkout, ``make``)
+     - GDS, whole sign-off run in both modes, recorded
+     - -0.565 (sign-off, 41 endpoints)
+     - -7.212 (sign-off)
+     - -0.049 (sign-off, one SRAM address pin)
+     - 0
+     - pass (sign-off drc, 3 of 3)
+     - 854,601 (51.8%; 82.7% with macros)
+     - :doc:`r09_clean_checkout_pass`

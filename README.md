@@ -9,57 +9,52 @@ LDPC/BCH decoder as 100-bit beats of 20 LLRs. It is one flat block in IHP
 SG13G2 at clk_core = 87.5 MHz, with clk_div2 and clk_div4 divided on the
 block and scan_clk for scan shift.
 
-![Routed design, run r08](runs/r08_final.png)
+![Routed design, run r09](runs/r09_final.png)
 
-The picture is the routed design of run r08: two rows of three macros facing
+The picture is the routed design of run r09: two rows of three macros facing
 the west-to-east channel that holds the logic, with the Metal5 and TopMetal1
 grid over them. (The picture shows cells and the grid, not the signal wires.)
 
 ## Status
 
-The block is routed, streamed to GDS and has had its first whole
-`signoff run` in both modes (run r08). It is **not signed off**: the misses
+The block is routed, streamed to GDS by `make` from a clean checkout, and
+has had a whole `signoff run` in both modes on that layout (run r09, commit
+f41ab84, recorded in runs/signoff.csv). It is **not signed off**: the misses
 below stand in signoff/pending. RTL freeze is declared (below). The figures
-come from run r08 (flow of commit b44c699, final stage of commit a7d62c3 and
-its successor) and the runs named beside them; runs/ holds the records.
+come from run r09 unless another run is named beside them; runs/ holds the
+records.
 
 | Target (specification) | Measured | Where |
 |---|---|---|
-| clk_core 87.5 MHz, setup at the slow corner with 5% OCV | -0.413 ns, 17 of 14,164 endpoints (clock-gate enables of the modcod table) | r08 sign-off, open |
-| Hold at every corner, both modes | -0.061 to -0.067 ns at one SRAM address pin (sram_b2 A_ADDR[7]) | r08 sign-off, open |
-| Slew and capacitance within Liberty's limits | 62 pins over the slew limit at the slow corner (worst 3.42 ns against 2.51), 35 over capacitance | r08 sign-off, open |
-| Input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4 | held to the limits by the sdc check; no port path among the misses | r08 sign-off |
+| clk_core 87.5 MHz, setup at the slow corner with 5% OCV | -0.565 ns, 41 of 14,164 endpoints (clock-gate enables of the modcod table) | r09 sign-off, open |
+| Hold at every corner, both modes | -0.034 to -0.049 ns at SRAM address pins (sram_b2 A_ADDR[7] worst) | r09 sign-off, open |
+| Slew and capacitance within Liberty's limits | 52 pins over the slew limit at the slow corner (worst 3.61 ns against 2.51), 45 over capacitance | r09 sign-off, open |
+| Input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4 | held to the limits by the sdc check; no port path among the misses | r09 sign-off |
 | Latency at most 28 cycles, the same for every frame | 24 from the aligned clk_div4 edge on every frame, at most 26 from the capture edge | bench |
 | Throughput up to 80 Msym/s | 87.5 Msym/s sustained over three normal 32APSK frames | bench |
-| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided) | 2.779, 3.215 and 3.186 ns | r08, own clock report |
-| Skew 0.6 ns in a domain, 0.5 ns at crossings | 0.597 / 0.075 / 0.090 ns in the domains; 0.258 and 0.200 ns at the crossings | r08, own clock report |
-| Clock slew | 68 of 6,961 clock pins over 150 ps at the typical corner (worst 264 ps, a lock-up latch) | r08 sign-off, open |
-| Utilization 52% (cells over core less macros), 1.5:1 | 51.8% after routing (82.7% with macros), core 2600.64 x 1769.04 um, 1.47:1 | r08 |
-| Static IR drop within 2% per rail | 0.07% on VDD and on VSS, fed over the TopMetal1 pin shapes | r08 sign-off |
+| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided) | 2.780, 3.215 and 3.188 ns | r09, own clock report |
+| Skew 0.6 ns in a domain, 0.5 ns at crossings | 0.597 / 0.075 / 0.034 ns in the domains; 0.258 and 0.200 ns at the crossings | r09, own clock report |
+| Clock slew | 69 of 6,961 clock pins over 150 ps at the typical corner (worst 269 ps, a lock-up latch) | r09 sign-off, open |
+| Utilization 52% (cells over core less macros), 1.5:1 | 51.8% after routing (82.7% with macros), core 2600.64 x 1769.04 um, 1.47:1 | r09, floorplan check |
+| Static IR drop within 2% per rail | 0.070% on VDD and 0.069% on VSS, fed over the TopMetal1 pin shapes; power 44.46 mW on the workload at typical | r09 sign-off |
 | Pins west, east and north | all signal pins on their edges | floorplan check |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held | floorplan check, sign-off routing |
-| About 31,000 cells | 36,360 synthesized at CONTEXT_DEPTH 8, the nearest of the allowed depths | r08 sign-off (size) |
+| About 31,000 cells | 36,360 synthesized at CONTEXT_DEPTH 8, the nearest of the allowed depths | r09 sign-off (size) |
 
-Whole `signoff run signoff/carthage_dil.toml` on run r08's database and GDS,
-both modes, every corner (`--out` of its own; the summary is in
-runs/r08_signed_off_pass.rst):
+Whole `signoff run signoff/carthage_dil.toml -j 8 --record` on run r09's
+database and GDS, both modes, every corner (`--out` of its own; the summary
+is in runs/r09_clean_checkout_pass.rst), ending SIGNOFF OPEN:
 
 * Pass: lock, design, size, bench, coverage, mutants, gatesim (synthesized
   and final netlists), equiv, rtl, structure, placement, macros, grid,
-  routing, antenna, power, ir, lvs, corners, parasitics, sdc, constrained,
-  exceptions. frozen, rebuilt and levels have nothing to judge here.
-* Fail, each in signoff/pending with its figure: slack (setup -0.413 ns on
-  17 clock-gate enables; hold -0.061 to -0.067 ns on one SRAM address pin),
+  routing, antenna, power, ir, lvs, drc (862 KLayout rules on the final
+  GDS), corners, parasitics, crossings, sdc, constrained, exceptions, goals.
+  frozen, rebuilt, levels and faults have nothing to judge here; record
+  wrote its 15 figures to runs/signoff.csv.
+* Open, each in signoff/pending with its figure: slack (setup -0.565 ns on
+  41 clock-gate enables; hold -0.034 to -0.049 ns on SRAM address pins),
   electrical (slew and capacitance on long routed nets), clocks (slew at the
-  typical corner on 68 clock pins, lock-up latches worst).
-* crossings failed in that run on an entry for shift mode, which signoff
-  does not search; with the entry removed, `--only crossings` on the same
-  layout passes.
-* drc, goals and record had not finished when this pass ended: the kit's
-  longest DRC deck runs on one core for over an hour. The same DRC passed
-  (3 of 3, 87 minutes) in an earlier sign-off run on this run's router
-  database, before the ECO and final steps; it has not been judged on the
-  final GDS. runs/signoff.csv is not written yet.
+  typical corner on 69 clock pins, lock-up latches worst).
 
 Our own checks on the same database all pass: the floorplan check, the scan
 shift through all eight chains, the clock report and the four-state run.
@@ -69,16 +64,15 @@ cases, the full RTL, the testbench (12 runs pass), coverage (lines 99.2%,
 branches 98.4%), mutants (26 of 30 and 18 of 20), both mode SDCs, the
 floorplan, grid, pins, scan chains with lock-up latches, the clock trees
 (insertion, skew and crossing skew within the plan), routing with no marker,
-the GDS, LVS, IR drop and power. The mutants that survive, and why no test
-at the ports reaches them, are listed in doc/plan.rst.
+the GDS, DRC, LVS, IR drop and power, and `make` from a clean checkout to
+the GDS. The mutants that survive, and why no test at the ports reaches
+them, are listed in doc/plan.rst.
 
 Open, and listed in signoff/pending: setup on the modcod table's gate
-enables, hold at one SRAM address pin, slew and capacitance on long routed
+enables, hold at SRAM address pins, slew and capacitance on long routed
 nets, clock slew at the lock-up latches, the Metal5 strap offsets (the final
-stage cuts the straps around the other supply's stacks for now), the ECO
-stage's timing round, which is off since it made timing worse, the DRC of
-the whole run on the final GDS, and a run of `make` from a clean checkout at
-the present commit to the end, with a sign-off run on its layout.
+stage cuts the straps around the other supply's stacks for now), and the
+ECO stage's timing round, which is off since it made timing worse.
 
 ## RTL freeze
 
