@@ -319,12 +319,14 @@ present margins of 10.08 and 11.34 um). The present core, 2,600.64 x
 1,769.04 um, has 0.2% more area than that; it stays, since its lower ratio
 gives the channel the added height that routing needed.
 
-The Metal5 straps of the grid are 37.8 um (ten rows) apart, so each VSS strap
-lies over a VDD rail, and the core grid's VDD stacks to TopMetal1 pass
-through it. The final stage cuts the straps around those stacks
-(flow/final_supply.tcl). The lasting fix is to put the straps an odd number
-of rows apart, for example 41.58 um, with each strap over a rail of its
-own supply; it needs a new floorplan and is listed in signoff/pending.
+Up to run r08 the Metal5 straps of the grid were 37.8 um (ten rows) apart, so
+each VSS strap lay over a VDD rail, and the core grid's VDD stacks to
+TopMetal1 passed through it; the final stage cut the straps around those
+stacks (flow/final_supply.tcl). From commit 78e4f4b each strap is centred on
+a rail of its own supply: a VDD strap five rows up, the VSS strap nine rows
+after it, at a pitch of twenty rows. The floorplan of that commit has no
+Metal5 overlap between the supplies (612 in r08's), and the final stage's cut
+stays as a guard.
 
 Both utilization figures are reported by our own script. Sign-off's
 utilisation_pct is the second:
@@ -420,7 +422,10 @@ Scan and clock gating
 * Lock-up latches are placed where a chain passes from one clock net to
   another (at the flow's global placement, before the tree is built). Each is
   an sg13g2_dllrq_1 with its reset tied high, open while the launching clock
-  is low, so the two branches may differ by up to half a shift cycle. The
+  is low, so the two branches may differ by up to half a shift cycle. From
+  commit 78e4f4b each stands at its launching flop, among the sinks of the
+  clock net that it hangs on; in run r08 they stood at the capturing flop and
+  had the worst clock-pin slews of the block. The
   chains are ordered by clock net within each slice to keep them few: 193 in
   run r07.
 * Clock gates are wrappers around sg13g2_slgcp_1 with scan_en as test

@@ -109,3 +109,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass (sign-off drc, 3 of 3)
      - 854,601 (51.8%; 82.7% with macros)
      - :doc:`r09_clean_checkout_pass`
+   * - r10
+     - 78e4f4b (clean checkout, ``make``)
+     - GDS, whole sign-off run in both modes, recorded
+     - +0.712 (sign-off)
+     - 0.00 (sign-off)
+     - +0.055 (sign-off)
+     - 0
+     - pass (sign-off drc, 3 of 3); 1 antenna net
+     - 866,040 (52.5%; 82.9% with macros)
+     - :doc:`r10_flow_margins`
