@@ -319,6 +319,13 @@ present margins of 10.08 and 11.34 um). The present core, 2,600.64 x
 1,769.04 um, has 0.2% more area than that; it stays, since its lower ratio
 gives the channel the added height that routing needed.
 
+Run r10 (repair to 1.0 ns of slew, with setup, hold and capacitance margins,
+commit 78e4f4b) measures 866,040 um2 after routing, 52.46% of the core less
+the macros: over the 52% that the outline was fixed for. Against run r09 it has
+11,439 um2 more: 8,254 um2 of repair buffers and 3,347 um2 of hold buffers,
+less some antenna diodes and reset-tree buffers. The item is open in
+signoff/pending.
+
 Up to run r08 the Metal5 straps of the grid were 37.8 um (ten rows) apart, so
 each VSS strap lay over a VDD rail, and the core grid's VDD stacks to
 TopMetal1 passed through it; the final stage cut the straps around those

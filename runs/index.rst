@@ -119,3 +119,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass (sign-off drc, 3 of 3); 1 antenna net
      - 866,040 (52.5%; 82.9% with macros)
      - :doc:`r10_flow_margins`
+   * - r11
+     - 474b3dc (ECO and final stages on r10's routed database)
+     - GDS; sign-off run (see record)
+     - +0.712 (sign-off)
+     - 0.00 (sign-off)
+     - +0.055 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets (sign-off antenna)
+     - 866,046 (52.5%; 82.9% with macros)
+     - :doc:`r11_antenna_rounds`
