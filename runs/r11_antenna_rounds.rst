@@ -28,11 +28,22 @@ Final stage: 0 cuts in supply straps, 933 nets renamed.
 .. image:: r11_final.png
 
 Sign-off (whole run, ``-j 8 --record``, own ``--out``, with the pending list
-of commit 52b0aff), as far as it had come when this record was written::
+of commit 52b0aff), as far as it had come when this record was written
+(33 minutes in, every check but drc, goals and record done)::
 
     PASS  lock, design, size, bench, structure, placement, antenna, grid,
           crossings, macros, parasitics, electrical (19 of 19), equiv,
-          corners, slack (39 of 39), coverage
+          corners, slack (39 of 39), coverage, exceptions, constrained, sdc,
+          gatesim, power, routing, mutants, ir, rtl, lvs (10 of 10)
+    OPEN  clocks       14 of 16: slew at the typical corner, 186.41 ps at
+                       u_packer/stage_user[14]/CLK; 61 of 6961 pins over (pending)
+    not finished: drc, goals, record
+
+The DRC decks had not ended when the session stopped, so the run has no
+verdict and r11 has no DRC result of its own. r10's layout passed the same DRC;
+r11's differs from it in what the ECO stage changed (its diodes, and the
+nets that the detailed router touched in each round, with 4 threads here
+and 6 there).
 
 Setup +0.712 ns (slow corner), hold +0.055 ns (fast corner), both modes:
 the same as r10 to the picosecond at setup.

@@ -33,8 +33,9 @@ signed off**: the misses below stand in signoff/pending.
 * Run r11 (commit 474b3dc: the ECO stage with up to four antenna rounds;
   `make` in r10's build, which redid only the ECO and final stages, since the
   earlier stages' inputs are unchanged): antenna passes. Its whole sign-off
-  run had passed every check up to and including lvs, with clocks open, and
-  was still in DRC when this status was written (see runs/r11_antenna_rounds.rst).
+  run passed every check but clocks (open, as in r10) before its DRC, which
+  had not finished when this status was written; r11 therefore has no DRC
+  result and no verdict of its own (runs/r11_antenna_rounds.rst).
 
 The figures below come from run r10's sign-off unless another run is
 named. RTL freeze is declared (below); runs/ holds the records.
@@ -119,7 +120,7 @@ The test command, which CI runs:
 It runs the model tests, `signoff run signoff/carthage_dil.toml --only
 lock,design,bench,coverage,mutants`, the four-state check, the flow through
 global placement with the floorplan check, `signoff run --early` on the
-placed database, and the scan shift check. It takes about 8 minutes.
+placed database, and the scan shift check. It takes about 11 minutes.
 
 `make` with no target builds the GDS. The stages are `synth`, `floorplan`,
 `global_place`, `place`, `cts`, `route`, `eco` (flow/eco.tcl on the router's
