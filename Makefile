@@ -20,11 +20,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # STAGE INPUTS
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc constraints/flow.sdc $(CONFIG)
 FLOORPLAN_INPUTS = $(CONFIG) flow/make_tracks.tcl flow/routing_layers.tcl flow/scan_replace.tcl \
-	flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(CONFIG) flow/scan_stitch.tcl
+	flow/macro_place.tcl flow/pins.tcl flow/carthage_dil.pins flow/tapcell.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS = $(CONFIG) flow/scan_stitch.tcl flow/tie_merge.tcl
 PLACE_INPUTS = $(CONFIG)
-CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl \
-	flow/reset_tree.tcl flow/clock_fanout.tcl
+CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl flow/clock_targets.tcl \
+	flow/reset_tree.tcl flow/clock_fanout.tcl flow/clock_slew.tcl
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl flow/antennas.tcl
 ECO_INPUTS = $(CONFIG) flow/eco.tcl flow/eco_extract.tcl
 FINAL_INPUTS = $(CONFIG) flow/pre_final.tcl flow/final_supply.tcl flow/final_names.tcl
@@ -41,6 +41,9 @@ stage = mkdir -p $(STAMPS); \
 	fi
 
 .DEFAULT_GOAL := final
+
+# HAND-OFF VIEWS AND THEIR CHECKS
+include $(sort $(wildcard mk/*.mk))
 .PHONY: synth floorplan global_place place cts route eco final flow-ci check-floorplan ci picture FORCE
 
 synth: $(STAMPS)/synth.sha
@@ -64,8 +67,9 @@ $(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
 $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 	@$(call stage,place,$(STAMPS)/global_place.sha $(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+# The tree is held to 130 ps of clock-pin slew at the typical corner before routing starts (flow/clock_slew.tcl).
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts)
+	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts && CLOCK_SLEW_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_init -threads $(NUM_CORES) flow/clock_slew.tcl)
 
 # The router's database is kept as 5_2_route_drt.odb; the ECO stage (flow/eco.tcl) reads it and writes 5_2_route.odb,
 # which ORFS's fill step then reads.

@@ -2,18 +2,23 @@ Carthage-DIL integration notes
 ==============================
 
 Carthage-DIL sits between the header decoder on its west side and the
-LDPC/BCH decoder on its east side. It is one flat hard block with six SRAM
-macros inside, clocked from the chip's clk_core at 87.5 MHz. It makes its own
-clk_div2 and clk_div4 from clk_core and keeps them in phase with its
-neighbours through sync_strobe. This note gives what the chip needs to place,
-connect and time the block. Every port rule is in :doc:`interface`, and the
-sizes behind the figures are derived in :doc:`plan`.
+LDPC/BCH decoder on its east side. It is one flat hard block in IHP SG13G2
+with six 2048x64 SRAM macros inside, clocked from the chip's clk_core at
+87.5 MHz. It makes its own clk_div2 and clk_div4 from clk_core and keeps
+them in phase with its neighbours through sync_strobe. This note gives what
+the chip needs to place, connect, power and time the block. Every rule seen
+at the ports is in :doc:`interface`, and the sizes behind the figures are
+derived in :doc:`plan`.
+
+The present layout is run r10. Run r11 is r10 with more antenna rounds in the
+ECO stage and has the same timing, clock and supply figures. Each figure
+below names its run and source (the records are in runs/). The block is not
+signed off, and the README lists what is open.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the block's own checkout. The README
-states whether the block is signed off and lists any open item.
+The README states whether the block is signed off and lists any open item.
 
 =================  ==============================================================
 View               Content
@@ -24,16 +29,137 @@ Liberty            timing abstract of the ports at the sign-off corners
 netlist            final Verilog netlist, with scan chains stitched
 SPEF               extracted parasitics of the routed block
 SDC                constraints for the func and shift modes
-pin order          as in the floorplan (see Pin order below)
+pin order          flow/carthage_dil.pins (see Pin order)
 =================  ==============================================================
+
+Clocks
+------
+
+Every clock of the block comes from one root. clk_core enters at the north
+edge and passes the root mux (an sg13g2_mux2_2 in u_clock_reset), which
+selects scan_clk instead when test_mode is 1. Behind the mux one tree with
+root delay cells feeds every clk_core sink, the SRAM clock pins included.
+Two clock gates (sg13g2_slgcp_1) on that tree, enabled from a two-bit phase
+counter, give clk_div2 and clk_div4. The divided clocks are therefore
+synchronous to clk_core, and every crossing is timed as an ordinary path.
+
+=========  ==========  ===========  ==========================================
+Clock      Frequency   Period (ns)  Source
+=========  ==========  ===========  ==========================================
+clk_core   87.5 MHz    11.428       north port, through the root mux
+clk_div2   43.75 MHz   22.857       divider gate on the clk_core tree
+clk_div4   21.875 MHz  45.714       divider gate on the clk_core tree
+scan_clk   25 MHz      40.0         north port, through the root mux (shift)
+=========  ==========  ===========  ==========================================
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The tree is built to a mean insertion delay at the slow corner of 2.7 ns
+for clk_core and 3.2 ns for clk_div2 and clk_div4, counted from the clk_core
+port. These figures balance the block with the header decoder and the LDPC/BCH
+decoder on the same root. The port budgets count from the mean clock arrival
+at the registers, so they line up across a boundary only when both blocks
+keep these delays and the chip brings clk_core to the three ports with
+matched delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target, slow (ns)
+     - Own clock report, r10, slow (ns)
+     - Sign-off port registers, r10, slow / typical / fast (ns)
+   * - clk_core
+     - 2.7
+     - 2.764 (2.576 to 3.286, SRAM clock pins 2.666 to 2.865)
+     - 2.703 / 1.704 / 1.137
+   * - clk_div2
+     - 3.2
+     - 3.144 (3.112 to 3.199)
+     - 3.171 / 1.997 / 1.335
+   * - clk_div4
+     - 3.2
+     - 3.257 (3.251 to 3.269)
+     - 2.944 / 1.843 / 1.216
+   * - scan_clk (shift)
+     - none
+     - not measured
+     - 4.123 / 2.507 / 1.593
+
+The own clock report (``make clock-report`` on r10's ``6_final.odb``) reads
+every sink at the slow corner with placement-estimate parasitics. Sign-off's
+clocks check reads only the port registers, with extracted parasitics. The
+two agree within 0.07 ns for clk_core and clk_div2 but differ by 0.31 ns for
+clk_div4, although the own report's clk_div4 sinks include the same port
+registers. We have not found the cause. Run r11's own
+clock report gives the same figures as r10's.
+
+Skew is held to 0.6 ns within a domain and 0.5 ns between crossing
+registers. The own clock report of r10 (and of r11) gives:
+
+==================================  ==========  =============
+Item                                Limit (ns)  r10 (ns)
+==================================  ==========  =============
+clk_core skew                       0.6         **0.710**
+clk_div2 skew                       0.6         0.086
+clk_div4 skew                       0.6         0.018
+crossings clk_core and clk_div2     0.5         -0.237
+crossings clk_core and clk_div4     0.5         0.293
+==================================  ==========  =============
+
+The clk_core skew is over its limit and stands open in signoff/pending.
+
+Phase outputs
+~~~~~~~~~~~~~
+
+clk_div2 and clk_div4 are not ports. Their phase is shown at the boundary
+so that the chip or a neighbour can compare its own divider with ours.
+
+=============  ==========================================  ========================================
+Port           High in the clk_core cycle that ends on     Driven from
+=============  ==========================================  ========================================
+phase_div2     a rising edge of clk_div2 (every second)    u_clock_reset/phase_div2_port, no reset
+phase_div4     a rising edge of clk_div4 (every fourth)    u_clock_reset/phase_div4_port, no reset
+=============  ==========================================  ========================================
+
+Both registers stand by the north pins and are timed on clk_core. The
+phase_div4 register is loaded from the phase counter on every edge. The
+phase_div2 register toggles on its own value, and the first strobe brings it
+in line with the counter, so phase_div2 can show the opposite phase until
+sync_strobe has been pulsed once.
+
+sync_strobe
+~~~~~~~~~~~
+
+sync_strobe is sampled on every clk_core edge. Let ``S`` be the first edge
+that samples it high after a low sample. The phase counter is loaded on
+edge ``S + 1``, and edge ``S + 2`` is the first common rising edge of
+clk_div2 and clk_div4. From there clk_div2 rises on every second clk_core
+edge and clk_div4 on every fourth. A strobe held high restarts the divider
+once.
+
+* Both neighbours must restart their own dividers so that ``S + 2`` is a
+  common divided edge for them too. This is to be agreed with the header
+  decoder and with the LDPC/BCH decoder before their dividers are frozen.
+* The strobe must reach the three blocks on the same clk_core edge, within
+  its 5.7 ns input budget.
+* The sampler and the counter have no reset, so a strobe is taken during
+  any reset, and no reset stops a divided clock or moves its phase.
+* A strobe that lands on the present phase changes nothing. One that moves
+  the phase while traffic flows drops every frame in flight and counts each
+  as a phase drop (counter 5), and it may shorten one divided cycle. We
+  therefore strobe only at start-up.
 
 Ports and budgets
 -----------------
 
-Port delays count from the mean clock arrival at the block's registers. Every
-port is modelled as driven by sg13g2_buf_4 and loaded with 20 fF. The west
-and east ports are registered at the boundary, so the block's share is the
-whole of what the neighbour leaves.
+Port delays count from the mean clock arrival at the block's registers.
+Every port is modelled as driven by sg13g2_buf_4 and loaded with 20 fF. The
+west and east ports are registered at the boundary, so the block's share is
+the whole of what the neighbour leaves. It is the period less the port delay
+and the 0.34 ns setup uncertainty (for example 22.857 - 10.3 - 0.34 = 12.2 ns
+on the west port). The func mode budgets (constraints/func.sdc):
 
 ==========================================================  =====  ============  ==========  ==========  ===========
 Ports                                                       Side   Timed on      Input max,  Output      Left in the
@@ -42,158 +168,273 @@ Ports                                                       Side   Timed on     
 ==========================================================  =====  ============  ==========  ==========  ===========
 s_axis_tvalid, s_axis_tdata, s_axis_tuser                   west   clk_div2      10.3, 1.0               12.2
 m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast     east   clk_div4                  18.3, 1.0   27.1
-sync_strobe                                                 north  clk_core      5.7, 1.0                5.4
-phase_div2, phase_div4                                      north  clk_core                  5.7, 1.0    5.4
-scan_in, scan_out                                           north  scan_clk      16.0, 1.0   16.0, 1.0   23.7
-rst_core_n, rst_div2_n, rst_div4_n                          north  asynchronous
-test_mode, scan_en                                          north  static
+sync_strobe, scan_in                                        north  clk_core      5.7, 1.0                5.4
+phase_div2, phase_div4, scan_out                            north  clk_core                  5.7, 1.0    5.4
+rst_core_n, rst_div2_n, rst_div4_n                          north  asynchronous  3.4 max                 3.4
+test_mode, scan_en                                          north  static, 0
 clk_core, scan_clk                                          north  clock inputs
 ==========================================================  =====  ============  ==========  ==========  ===========
 
-The block's share is the period less the port delay and the 0.34 ns setup
-uncertainty (for example 22.857 - 10.3 - 0.34 = 12.2 ns on the west port).
+The reset ports have a 3.4 ns maximum delay from the port to the first
+synchronizer stages, with clock latency ignored, and no hold check. The
+earliest register sees a clk_core edge about 2.4 ns after the port, so a
+reset edge that reaches the port at least 1 ns before a clock edge is taken
+at that edge.
 
-Clocks
-------
+In shift (constraints/shift.sdc) test_mode and scan_en are 1, and every
+other signal port is timed on scan_clk with 16.0 ns maximum and 1.0 ns
+minimum delay, which leaves 40.0 - 16.0 - 0.34 = 23.7 ns in the block. The
+reset ports are held to 16.0 ns there.
 
-clk_core is the only functional clock input. scan_clk replaces it at the
-block's root mux when test_mode is 1. The mean insertion delay at the slow
-corner is 2.7 ns for clk_core and 3.2 ns for clk_div2 and clk_div4, matching
-the neighbours on the same root. Skew is held to 0.6 ns within a domain and
-0.5 ns between crossing registers.
-
-The divided clocks are not ports. phase_div2 and phase_div4 give their phase
-at the boundary. Each is high in the clk_core cycle that ends on a rising
-edge of its divided clock, so the chip can compare our divider with a
-neighbour's. Both leave the block straight from a clk_core register of their
-own, placed by the north pins.
-
-sync_strobe
-~~~~~~~~~~~
-
-sync_strobe is sampled on every clk_core edge. If ``S`` is the first edge
-that samples it high after a low sample, edge ``S + 2`` is the first common
-edge of clk_div2 and clk_div4. The strobe restarts the divider once however
-long it stays high.
-
-* Both neighbours must restart their own dividers on the same edge ``S + 2``.
-  This is to be agreed with the header decoder and with the LDPC/BCH
-  decoder before their dividers are frozen.
-* The strobe must reach the three blocks on the same clk_core edge, within
-  its 5.7 ns input budget.
-* Pulse it at start-up while the resets are asserted. A strobe that moves
-  the phase while traffic flows drops every frame in flight and counts them
-  as phase drops.
+In r10's sign-off the sdc check finds these budgets in both SDC files, and
+every port path meets them in both modes at the slow, typical and fast
+corners.
 
 Resets
 ------
 
-Each domain has its own active-low reset port (rst_core_n, rst_div2_n,
-rst_div4_n). The ports are asynchronous at the boundary, but the block
-synchronizes both edges, so assertion and release take effect only on the
-domain's own clock edges. A reset therefore acts only while clk_core runs.
+Each domain has its own active-low reset port. The ports are asynchronous
+at the boundary, but every synchronizer (reset_sync) is a plain two-flop
+stage without an asynchronous path, so both assertion and release take
+effect only on the domain's own clock edges. A reset therefore acts only
+while clk_core runs. Each reset port has a synchronizer in every domain that
+acts on it, and another domain's reset reaches clk_core only as registered
+data.
 
-* Hold a reset low for at least 8 clk_core cycles (two clk_div4 cycles).
-  A shorter pulse can fall between the edges of a divided domain and be
-  missed there.
-* At start-up, start clk_core with all three resets low, pulse sync_strobe,
-  and keep the resets low for at least 16 cycles after edge ``S + 2``. The
-  divided domains enter reset only on their own edges, which are defined
-  only once the divider has been restarted.
-* A domain leaves reset on the second edge of its clock after the port
-  rises, and acts normally from the third. :doc:`interface` gives the exact
-  rule and the outcome of each reset alone.
-* rst_core_n clears the context and modcod tables to their reset values, so
-  the host writes them again before traffic that needs them.
-* rst_div2_n alone drops the frame being received. rst_div4_n alone abandons
-  the frame leaving the east port, and answers wait.
-* In shift the synchronizers pass the ports straight through, and the tester
-  must hold all three resets inactive.
+Let ``e1`` be the first rising edge of a domain's clock at least 1 ns after
+the port changes, and ``e2`` and ``e3`` the next two. When the port falls the
+domain still acts normally at ``e2`` and is in reset from ``e3``. When it
+rises the domain is still in reset at ``e2`` and acts normally from ``e3``.
 
-East stream
------------
+.. list-table::
+   :header-rows: 1
 
-The decoder sees every frame whole or not at all, except when a reset of
-clk_core or clk_div4, or a strobe that moves the phase, abandons a frame that
-has started to leave. Such a frame stops without m_axis_tlast.
+   * - Reset alone
+     - Synchronized in
+     - What it clears
+     - First activity after release
+   * - rst_core_n
+     - clk_core, clk_div2 and clk_div4 (u_core_sync, u_div2_core_sync,
+       u_div4_core_sync)
+     - context and modcod tables to their reset values, status counters,
+       answer queue and every frame in flight. Both ports are held in
+       reset.
+     - clk_core logic acts from its own ``e3``. The first west beat is
+       captured at clk_div2 ``e3`` and has an effect only as a frame start
+       or a configuration beat. The east port can launch from clk_div4
+       ``e3``, but nothing is queued.
+   * - rst_div2_n
+     - clk_div2 (u_div2_own_sync)
+     - west port registers. The frame being received is dropped and counted
+       as truncated (counter 3). Frames already received are delivered.
+     - the first west beat is captured at clk_div2 ``e3``
+   * - rst_div4_n
+     - clk_div4 (u_div4_own_sync)
+     - east port registers. A frame that is leaving is abandoned without
+       m_axis_tlast, and a frame whose first beat falls due during the reset
+       is dropped whole. Both count as east drops (counter 4). Answers wait.
+     - a frame due at clk_div4 ``e3`` or later leaves normally with
+       m_axis_tuser[1] set on its first beat, and waiting answers leave
+
+The west port is in reset while clk_div2 sees rst_div2_n or rst_core_n
+asserted, and the east port while clk_div4 sees rst_div4_n or rst_core_n.
+In reset the west port captures no beat, configuration beats included, so
+such a request gets no answer and is not counted. The east port holds
+m_axis_tvalid low. Its registers clear synchronously, so a beat launched at
+``e2`` is held for its whole clk_div4 cycle.
+
+A reset must be held low for at least 8 clk_core cycles (two clk_div4
+cycles). A shorter pulse can fall between the edges of a divided domain and
+be missed there.
+
+Power-on
+~~~~~~~~
+
+#. Hold test_mode and scan_en at 0 and all three resets low.
+#. Start clk_core.
+#. Pulse sync_strobe, low for at least one clk_core edge and then high.
+#. Keep the resets low for at least 16 cycles after edge ``S + 2``. The
+   divided domains enter reset only on their own edges, which are defined
+   only once the divider has been restarted.
+#. Release the resets, together or in any order. Each port acts from
+   ``e3`` of its own clock after the later of its own reset and rst_core_n.
+#. Write the context and modcod tables with configuration beats before any
+   traffic that needs other than their reset values.
+
+In shift the synchronizers pass the ports straight through, and the tester
+must hold all three resets high.
+
+East stream and host requests
+-----------------------------
+
+A frame's first beat leaves 24 cycles after the first clk_div4 edge at or
+after the capture of its last west beat, for every modcod and length. The
+decoder sees every frame whole or not at all, except when a clk_core or
+clk_div4 reset, or a strobe that moves the phase, abandons a frame that has
+started to leave. Such a frame stops without m_axis_tlast.
 
 * m_axis_tuser[1] is set on the first beat of every frame. The decoder must
-  discard an unfinished frame when it sees this bit, which is how it
-  resynchronizes after an abandoned frame.
+  discard an unfinished frame when it sees this bit.
 * m_axis_tuser[0] marks an answer, a single beat with m_axis_tlast set.
-* A frame's first beat leaves 24 cycles after the first clk_div4 edge at or
-  after the capture of its last west beat.
-
-Dwell-plan condition
-~~~~~~~~~~~~~~~~~~~~
-
-A frame whose first beat would be due before the previous delivered frame's
-last beat has left is dropped whole (overlap drop). Measured between the
-aligned end edges of two frames, the later one must therefore end at least
-``4 b`` clk_core cycles after the earlier one, where ``b`` is the earlier
-frame's beat count:
-
-======  =====  ==============  ============
-Length  Beats  Cycles          Time (us)
-======  =====  ==============  ============
-normal  3,240  12,960          148.1
-medium  1,620  6,480           74.1
-short   810    3,240           37.0
-======  =====  ==============  ============
-
-Back-to-back frames of one length always meet it. A shorter frame after a
-longer one does not, unless other frames or idle time come between. At the
-full line rate, a short 32APSK frame (3,330 symbols) after a normal frame
-needs about 9,630 more cycles of dummy frames or idle before it, and about
-3,150 after a medium frame. The dwell plan must keep this condition. Frames that break it
-are counted in the overlap drop counter.
-
-Host requests
--------------
 
 Configuration requests travel in the west stream and are answered on the
 east port. Answers leave only between frames and can wait for the whole of a
-normal frame (148 us), so the host must keep at most eight requests without
-an answer. A request beyond that still takes effect, and its answer is
-dropped and counted as a lost answer. A configuration write captured before
-a frame's frame-start beat applies to that frame.
+normal frame (148.1 us), so the host must keep at most eight requests
+without an answer. A request beyond that still takes effect, and its answer
+is dropped and counted as a lost answer (counter 6). A configuration write
+captured before a frame's frame-start beat applies to that frame.
+
+Dwell-plan condition
+--------------------
+
+The block keeps one frame waiting or leaving on the east port while the next
+is written into the other SRAM set, and it launches each first beat at a
+fixed time after the frame's end. This works only when the previous frame
+has left by then. The dwell plan must therefore keep the last west beat of
+every frame at least ``4 b`` clk_core cycles (``2 b`` clk_div2 beats) after
+the last west beat of the previous delivered frame, where ``b`` is the
+earlier frame's east beat count. The later frame's aligned clk_div4 edge
+``E`` (see :doc:`interface`) is then at least ``4 b`` cycles after the
+earlier one's, and its first beat leaves in the slot after the earlier
+frame's last beat.
+
+======  ======  =============  ==========
+Length  Beats   ``4 b``        Time (us)
+        ``b``   (cycles)
+======  ======  =============  ==========
+normal  3,240   12,960         148.1
+medium  1,620   6,480          74.1
+short   810     3,240          37.0
+======  ======  =============  ==========
+
+At the full line rate a frame takes at least 90 cycles longer to arrive than
+to leave, so back-to-back frames of one length always meet the condition. A
+shorter frame after a longer one does not, unless dummy frames or idle time
+come between. With the shortest later frame (32APSK without pilots, one
+symbol a cycle) the idle cycles or dummy symbols between the two frames must
+be at least:
+
+==============  ==============  ==========================
+Earlier frame   Later frame     Gap (cycles, us)
+==============  ==============  ==========================
+normal          medium          6,390 (73.0)
+normal          short           9,630 (110.1)
+medium          short           3,150 (36.0)
+==============  ==============  ==========================
+
+A frame that breaks the condition is dropped whole, sends nothing, and is
+counted in the overlap drop counter (counter 2). The frame before it is
+delivered normally. The host can read every counter with a read counter
+request (opcode 5). The counters saturate at 65,535 and are cleared only by
+rst_core_n.
 
 Power
 -----
 
-The block has one VDD and one VSS. Its supply pins are the vertical
-TopMetal1 straps, and the chip connects to them from TopMetal2, which the
-block leaves free. The macros' VDDARRAY! is on VDD inside the block.
+The block has one VDD and one VSS, and the macros' VDDARRAY! is tied to VDD
+inside it. The supply pins are the vertical TopMetal1 straps of the grid,
+2.2 um wide at a 75.6 um pitch and as tall as the core. In r10's layout VDD
+has 34 straps (the first at x = 60.38 um) and VSS has 35 straps (the first at
+x = 22.58 um), plus four shorter VSS pieces over the two gaps between macro
+columns. TopMetal2 is left to the chip, which connects to every strap from
+there.
 
-The specification allows 2% static IR drop per rail. The block is flat and
-takes the whole 2% (24 mV at 1.20 V) from its TopMetal1 pins to any cell, at
-the workload's power. The chip's own drop to those pins adds to it and must
-be budgeted at chip level. No power figure exists yet.
+===========  ======================================================================
+Layer        Grid
+===========  ======================================================================
+TopMetal1    vertical straps, 2.2 um, pitch 75.6 um, the supply pins
+Metal5       horizontal VDD and VSS straps over the whole core, 2.0 um, pitch
+             75.6 um, each centred on a Metal1 rail of its own net. Over each
+             macro the pairs are shifted so that one lies inside its VDD! band,
+             and they meet its Metal4 VDD!, VDDARRAY! and VSS! pins
+Metal1       followpins on every row, 0.44 um
+===========  ======================================================================
 
-Pin order
----------
+Signals use Metal1 to Metal5, so Metal5 carries both the straps and signal
+routing.
 
-Pins follow the floorplan. Each group is in name order with bus bits
-ascending, west and east from south to north and north from west to east.
-The LEF gives the exact positions.
+The specification allows 2% static IR drop per rail, 24 mV at 1.20 V. Across
+a hierarchy the drops of the levels add, so the chip's own drop from its
+supply to our TopMetal1 pins and ours must stay within 2% together. r10's
+sign-off (ir check) gives these worst drops at the workload's power of
+44.62 mW (estimate) at the typical corner:
 
-=====  =======  =====================================  ==============================================
-Side   Layer    Placed                                 Order
-=====  =======  =====================================  ==============================================
-west   Metal3   centred on the channel, 4.2 um pitch   s_axis_tdata[0:31], s_axis_tuser[0:23],
-                                                       s_axis_tvalid
-east   Metal3   centred on the channel, 2.94 um pitch  m_axis_tdata[0:99], m_axis_tlast,
-                                                       m_axis_tuser[0:23], m_axis_tvalid
-north  Metal2   over the gap between the first and     clk_core, phase_div2, phase_div4, rst_core_n,
-                second north macros, 0.96 um pitch     rst_div2_n, rst_div4_n, scan_clk, scan_en,
-                                                       scan_in[0:7], scan_out[0:7], sync_strobe,
-                                                       test_mode
-=====  =======  =====================================  ==============================================
+======  ==================  =================  ========================
+Rail    Worst drop          Share of the 2%    Left for the chip
+======  ==================  =================  ========================
+VDD     0.797 mV, 0.066%    3.3%               1.934% (23.2 mV)
+VSS     0.953 mV, 0.079%    4.0%               1.921% (23.0 mV)
+======  ==================  =================  ========================
+
+Both drops are estimates (see Estimates). The analysis takes every TopMetal1
+pin shape as an ideal source along its whole length, so the figures hold
+only where the chip connects to every strap. Run r11's ir logs give the same
+worst drops.
 
 Scan
 ----
 
-The block has eight scan chains, from scan_in[i] to scan_out[i], shifted on
-scan_clk at 25 MHz with test_mode and scan_en both at 1. Both pins are static
-in each mode. scan_out is tied low in the RTL, and the chains exist from the
-netlist on.
+Every flop is scanned. The flow stitches eight chains by location at global
+placement, from scan_in[i] to scan_out[i]. The RTL ties scan_out low, so the
+chains exist from the flow's netlist on. No chain ends on the first stage of
+a reset synchronizer (five such stages are kept off the chain ends).
+
+Shift runs on scan_clk at 25 MHz with test_mode and scan_en both at 1.
+test_mode selects scan_clk at the root mux, holds both divider gates open
+and makes the reset synchronizers pass their ports through. scan_en is the
+scan enable of every flop and the test enable of every clock gate. Both
+pins are static in each mode. Only shift is timed. There is no capture mode
+in the SDC or in sign-off.
+
+A lock-up latch (sg13g2_dllrq_1, reset tied high) stands where a chain
+passes from one clock net to another, at the launching flop. It is open
+while the launching clock is low, so the two branches may differ by up to
+half a shift cycle. Chain lengths from the flow's scan report of r10 (the
+same in r11):
+
+=====  ======  ===============
+Chain  Flops   Lock-up latches
+=====  ======  ===============
+0      846     43
+1      846     42
+2      846     23
+3      846     10
+4      846     14
+5      846     21
+6      846     23
+7      846     17
+all    6,768   193
+=====  ======  ===============
+
+A chain shifts in 846 scan_clk cycles. The latches add no cycle. Our own
+scan shift simulation (``make scan-shift`` on r11's ``6_final.odb``) shifted
+1,756 cycles through all eight chains and compared 910 bits on each, with
+no mismatch.
+
+Estimates
+---------
+
+We mark as estimates the figures that rest on an abstract, on typical
+models only, or on the fast SRAM view, which is characterised differently
+from the fast cells:
+
+* Power (44.62 mW) and the static IR drop. Both rest on typical-corner power
+  only, for the cells and for the kit's typical SRAM view.
+* Any chip-level timing on the Liberty abstract of the block in place of its
+  netlist and SPEF.
+* Hold at the fast corner on paths to or from an SRAM pin. The kit's fast
+  SRAM view is characterised at -55 C while the fast cells are at -40 C, and
+  sign-off's fast corner pairs the two. No fast-corner figure in this note
+  involves an SRAM pin, so none is marked for this reason.
+
+Pin order
+---------
+
+Signal pins stand on three edges: s_axis_* on the west, m_axis_* on the east
+and every other signal port on the north. The pin order is kept in
+flow/carthage_dil.pins, from which the flow places the pins. Lines starting
+with ``#`` are comments. A line ``edge NAME LAYER`` starts an edge, and it
+is followed by one pin a line in order of increasing coordinate along that
+edge.
+
+.. include:: pin_table.rst

@@ -411,14 +411,52 @@ same root.
 
 The two means alone put crossing registers 0.5 ns apart, which is the whole
 budget. Every divided-domain register is a port or crossing register and
-sits at 3.2 ns. The clk_core registers that meet them are placed on late
-taps at about 2.9 ns, which leaves 0.3 ns at the crossings and keeps the
-clk_core spread (about 2.4 to 2.95 ns) within 0.6 ns. The 0.3 ns that a
-divided register lags its clk_core source is added to hold at those paths.
+sits at 3.2 ns. The clk_core registers that meet them are moved to late
+taps, which leaves room at the crossings. The lag of a divided register
+behind its clk_core source is added to hold at those paths.
+
+We derive one arrival window for each group of sinks (slow corner, each
+arrival midway between early and late). flow/clock_targets.tcl holds the
+numbers, flow/post_cts.tcl pads into them, and scripts/clock_report.tcl
+checks them.
+
+==========================  ===============  ==============================================
+Group                       Window (ns)      Derivation
+==========================  ===============  ==============================================
+clk_div2, clk_div4 sinks    3.08 to 3.38     3.2 ns mean, 0.3 ns wide (half the domain skew)
+clk_core sinks, SRAMs too   2.45 to 3.05     2.7 ns mean, 0.6 ns wide, its late end set by
+                                             the late taps
+late taps (crossing         2.88 to 3.05     the divided window's late end less 0.5 ns, up
+clk_core registers)                          to clk_core's late end
+SRAM clock pins             2.45 to 2.65     clk_core's early end (a goal that the flow
+                                             does not pad yet, reported only)
+==========================  ===============  ==============================================
+
+* A late tap and a divided sink are at most 3.38 - 2.88 = 0.50 ns apart,
+  which is the crossing limit, and a divided sink can never be earlier
+  than a late tap.
+* clk_core's window is 3.05 - 2.45 = 0.6 ns, the domain limit. Its mean
+  stays near 2.7 ns because the late taps hold about 200 of 6,800 sinks.
+* The SRAM clock pins at the early end would give hold margin at the SRAM
+  inputs and setup margin on their outputs. The tree builder leaves them
+  where it balances them (2.67 to 2.87 ns in run r10), and no tap moves
+  them yet.
+
+Each late tap is an sg13g2_buf_4 that drives at most four registers, behind
+a chain of delay cells that drives only that buffer. In run r10 a single
+delay cell drove seven or eight clock pins and gave 61 pins over sign-off's
+150 ps at the typical corner. The chain is chosen from the shortfall, then
+measured after legalization and changed a step at a time until every tap's
+registers lie in the window (six rounds at most). The clock-tree stage then
+holds every register clock pin to 130 ps at the typical corner with
+placement-estimate parasitics (flow/clock_slew.tcl), which leaves 20 ps for
+the routed wires, and stops the flow before routing if one is over.
 
 Sign-off's clock figures cover only the level's own registers, so insertion
-delay, skew and crossing skew are measured by our own scripts on the
-clock-tree and routed databases.
+delay, skew and crossing skew are measured by our own script: at the
+clock-tree stage with placement-estimate parasitics (the early warning), and
+on the routed database with the extracted parasitics of the slow and the
+fast corner.
 
 Scan and clock gating
 ---------------------
@@ -440,6 +478,45 @@ Scan and clock gating
   queue on their write enables, and the datapath stages on frame activity.
 * In shift the reset synchronizers pass their ports through and the tester
   holds the resets inactive.
+
+Flow
+----
+
+The Makefile runs ORFS stage by stage, with our own hooks, and saves a
+database after each. A stage runs again only when the content of its inputs
+changes.
+
+=============  ==============================================================
+Stage          Our hooks
+=============  ==============================================================
+synth          hierarchical synthesis from the RTL, with read_slang
+floorplan      tracks, macro placement, pins from flow/carthage_dil.pins,
+               taps, power grid, scan flop replacement
+global_place   scan stitching with lock-up latches, then tie sharing
+place          repair to 1.0 ns of slew (constraints/flow.sdc), legalization
+cts            divider gates, root and divided padding, late taps, reset
+               tree, repair, then the clock-pin slew check
+route          global route with antenna diodes, detailed route (10
+               iterations)
+eco            extraction, timing report, antennas and the router's markers
+final          fill, supply guard, net names, GDS
+=============  ==============================================================
+
+* The floorplan step gives every constant pin a tie cell of its own (1,941
+  in run r10, 14,087 um2, 1.6% of the cell area). flow/tie_merge.tcl lets
+  the loads in one 40 um square share a tie, eight at most, which is the
+  Liberty's default max_fanout. On r10's placed database it kept 469 ties
+  and removed 1,472 (about 10,700 um2).
+* Repair works to 1.0 ns of slew, a setup margin of 0.1 ns, a hold margin
+  of 0.08 ns and a capacitance margin of 25%. Run r08 without them missed
+  setup by 0.41 ns and slew on 62 nets at sign-off.
+* The ECO stage works on the detailed router's database. It extracts it and
+  reports setup, hold, slew, capacitance, fanout and antennas at the slow
+  and fast corners. It then mends antennas in up to four rounds and reroutes
+  the nets that the router's checker still marks, twice at most. It repairs
+  no timing: a timing round on the routed database made setup and slew worse
+  in runs r07 and r08, because its buffers were legalized up to 500 sites
+  from their nets, and timing has passed at sign-off without it since r10.
 
 Verification
 ------------

@@ -1,8 +1,12 @@
 # ECO ON THE ROUTED DATABASE
-# Reads the detailed router's database (5_2_route_drt.odb), extracts it, and mends what is left at the slow and the
-# fast corner: slew, capacitance and fanout, then hold and setup, then antennas. Only nets whose pins changed lose
-# their wires, and the router routes them again. The result is 5_2_route.odb, which the fill step reads. With nothing
-# to mend, the database passes through unchanged. Run by 'make eco' through ORFS's run target.
+# Reads the detailed router's database (5_2_route_drt.odb), extracts it and reports timing and electrical checks at
+# the slow and the fast corner, then mends antennas and the router's last markers. Only nets whose pins changed, or
+# that the checker marks, lose their wires, and the router routes them again. The result is 5_2_route.odb, which the
+# fill step reads. With nothing to mend, the database passes through unchanged. Run by 'make eco' through ORFS's run
+# target.
+# Timing is not repaired here. A repair round on this database made setup and slew worse in runs r07 and r08,
+# because its buffers were legalized up to 500 sites from their nets, and the repair at global route has met timing
+# at sign-off since run r10.
 source $::env(SCRIPTS_DIR)/load.tcl
 # 5_1_grt.sdc holds the constraints as post_cts.tcl read them with the tree built. Reading func.sdc again here made
 # the fanout count crash (sta::CheckFanouts).
@@ -12,12 +16,10 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set hold_margin 0.05
 set report_file [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
 
-# Both corners get the nominal extraction. Hold under 0.02 ns starts a round, which repairs to 0.05 ns, to cover the
-# fast corner's smaller RC. The extraction runs in a session of its own (flow/eco_extract.tcl) on a database written
-# for it, so that this session's wires are never rewritten.
+# Both corners get the nominal extraction. The extraction runs in a session of its own (flow/eco_extract.tcl) on a
+# database written for it, so that this session's wires are never rewritten.
 proc extract {odb_file} {
   set ::env(ECO_ODB) $odb_file
   set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_eco.spef
@@ -81,31 +83,6 @@ proc reroute {} {
 
 extract $::env(RESULTS_DIR)/5_2_route_drt.odb
 summary "routed"
-
-# TIMING AND ELECTRICAL
-# Fanout is reported but starts no repair: the antenna diodes count as loads here and not at sign-off.
-# The round runs only with ECO_TIMING=1. As it stands it made both runs worse: setup went from -0.005 to -0.117 ns
-# (run r07) and from +0.394 to -0.480 ns (run r08), and slew misses from 30 to 49 and from 16 to 60, since the new
-# buffers were legalized up to 500 sites away and the nets around them rerouted.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set timing_round [expr {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) == 1}]
-if {$timing_round && ($electrical > 0 || [worst_slack -min] < 0.02 || [worst_slack -max] < 0)} {
-  set before [net_pins]
-  global_route -start_incremental
-  if {$electrical > 0} {
-    repair_design -verbose
-  }
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  repair_timing -setup -setup_margin 0 -verbose
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-  global_connect
-  route_changed $before
-  write_db $::env(RESULTS_DIR)/5_2_eco_timing.odb
-  extract $::env(RESULTS_DIR)/5_2_eco_timing.odb
-  summary "after the timing round"
-}
 
 # ANTENNAS
 # Up to four rounds: each repair reroutes the nets that it gave diodes, and a rerouted net can break the rule again.

@@ -1,20 +1,11 @@
 # PIN SIDES
-# West: s_axis_* on Metal3 across the channel mouth. East: m_axis_* likewise. North: every other signal port, on Metal2
-# over the gap between the first and second north macros, where they can come down to the channel.
+# The edge, layer and order of every signal port come from flow/carthage_dil.pins. West and east rows stand across the
+# channel mouths, and the north row over the gap between the first and second north macros, where the wires can come
+# down to the channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-
-proc ports_matching {block pattern} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
+set tech [[ord::get_db] getTech]
 
 # Places the ports in a row centred on the given coordinate, one every pitch tracks, with their outer ends on the die edge.
 proc place_row {names layer side edge center track pitch} {
@@ -30,6 +21,60 @@ proc place_row {names layer side edge center track pitch} {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr first $pitch
   }
+}
+
+# PIN ORDER FILE
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  dict set ports [$bterm getName] 0
+}
+
+set order_file $::env(FLOW_DIR)/carthage_dil.pins
+set handle [open $order_file]
+set lines [split [read $handle] \n]
+close $handle
+
+set layers {}
+set order {}
+set edge ""
+set problems {}
+set number 0
+foreach line $lines {
+  incr number
+  set text [string trim [regsub {#.*} $line ""]]
+  if {$text eq ""} continue
+  set words [regexp -all -inline {\S+} $text]
+  if {[lindex $words 0] eq "edge"} {
+    set edge ""
+    lassign $words -> side layer_name
+    set layer [expr {[llength $words] == 3 ? [$tech findLayer $layer_name] : "NULL"}]
+    if {[llength $words] != 3 || $side ni {west east north south}} {
+      lappend problems "line $number is not 'edge west|east|north|south LAYER': $line"
+    } elseif {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      lappend problems "line $number names $layer_name, which is not a routing layer"
+    } elseif {[dict exists $layers $side]} {
+      lappend problems "line $number starts the $side edge a second time"
+    } else {
+      set edge $side
+      dict set layers $edge $layer_name
+      dict set order $edge {}
+    }
+  } elseif {[llength $words] != 1 || ![regexp {^[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])?$} $text]} {
+    lappend problems "line $number is not a pin name: $line"
+  } elseif {$edge eq ""} {
+    lappend problems "line $number names $text outside a valid edge"
+  } elseif {![dict exists $ports $text]} {
+    lappend problems "line $number names $text, which is not a signal port of the design"
+  } elseif {[dict get $ports $text]} {
+    lappend problems "line $number names $text a second time (first on line [dict get $ports $text])"
+  } else {
+    dict set ports $text $number
+    dict lappend order $edge $text
+  }
+}
+dict for {name line} $ports {
+  if {!$line} { lappend problems "signal port $name is missing" }
 }
 
 # CHANNEL AND GAP
@@ -57,15 +102,18 @@ set north_row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b ge
 set gap_center [expr {([[[lindex $north_row 0] getBBox] xMax] + [[[lindex $north_row 1] getBBox] xMin]) / 2.0 / $dbu}]
 
 # PLACEMENT
-set west [ports_matching $block s_axis_*]
-set east [ports_matching $block m_axis_*]
-set north {}
-foreach name [ports_matching $block *] {
-  if {$name ni $west && $name ni $east} {
-    lappend north $name
-  }
+# Each edge: die coordinate, row centre, track step in um and pitch in tracks. The south edge has no row.
+set rows [dict create \
+  west  [list [expr {double([$die xMin]) / $dbu}] $channel_center 0.42 10] \
+  east  [list [expr {double([$die xMax]) / $dbu}] $channel_center 0.42 7] \
+  north [list [expr {double([$die yMax]) / $dbu}] $gap_center 0.48 2]]
+foreach side [dict keys $layers] {
+  if {![dict exists $rows $side]} { lappend problems "the $side edge has no pin row in this floorplan" }
+}
+if {[llength $problems]} {
+  error "pin order file $order_file:\n  [join $problems "\n  "]"
 }
 
-place_row $west Metal3 west [expr {double([$die xMin]) / $dbu}] $channel_center 0.42 10
-place_row $east Metal3 east [expr {double([$die xMax]) / $dbu}] $channel_center 0.42 7
-place_row $north Metal2 north [expr {double([$die yMax]) / $dbu}] $gap_center 0.48 2
+dict for {side layer_name} $layers {
+  place_row [dict get $order $side] $layer_name $side {*}[dict get $rows $side]
+}

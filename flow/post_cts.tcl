@@ -3,11 +3,10 @@
 # the latency that the divider gates had before they were moved. They are deleted, so that clk_core runs through the
 # gates and every arrival counts from the clk_core port. The constraints are read again below.
 # The divided targets sit 0.08 ns under the plan's 3.2 ns, since run r06 read the divided means 0.09 and 0.13 ns above
-# the padded value on the finished tree database. The late taps aim at 3.0 ns, which with r06's 2.9 left crossing
-# skews of 0.51 ns.
-set core_target 2.7
-set divided_target 3.12
-set late_tap_target 3.0
+# the padded value on the finished tree database.
+source [file join $::env(FLOW_DIR) clock_targets.tcl]
+set core_target $clock_mean(clk_core)
+set divided_target [expr {$clock_mean(clk_div2) - 0.08}]
 set ::tolerance 0.05
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -35,24 +34,29 @@ proc tree_sinks {net {skip {}}} {
   return $sinks
 }
 
-# Rising-edge arrival in ns at each pin, midway between early and late, averaged over the pins.
+# Rising-edge arrival in ns at a pin, midway between early and late. Timing must be up to date.
+proc pin_arrival {name} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (slow|default) .*\(clock prop\)} [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+}
+
+# Mean arrival over the pins, after a timing update.
 proc mean_arrival {pin_names} {
   worst_slack -max
   set total 0.0
   foreach name $pin_names {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set times {}
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (slow|default) .*\(clock prop\)} [$path tag]]} {
-          lappend times [expr {[$path arrival] * 1e9}]
-        }
-      }
-      $paths finish
-    }
-    set total [expr {$total + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    set total [expr {$total + [pin_arrival $name]}]
   }
   expr {$total / [llength $pin_names]}
 }
@@ -189,9 +193,11 @@ dict for {net_name names} $detached_sinks {
 }
 
 # LATE TAPS
-# The clk_core registers that launch to or capture from a divided register and arrive well before the late tap target
-# move to a tap of their own on their leaf net. The cell is chosen by the shortfall: one sg13g2_buf_2 adds about
-# 0.1 ns here, and the three delay cells about 0.25, 0.4 and 0.55 ns.
+# The clk_core registers that launch to or capture from a divided register move to taps of their own on their leaf
+# net, at most four registers a tap, each tap an sg13g2_buf_4 behind a chain of delay cells. A delay cell drives only
+# its tap's buffer, since its own output slew at seven or eight clock pins reached 186 ps in run r10. The chains are
+# chosen from the shortfall, then measured after legalization and trimmed until every tap's registers lie in the
+# late-tap window.
 set divided_sinks {}
 foreach name $all_copies {
   lappend divided_sinks {*}[tree_sinks [[[$block findInst $name] findITerm GCLK] getNet]]
@@ -214,18 +220,149 @@ foreach {from to} [list $core_cells $divided_cells $divided_cells $core_cells] {
     }
   }
 }
-set moved 0
+
+# Arrival window of the taps, and chains in order of delay. The delays are first guesses, replaced by the mean of
+# each cell's measured delay after every round.
+lassign $clock_window(late_tap) late_low late_high
+set late_target [expr {($late_low + $late_high) / 2.0}]
+set chain_ladder {
+  {}
+  {sg13g2_buf_1}
+  {sg13g2_dlygate4sd1_1}
+  {sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_buf_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+}
+set cell_delay {sg13g2_buf_1 0.09 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd3_1 0.55}
+
+proc chain_delay {chain} {
+  set total 0.0
+  foreach cell $chain {
+    set total [expr {$total + [dict get $::cell_delay $cell]}]
+  }
+  return $total
+}
+
+# The ladder step whose delay comes closest to the one wanted.
+proc closest_chain {wanted} {
+  set best 0
+  set best_error inf
+  for {set step 0} {$step < [llength $::chain_ladder]} {incr step} {
+    set error [expr {abs([chain_delay [lindex $::chain_ladder $step]] - $wanted)}]
+    if {$error < $best_error} {
+      set best $step
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Rebuilds a tap's chain to the given cells, keeping the instances that it can. Cells are added and removed at the
+# leaf end of the chain.
+proc set_chain {tap cells location} {
+  set chain [dict get $::tap_chain $tap]
+  while {[llength $chain] > [llength $cells]} {
+    remove_buffers [get_cells [lindex $chain 0]]
+    set chain [lrange $chain 1 end]
+  }
+  while {[llength $chain] < [llength $cells]} {
+    set head [expr {[llength $chain] ? [lindex $chain 0] : $tap}]
+    set input [get_pins $head/A]
+    set inserted [insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins $input \
+      -buffer_cell [lindex $cells 0] -location $location -buffer_name ${tap}_delay -net_name ${tap}_delay_net]
+    set chain [linsert $chain 0 [get_full_name [get_cells $inserted]]]
+  }
+  foreach name $chain cell $cells {
+    if {[get_property [get_cells $name] ref_name] ne $cell} {
+      replace_cell [get_cells $name] $cell
+    }
+  }
+  dict set ::tap_chain $tap $chain
+}
+
+# TAPS
+# Groups of at most four registers of one leaf net, in order of position.
+set ::cell_delay $cell_delay
+set ::chain_ladder $chain_ladder
+set ::tap_chain {}
+set tap_pins {}
+set tap_step {}
+set tap_location {}
+worst_slack -max
 dict for {leaf pins} $crossing {
   set pins [dict keys $pins]
-  set shortfall [expr {$late_tap_target - [mean_arrival $pins]}]
-  if {$shortfall < $::tolerance} continue
-  set cell [expr {$shortfall > 0.45 ? "sg13g2_dlygate4sd3_1" : $shortfall > 0.3 ? "sg13g2_dlygate4sd2_1" : $shortfall > 0.18 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-  set location [lmap coordinate [[$block findInst [file dirname [lindex $pins 0]]] getLocation] {ord::dbu_to_microns $coordinate}]
-  insert_buffer -net $leaf -load_pins [pin_objects $pins] -buffer_cell $cell -location $location -buffer_name late_tap -net_name late_tap_net
-  incr moved [llength $pins]
+  set keyed [lmap pin $pins {list {*}[[$block findInst [file dirname $pin]] getLocation] $pin}]
+  set pins [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  for {set first 0} {$first < [llength $pins]} {incr first 4} {
+    set group [lrange $pins $first [expr {$first + 3}]]
+    set xs [lmap pin $group {lindex [[$block findInst [file dirname $pin]] getLocation] 0}]
+    set ys [lmap pin $group {lindex [[$block findInst [file dirname $pin]] getLocation] 1}]
+    set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+      [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    set arrival [expr {[tcl::mathop::+ {*}[lmap pin $group {pin_arrival $pin}]] / [llength $group]}]
+    set tap [insert_buffer -net $leaf -load_pins [pin_objects $group] -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name late_tap -net_name late_tap_net]
+    set tap [get_full_name [get_cells $tap]]
+    dict set ::tap_chain $tap {}
+    dict set tap_pins $tap $group
+    dict set tap_location $tap $location
+    # The tap's own buffer adds about 0.1 ns.
+    set step [closest_chain [expr {$late_target - $arrival - 0.1}]]
+    set_chain $tap [lindex $chain_ladder $step] $location
+    dict set tap_step $tap $step
+  }
+}
+
+# TRIM
+# Each round legalizes, measures every tap and moves the taps that are out of the window by the ladder step that
+# comes closest to the window's middle, at least one step.
+for {set round 1} {$round <= 6} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  worst_slack -max
+  set measured {}
+  dict for {tap chain} $::tap_chain {
+    foreach name $chain {
+      set delay [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+      dict lappend measured [get_property [get_cells $name] ref_name] $delay
+    }
+  }
+  dict for {cell delays} $measured {
+    dict set ::cell_delay $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  set misses 0
+  set low inf
+  set high -inf
+  dict for {tap group} $tap_pins {
+    set arrivals [lmap pin $group {pin_arrival $pin}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set low [expr {min($low, $earliest)}]
+    set high [expr {max($high, $latest)}]
+    if {$earliest >= $late_low && $latest <= $late_high} continue
+    incr misses
+    set step [dict get $tap_step $tap]
+    set wanted [expr {[chain_delay [lindex $chain_ladder $step]] + $late_target - ($earliest + $latest) / 2.0}]
+    set next [closest_chain $wanted]
+    if {$next == $step} {
+      set next [expr {$latest > $late_high ? max(0, $step - 1) : min([llength $chain_ladder] - 1, $step + 1)}]
+    }
+    if {$next == $step} continue
+    set_chain $tap [lindex $chain_ladder $next] [dict get $tap_location $tap]
+    dict set tap_step $tap $next
+  }
+  puts [format "late taps, round %d: %d taps, %d out of %.2f to %.2f ns, registers %.3f to %.3f ns" $round \
+    [dict size $tap_pins] $misses $late_low $late_high $low $high]
+  if {$misses == 0} break
+}
+if {$misses} {
+  puts "late taps: $misses taps still out of the window"
 }
 estimate_parasitics -placement
-puts "late taps: $moved of [llength [concat {*}[lmap pins [dict values $crossing] {dict keys $pins}]]] crossing clk_core registers moved"
+puts "late taps: [llength [concat {*}[dict values $tap_pins]]] crossing clk_core registers on [dict size $tap_pins] taps"
 
 # RESET TREE
 log_cmd source [file join $::env(FLOW_DIR) reset_tree.tcl]

@@ -213,6 +213,9 @@ foreach chain $chains {
 close $report
 utl::info FLW 912 "stitched [llength $flops] scan flops into $chain_count chains, [llength $first_stages] synchronizer first stages kept off chain ends"
 
+# TIE CELLS
+source [file join $::env(FLOW_DIR) tie_merge.tcl]
+
 # SUPPLIES
 # Port buffers and the scan buffers above come after the grid, so their supply pins are joined here.
 global_connect
