@@ -316,9 +316,47 @@ dict for {leaf pins} $crossing {
   }
 }
 
-# TRIM
-# Each round legalizes, measures every tap and moves the taps that are out of the window by the ladder step that
-# comes closest to the window's middle, at least one step.
+# CLOCK PIN SLEW
+# A leaf net that reaches far sinks gives them slow edges: the first tree of run r12 had
+# u_clock_reset/phase_div4_port at 144 ps at the typical corner, behind a leaf buffer with 190 fF of wire. Clock
+# pins over 0.14 ns at the slow corner (about 130 ps at the typical corner on such wire-dominated nets) get a buffer
+# of their own among them.
+estimate_parasitics -placement
+worst_slack -max
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.14} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+}
+dict for {net_name pins} $slow_pins {
+  set xs [lmap pin $pins {lindex [[$block findInst [file dirname [string map {\\ ""} $pin]]] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$block findInst [file dirname [string map {\\ ""} $pin]]] getLocation] 1}]
+  set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+  insert_buffer -net $net_name -load_pins [pin_objects $pins] -buffer_cell sg13g2_buf_4 -location $location \
+    -buffer_name clock_pin_buffer -net_name clock_pin_net
+}
+puts "clock pin slew: [llength [concat {*}[dict values $slow_pins]]] pins over 0.14 ns on [dict size $slow_pins] nets given a buffer"
+
+# RESET TREE
+log_cmd source [file join $::env(FLOW_DIR) reset_tree.tcl]
+
+# TIMING AFTER THE TREE
+# The port budgets count from the mean clock arrival at the registers, which exists only now, so the constraints are
+# read again with the tree built. ORFS has unset SDC_FILE by this stage, hence FUNC_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+
+# LATE TAP TRIM
+# After the hold buffers, whose legalization moved taps and their delay cells up to 100 um in run r12's first tree
+# and put them 0.1 to 0.3 ns late. Each round legalizes, measures every tap and moves the taps that are out of the
+# window by the ladder step that comes closest to the window's middle, at least one step. Hold at the crossings is
+# repaired again after global routing.
 for {set round 1} {$round <= 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
@@ -364,19 +402,6 @@ if {$misses} {
 estimate_parasitics -placement
 puts "late taps: [llength [concat {*}[dict values $tap_pins]]] crossing clk_core registers on [dict size $tap_pins] taps"
 
-# RESET TREE
-log_cmd source [file join $::env(FLOW_DIR) reset_tree.tcl]
-
-# TIMING AFTER THE TREE
-# The port budgets count from the mean clock arrival at the registers, which exists only now, so the constraints are
-# read again with the tree built. ORFS has unset SDC_FILE by this stage, hence FUNC_SDC.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
-
-# REPAIR
-repair_timing_helper
-detailed_placement
 check_placement -verbose
 
 # CLOCK FANOUT, AFTER THE TREE HOOKS
