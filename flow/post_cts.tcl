@@ -225,6 +225,8 @@ foreach {from to} [list $core_cells $divided_cells $divided_cells $core_cells] {
 # each cell's measured delay after every round.
 lassign $clock_window(late_tap) late_low late_high
 set late_target [expr {($late_low + $late_high) / 2.0}]
+lassign $clock_window(late_tap) ::late_low ::late_high
+set ::late_target $late_target
 set chain_ladder {
   {}
   {sg13g2_buf_1}
@@ -288,9 +290,9 @@ proc set_chain {tap cells location} {
 set ::cell_delay $cell_delay
 set ::chain_ladder $chain_ladder
 set ::tap_chain {}
-set tap_pins {}
-set tap_step {}
-set tap_location {}
+set ::tap_pins {}
+set ::tap_step {}
+set ::tap_location {}
 worst_slack -max
 dict for {leaf pins} $crossing {
   set pins [dict keys $pins]
@@ -307,12 +309,12 @@ dict for {leaf pins} $crossing {
       -buffer_name late_tap -net_name late_tap_net]
     set tap [get_full_name [get_cells $tap]]
     dict set ::tap_chain $tap {}
-    dict set tap_pins $tap $group
-    dict set tap_location $tap $location
+    dict set ::tap_pins $tap $group
+    dict set ::tap_location $tap $location
     # The tap's own buffer adds about 0.1 ns.
     set step [closest_chain [expr {$late_target - $arrival - 0.1}]]
     set_chain $tap [lindex $chain_ladder $step] $location
-    dict set tap_step $tap $step
+    dict set ::tap_step $tap $step
   }
 }
 
@@ -339,6 +341,122 @@ dict for {net_name pins} $slow_pins {
 }
 puts "clock pin slew: [llength [concat {*}[dict values $slow_pins]]] pins over 0.14 ns on [dict size $slow_pins] nets given a buffer"
 
+# TRIM
+# The clk_core root chain and the late taps are measured and trimmed together, once before the repair and once after
+# it. In run r12's first tree the legalization of the hold buffers moved taps and their delay cells up to 100 um
+# and put them 0.1 to 0.3 ns late, and the clk_core mean drifted 0.11 ns over the padded value. Each round
+# legalizes and measures. The last root delay cell is swapped for the cell that brings the clk_core mean closest to
+# its target, and every tap out of its window moves by the ladder step that comes closest to the window's middle, at
+# least one step. A tap whose chain is empty and still late is removed. Hold at the crossings is repaired again after
+# global routing.
+proc root_chain {} {
+  set chain {}
+  set net $::root_net
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clk_core_root_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain [$next getName]
+    set net [[$next findITerm X] getNet]
+  }
+  return $chain
+}
+
+proc trim_clock_tree {label} {
+  set root_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  for {set round 1} {$round <= 8} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    worst_slack -max
+    set measured {}
+    set chains [dict values $::tap_chain]
+    lappend chains [root_chain]
+    foreach chain $chains {
+      foreach name $chain {
+        set delay [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+        dict lappend measured [get_property [get_cells $name] ref_name] $delay
+      }
+    }
+    dict for {cell delays} $measured {
+      dict set ::cell_delay $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+
+    # Root
+    set mean [mean_arrival $::core_sinks]
+    set root_miss [expr {abs($mean - $::core_target) > $::root_tolerance}]
+    if {$root_miss} {
+      set last [lindex [root_chain] end]
+      set wanted [expr {[pin_arrival $last/X] - [pin_arrival $last/A] + $::core_target - $mean}]
+      set best [get_property [get_cells $last] ref_name]
+      foreach cell $root_cells {
+        set delay [expr {[dict exists $::cell_delay $cell] ? [dict get $::cell_delay $cell] : 0.1}]
+        set best_delay [expr {[dict exists $::cell_delay $best] ? [dict get $::cell_delay $best] : 0.1}]
+        if {abs($delay - $wanted) < abs($best_delay - $wanted)} {
+          set best $cell
+        }
+      }
+      if {$best ne [get_property [get_cells $last] ref_name]} {
+        replace_cell [get_cells $last] $best
+      } elseif {$wanted > 0.7} {
+        insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $last/X]]] \
+          -load_pins [get_pins -of_objects [get_nets -of_objects [get_pins $last/X]] -filter "direction == input"] \
+          -buffer_cell sg13g2_dlygate4sd1_1 -location $::root_location -buffer_name clk_core_root_delay \
+          -net_name clk_core_root_delay_net
+      } elseif {$wanted < 0.05 && [llength [root_chain]] > 1} {
+        remove_buffers [get_cells $last]
+      }
+    }
+
+    # Taps
+    set misses 0
+    set low inf
+    set high -inf
+    dict for {tap group} $::tap_pins {
+      set arrivals [lmap pin $group {pin_arrival $pin}]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      set low [expr {min($low, $earliest)}]
+      set high [expr {max($high, $latest)}]
+      if {$earliest >= $::late_low && $latest <= $::late_high} continue
+      incr misses
+      if {[dict get $::tap_step $tap] < 0} continue
+      set step [dict get $::tap_step $tap]
+      set wanted [expr {[chain_delay [lindex $::chain_ladder $step]] + $::late_target - ($earliest + $latest) / 2.0}]
+      set next [closest_chain $wanted]
+      if {$next == $step} {
+        set next [expr {$latest > $::late_high ? $step - 1 : min([llength $::chain_ladder] - 1, $step + 1)}]
+      }
+      if {$next == $step} continue
+      if {$next < 0} {
+        if {$root_miss} continue
+        remove_buffers [get_cells $tap]
+        dict set ::tap_chain $tap {}
+      } else {
+        set_chain $tap [lindex $::chain_ladder $next] [dict get $::tap_location $tap]
+      }
+      dict set ::tap_step $tap $next
+    }
+    puts [format "clock trim %s, round %d: clk_core mean %.3f ns, %d of %d taps out of %.2f to %.2f ns, registers %.3f to %.3f ns" \
+      $label $round $mean $misses [dict size $::tap_pins] $::late_low $::late_high $low $high]
+    if {$misses == 0 && !$root_miss} break
+  }
+  estimate_parasitics -placement
+  return [expr {$misses + $root_miss}]
+}
+
+set ::root_net $root_net
+set ::root_location $root_location
+set ::core_target $core_target
+set ::root_tolerance 0.04
+set ::core_sinks [tree_sinks $root_net $all_copies]
+if {[trim_clock_tree "before repair"]} {
+  puts "clock trim: still out before the repair"
+}
+
 # RESET TREE
 log_cmd source [file join $::env(FLOW_DIR) reset_tree.tcl]
 
@@ -351,57 +469,10 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
-
-# LATE TAP TRIM
-# After the hold buffers, whose legalization moved taps and their delay cells up to 100 um in run r12's first tree
-# and put them 0.1 to 0.3 ns late. Each round legalizes, measures every tap and moves the taps that are out of the
-# window by the ladder step that comes closest to the window's middle, at least one step. Hold at the crossings is
-# repaired again after global routing.
-for {set round 1} {$round <= 6} {incr round} {
-  detailed_placement
-  estimate_parasitics -placement
-  worst_slack -max
-  set measured {}
-  dict for {tap chain} $::tap_chain {
-    foreach name $chain {
-      set delay [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
-      dict lappend measured [get_property [get_cells $name] ref_name] $delay
-    }
-  }
-  dict for {cell delays} $measured {
-    dict set ::cell_delay $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-  }
-  set misses 0
-  set low inf
-  set high -inf
-  dict for {tap group} $tap_pins {
-    set arrivals [lmap pin $group {pin_arrival $pin}]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set low [expr {min($low, $earliest)}]
-    set high [expr {max($high, $latest)}]
-    if {$earliest >= $late_low && $latest <= $late_high} continue
-    incr misses
-    set step [dict get $tap_step $tap]
-    set wanted [expr {[chain_delay [lindex $chain_ladder $step]] + $late_target - ($earliest + $latest) / 2.0}]
-    set next [closest_chain $wanted]
-    if {$next == $step} {
-      set next [expr {$latest > $late_high ? max(0, $step - 1) : min([llength $chain_ladder] - 1, $step + 1)}]
-    }
-    if {$next == $step} continue
-    set_chain $tap [lindex $chain_ladder $next] [dict get $tap_location $tap]
-    dict set tap_step $tap $next
-  }
-  puts [format "late taps, round %d: %d taps, %d out of %.2f to %.2f ns, registers %.3f to %.3f ns" $round \
-    [dict size $tap_pins] $misses $late_low $late_high $low $high]
-  if {$misses == 0} break
+if {[trim_clock_tree "after repair"]} {
+  puts "clock trim: still out after the repair"
 }
-if {$misses} {
-  puts "late taps: $misses taps still out of the window"
-}
-estimate_parasitics -placement
-puts "late taps: [llength [concat {*}[dict values $tap_pins]]] crossing clk_core registers on [dict size $tap_pins] taps"
-
+puts "late taps: [llength [concat {*}[dict values $::tap_pins]]] crossing clk_core registers on [dict size $::tap_pins] taps"
 check_placement -verbose
 
 # CLOCK FANOUT, AFTER THE TREE HOOKS
