@@ -141,6 +141,31 @@ set core_sinks [tree_sinks $root_net $all_copies]
 set core_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
 pad_to_target [$root_net getName] [pin_objects $core_loads] $core_sinks $core_target $root_location clk_core_root
 
+# Repeaters every 250 um on the clock wire from a root buffer to a distant gate, as the tree builder spaces its own
+# buffers, along the path down from the root to the gate's row and then across. On the unrepeated wire to the clk_div4
+# gate the placement estimate of run r10's clock-tree stage gave 0.664 ns for the stage where the extracted routed
+# wire gave 0.384 ns, so the routed clk_div4 mean came out at 2.945 ns against 3.2.
+proc repeat_wire {load_pin from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set down [expr {abs($y1 - $y0)}]
+  set across [expr {abs($x1 - $x0)}]
+  set count [expr {int(($down + $across) / 250.0)}]
+  set load [get_pins $load_pin]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set distance [expr {($down + $across) * $step / ($count + 1.0)}]
+    if {$distance <= $down} {
+      set location [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    } else {
+      set location [list [expr {$x0 + ($x1 > $x0 ? $distance - $down : $down - $distance)}] $y1]
+    }
+    set inserted [insert_buffer -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
+      -buffer_cell sg13g2_buf_8 -location $location -buffer_name ${name}_repeater -net_name ${name}_repeater_net]
+    set load [get_pins [get_full_name [get_cells $inserted]]/A]
+  }
+  return $count
+}
+
 # DIVIDED CLOCK ROOTS
 # Each copy is fed from a small buffer of its own at the root mux, which keeps the load on the mux low, with delay
 # cells next to the gate. The detached sinks get a copy of their gate of their own, placed among them and fed in the
@@ -154,6 +179,7 @@ dict for {clock_name copies} $divider_copies {
     insert_buffer -net [$root_net getName] -load_pins $gate_clock -buffer_cell sg13g2_buf_4 -location $root_location \
       -buffer_name ${clock_name}_root -net_name ${clock_name}_root_net
     set gate_location [lmap coordinate [$gate getLocation] {ord::dbu_to_microns $coordinate}]
+    puts "$name: [repeat_wire $name/CLK $root_location $gate_location $clock_name] repeaters"
     set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
     pad_to_target [get_full_name [get_nets -of_objects $gate_clock]] $gate_clock $sinks $divided_target $gate_location $clock_name
   }
@@ -188,6 +214,7 @@ dict for {net_name names} $detached_sinks {
   insert_buffer -net [$root_net getName] -load_pins $copy_clock -buffer_cell sg13g2_buf_4 -location $root_location \
     -buffer_name far_root -net_name far_root_net
   set location [lmap coordinate [$copy getLocation] {ord::dbu_to_microns $coordinate}]
+  puts "$far_name: [repeat_wire [$copy getName]/CLK $root_location $location $far_name] repeaters"
   pad_to_target [get_full_name [get_nets -of_objects $copy_clock]] $copy_clock $pins $divided_target $location $far_name
   lappend all_copies [$copy getName]
 }
@@ -347,7 +374,10 @@ puts "clock pin slew: [llength [concat {*}[dict values $slow_pins]]] pins over 0
 # and put them 0.1 to 0.3 ns late, and the clk_core mean drifted 0.11 ns over the padded value. Each round
 # legalizes and measures. The last root delay cell is swapped for the cell that brings the clk_core mean closest to
 # its target, and every tap out of its window moves by the ladder step that comes closest to the window's middle, at
-# least one step. A tap whose chain is empty and still late is removed. Hold at the crossings is repaired again after
+# least one step. A tap whose chain is empty and still late is removed. The last root delay cell drives the long wire
+# to the tree's root buffer (80 fF in run r13's first tree), so its delay follows its drive more than its type: it
+# moves one step a round along a ladder from the slowest delay cell to the strongest buffer, in the direction that
+# the clk_core mean asks for. Hold at the crossings is repaired again after
 # global routing.
 proc root_chain {} {
   set chain {}
@@ -367,7 +397,6 @@ proc root_chain {} {
 }
 
 proc trim_clock_tree {label} {
-  set root_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   for {set round 1} {$round <= 8} {incr round} {
     detailed_placement
     estimate_parasitics -placement
@@ -389,25 +418,19 @@ proc trim_clock_tree {label} {
     set mean [mean_arrival $::core_sinks]
     set root_miss [expr {abs($mean - $::core_target) > $::root_tolerance}]
     if {$root_miss} {
-      set last [lindex [root_chain] end]
-      set wanted [expr {[pin_arrival $last/X] - [pin_arrival $last/A] + $::core_target - $mean}]
-      set best [get_property [get_cells $last] ref_name]
-      foreach cell $root_cells {
-        set delay [expr {[dict exists $::cell_delay $cell] ? [dict get $::cell_delay $cell] : 0.1}]
-        set best_delay [expr {[dict exists $::cell_delay $best] ? [dict get $::cell_delay $best] : 0.1}]
-        if {abs($delay - $wanted) < abs($best_delay - $wanted)} {
-          set best $cell
-        }
-      }
-      if {$best ne [get_property [get_cells $last] ref_name]} {
-        replace_cell [get_cells $last] $best
-      } elseif {$wanted > 0.7} {
+      set chain [root_chain]
+      set last [lindex $chain end]
+      set index [lsearch $::root_ladder [get_property [get_cells $last] ref_name]]
+      set index [expr {$mean > $::core_target ? $index + 1 : $index - 1}]
+      if {$index >= [llength $::root_ladder] && [llength $chain] > 1} {
+        remove_buffers [get_cells $last]
+      } elseif {$index < 0} {
         insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $last/X]]] \
           -load_pins [get_pins -of_objects [get_nets -of_objects [get_pins $last/X]] -filter "direction == input"] \
-          -buffer_cell sg13g2_dlygate4sd1_1 -location $::root_location -buffer_name clk_core_root_delay \
+          -buffer_cell [lindex $::root_ladder end] -location $::root_location -buffer_name clk_core_root_delay \
           -net_name clk_core_root_delay_net
-      } elseif {$wanted < 0.05 && [llength [root_chain]] > 1} {
-        remove_buffers [get_cells $last]
+      } elseif {$index < [llength $::root_ladder]} {
+        replace_cell [get_cells $last] [lindex $::root_ladder $index]
       }
     }
 
@@ -452,6 +475,8 @@ set ::root_net $root_net
 set ::root_location $root_location
 set ::core_target $core_target
 set ::root_tolerance 0.04
+set ::root_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+  sg13g2_buf_8 sg13g2_buf_16}
 set ::core_sinks [tree_sinks $root_net $all_copies]
 if {[trim_clock_tree "before repair"]} {
   puts "clock trim: still out before the repair"
