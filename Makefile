@@ -125,14 +125,23 @@ fourstate:
 	scripts/fourstate.sh --out $(BUILD)/fourstate
 
 # SIGN-OFF
-# The whole block to GDS, then every check of signoff and our own checks on the final database.
+# The whole block to GDS, then the hand-off views and their checks, our own checks on the final database, and every
+# check of signoff. Each step runs even when one before it has failed, and the target fails at the end if any did.
+# Extra arguments for signoff: make signoff SIGNOFF_ARGS="-j 8 --record"
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS = views clock-report clock-report-routed fourstate latency-table \
+	"check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1" "scan-shift SCAN_ODB=$(RESULTS)/6_final.odb"
 .PHONY: signoff
 signoff: final
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory fourstate
-	signoff run $(SIGNOFF_CONFIG)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	echo "== signoff run"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # CLOCK TREE CHECK
 # Insertion delay, skew and crossing skew against the plan, on the clock-tree database unless CLOCK_ODB names another.

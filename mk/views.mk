@@ -7,7 +7,7 @@ VIEWS_MODES = func shift
 VIEWS_RUN = $(VIEWS)/logs
 KIT_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-.PHONY: views views-layout update-lef
+.PHONY: views views-layout update-lef update-views
 
 views: views-layout views-timing check-lef check-abstract
 
@@ -44,6 +44,9 @@ $(VIEWS)/lef/carthage_dil.lef: $(VIEWS_AFTER) $(RESULTS)/6_final.odb $(RESULTS)/
 update-lef: $(VIEWS)/lef/carthage_dil.lef
 	mkdir -p views/lef
 	cp $< views/lef/carthage_dil.lef
+
+# The committed LEF and Liberty views, from the present build.
+update-views: update-lef update-lib
 
 # SDC
 # The slow corner's Liberty files, as the flow's configuration lists them.

@@ -1,22 +1,17 @@
+set repository [file normalize [file join [file dirname [info script]] ..]]
 set odb_file [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : ""}]
-set sdc_file [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
+set sdc_file [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$repository/constraints/func.sdc"}]
 set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-set kit_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set liberty_files [expr {[info exists ::env(CLOCK_LIBERTY)] ? $::env(CLOCK_LIBERTY) : [list \
-  $kit_libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit_libs/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib]}]
-
-# TARGETS IN NS
-# The specification gives the means without a tolerance. We hold them to 0.1 ns, a sixth of the skew budget.
-set mean_target {clk_core 2.7 clk_div2 3.2 clk_div4 3.2}
-set mean_tolerance 0.1
-set skew_limit 0.6
-set crossing_limit 0.5
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set config_file $repository/flow/config.mk
+set targets_file $repository/flow/clock_targets.tcl
 
 set failures 0
+set reported {}
 proc result {ok name detail} {
-  global failures
+  global failures reported
   puts [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  lappend reported $name
   if {!$ok} {
     incr failures
   }
@@ -26,10 +21,145 @@ proc note {name detail} {
   puts [format "%-4s %-24s %s" NOTE $name $detail]
 }
 
+# A check that was expected but never reported counts as a failure, so a section that stops early cannot pass.
 proc finish {} {
-  global failures
+  global failures reported expected
+  foreach name $expected {
+    if {$name ni $reported} {
+      result 0 $name "not reported"
+    }
+  }
   puts [expr {$failures ? "CLOCK TREE FAIL ($failures)" : "CLOCK TREE PASS"}]
   exit [expr {$failures ? 1 : 0}]
+}
+
+set expected {inputs targets clocked_sinks}
+if {$spef_file ne ""} {
+  lappend expected clock_net_parasitics
+}
+foreach clock_name {clk_core clk_div2 clk_div4} {
+  lappend expected ${clock_name}_skew
+  if {$corner eq "slow"} {
+    lappend expected ${clock_name}_insertion ${clock_name}_window
+  }
+}
+lappend expected clk_div2_crossing clk_div4_crossing
+
+# TARGETS
+set targets_error ""
+if {[catch {source $targets_file} message]} {
+  set targets_error $message
+} else {
+  foreach name {clock_mean(clk_core) clock_mean(clk_div2) clock_mean(clk_div4) clock_mean_tolerance clock_skew_limit
+      clock_crossing_limit clock_window(clk_core) clock_window(clk_div2) clock_window(clk_div4) clock_window(sram)
+      clock_window(late_tap)} {
+    if {![info exists $name]} {
+      append targets_error " $name missing"
+    }
+  }
+}
+if {$targets_error ne ""} {
+  result 0 targets "[file tail $targets_file]: $targets_error"
+  finish
+}
+result 1 targets [format "means %.2f, %.2f, %.2f +- %.2f ns, skew %.2f ns, crossing %.2f ns, from %s" \
+  $clock_mean(clk_core) $clock_mean(clk_div2) $clock_mean(clk_div4) $clock_mean_tolerance $clock_skew_limit \
+  $clock_crossing_limit [file tail $targets_file]]
+
+# LIBERTY OF THE CORNER
+# The flow configuration names each corner's files. Its variables are expanded here, and any that is left unresolved
+# fails the run rather than loading another corner's file.
+if {$corner ni {slow fast}} {
+  result 0 inputs "CLOCK_CORNER is '$corner', not slow or fast"
+  finish
+}
+if {[info exists ::env(CLOCK_LIBERTY)]} {
+  set liberty_files $::env(CLOCK_LIBERTY)
+} else {
+  set make_variables [dict create PDK_ROOT $::env(PDK_ROOT) FLOW_HOME $::env(FLOW_HOME)]
+  set settings [read [open $config_file]]
+  regsub -all {\\\n} $settings " " settings
+  foreach line [split $settings \n] {
+    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set make_variables $name $value
+    }
+  }
+  dict set make_variables PLATFORM_DIR {$(FLOW_HOME)/platforms/$(PLATFORM)}
+  set variable [string toupper $corner]_LIB_FILES
+  set liberty_files [expr {[dict exists $make_variables $variable] ? "\$($variable)" : ""}]
+  while {[regexp {\$\((\w+)\)} $liberty_files reference name] && [dict exists $make_variables $name]} {
+    set liberty_files [string map [list $reference [dict get $make_variables $name]] $liberty_files]
+  }
+  if {$liberty_files eq "" || [string first "\$" $liberty_files] >= 0} {
+    result 0 inputs "[file tail $config_file] gives no file list for $variable ('$liberty_files')"
+    finish
+  }
+}
+
+# INPUTS
+set input_files [concat [list $odb_file $sdc_file] $liberty_files]
+if {$spef_file ne ""} {
+  lappend input_files $spef_file
+}
+foreach file $input_files {
+  if {$file eq "" || ![file exists $file]} {
+    result 0 inputs "missing file '$file' (CLOCK_ODB, CLOCK_SDC, CLOCK_SPEF, Liberty of the $corner corner)"
+    finish
+  }
+}
+if {[llength $liberty_files] != 2 || [llength [lsearch -all $liberty_files *$corner*]] != 2} {
+  result 0 inputs "expected one cell and one SRAM Liberty file of the $corner corner, got [lmap file $liberty_files {file tail $file}]"
+  finish
+}
+result 1 inputs "$corner corner, [join [lmap file $liberty_files {file tail $file}] {, }]"
+
+foreach file $liberty_files {
+  read_liberty $file
+}
+read_db $odb_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+if {$spef_file eq ""} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+} else {
+  if {[catch {read_spef $spef_file} message]} {
+    result 0 clock_net_parasitics "read_spef [file tail $spef_file] failed: $message"
+    finish
+  }
+  set parasitics "[file tail $spef_file] (extracted)"
+}
+worst_slack -max
+note setup "[file tail $odb_file], [file tail $sdc_file], $corner corner, parasitics from $parasitics"
+note pins "flop and latch clock pins (clock gates excluded) and SRAM A_CLK pins, rising edge, midway between early and late"
+if {$corner eq "fast"} {
+  note fast_corner "the means and windows are slow-corner targets, so only skew and crossing skew are checked here"
+}
+
+# CLOCK NET PARASITICS
+# A SPEF that misses a clock net would leave that net with no wire delay at all, so every net on the clock network
+# must carry parasitics from the file.
+if {$spef_file ne ""} {
+  set scene [sta::cmd_scene]
+  set clock_nets 0
+  set bare_nets {}
+  foreach net [get_nets -hierarchical *] {
+    foreach pin [sta::net_driver_pins $net] {
+      if {[sta::is_clock $pin]} {
+        incr clock_nets
+        if {![sta::parasitics_annotated $pin $scene]} {
+          lappend bare_nets [get_full_name $net]
+        }
+        break
+      }
+    }
+  }
+  result [expr {$clock_nets > 0 && [llength $bare_nets] == 0}] clock_net_parasitics \
+    "[llength $bare_nets] of $clock_nets clock nets without parasitics[expr {[llength $bare_nets] ? \
+      " (first: [join [lrange $bare_nets 0 4] {, }])" : ""}]"
 }
 
 # Rising-edge arrivals at a pin in ns, {clock time}, each midway between the early and late (derated) values.
@@ -55,31 +185,14 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# INPUTS
-foreach file [concat [list $odb_file $sdc_file] $liberty_files [expr {$spef_file eq "" ? {} : [list $spef_file]}]] {
-  if {$file eq "" || ![file exists $file]} {
-    result 0 input "missing file '$file' (CLOCK_ODB, CLOCK_SDC, CLOCK_LIBERTY, CLOCK_SPEF)"
-    finish
-  }
+proc range_text {times} {
+  format "%d pins, %.3f to %.3f ns" [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
-foreach file $liberty_files {
-  read_liberty $file
+
+proc outside {times window} {
+  lassign $window low high
+  llength [lmap time $times {expr {$time < $low || $time > $high ? $time : [continue]}}]
 }
-read_db $odb_file
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-if {$spef_file eq ""} {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-} else {
-  read_spef $spef_file
-  set parasitics [file tail $spef_file]
-}
-worst_slack -max
-note setup "[file tail $odb_file], [file tail $sdc_file], slow corner only, parasitics from $parasitics"
-note pins "flop and latch clock pins (clock gates excluded) and SRAM A_CLK pins, rising edge, midway between early and late"
 
 # SINKS AND ARRIVALS
 set sinks [all_registers -clock_pins]
@@ -109,13 +222,14 @@ foreach pin $sinks {
 }
 result [expr {$unclocked == 0}] clocked_sinks "[llength $sinks] sinks, $unclocked without a propagated rising clock"
 
-foreach clock_name [dict keys $mean_target] {
+# INSERTION DELAY, SKEW AND WINDOWS
+set macro_times {}
+foreach clock_name {clk_core clk_div2 clk_div4} {
   if {![dict exists $domain $clock_name]} {
-    result 0 $clock_name "no sink of this clock in [file tail $sdc_file]"
+    result 0 ${clock_name}_skew "no sink of this clock in [file tail $sdc_file]"
     continue
   }
   set times {}
-  set macro_times {}
   foreach name [dict get $domain $clock_name] {
     lappend times $arrival($name)
     if {[string match */A_CLK $name]} {
@@ -126,14 +240,33 @@ foreach clock_name [dict keys $mean_target] {
   set average [mean $times]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  set target [dict get $mean_target $clock_name]
-  set macro_text [expr {[llength $macro_times] ? [format ", %d SRAMs %.3f to %.3f" [llength $macro_times] \
-    [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]] : ""}]
-  result [expr {abs($average - $target) <= $mean_tolerance}] "${clock_name}_insertion" \
-    [format "mean %.3f ns (target %.1f +- %.1f), min %.3f, max %.3f over %d pins%s" \
-      $average $target $mean_tolerance $low $high [llength $times] $macro_text]
-  result [expr {$high - $low <= $skew_limit}] "${clock_name}_skew" \
-    [format "%.3f ns (limit %.1f)" [expr {$high - $low}] $skew_limit]
+  set target $clock_mean($clock_name)
+  set detail [format "mean %.3f ns (target %.2f +- %.2f), min %.3f, max %.3f over %d pins" \
+    $average $target $clock_mean_tolerance $low $high [llength $times]]
+  if {$corner eq "slow"} {
+    result [expr {abs($average - $target) <= $clock_mean_tolerance}] ${clock_name}_insertion $detail
+  } else {
+    note ${clock_name}_insertion $detail
+  }
+  result [expr {$high - $low <= $clock_skew_limit}] ${clock_name}_skew \
+    [format "%.3f ns (limit %.2f)" [expr {$high - $low}] $clock_skew_limit]
+  if {$corner eq "slow"} {
+    set window $clock_window($clock_name)
+    set count [outside $times $window]
+    result [expr {$count == 0}] ${clock_name}_window \
+      "$count of [llength $times] pins outside [lindex $window 0] to [lindex $window 1] ns"
+  }
+}
+
+if {[llength $macro_times]} {
+  set detail "SRAM A_CLK, [range_text $macro_times]"
+  if {$corner eq "slow"} {
+    set window $clock_window(sram)
+    append detail ", [outside $macro_times $window] outside [lindex $window 0] to [lindex $window 1] ns"
+  }
+  note sram_pins $detail
+} else {
+  result 0 sram_pins "no SRAM A_CLK pin on a clock"
 }
 
 # CROSSINGS
@@ -184,6 +317,7 @@ proc read_crossings {from to} {
   }
 }
 
+set late_taps {}
 foreach divided {clk_div2 clk_div4} {
   if {![dict exists $domain clk_core] || ![dict exists $domain $divided]} {
     result 0 ${divided}_crossing "a clock is missing, so the crossing registers cannot be found"
@@ -199,15 +333,27 @@ foreach divided {clk_div2 clk_div4} {
     continue
   }
 
-  result [expr {abs([dict get $crossing worst]) <= $crossing_limit}] ${divided}_crossing \
-    [format "%.3f ns worst, capture minus launch (limit %.1f), over %d paths (%d to scan pins)" \
-      [dict get $crossing worst] $crossing_limit [dict get $crossing paths] [dict get $crossing scan_paths]]
+  result [expr {abs([dict get $crossing worst]) <= $clock_crossing_limit}] ${divided}_crossing \
+    [format "%.3f ns worst, capture minus launch (limit %.2f), over %d paths (%d to scan pins)" \
+      [dict get $crossing worst] $clock_crossing_limit [dict get $crossing paths] [dict get $crossing scan_paths]]
   note ${divided}_worst_pair [dict get $crossing worst_pair]
   foreach clock_name [list clk_core $divided] {
     set times [dict values [dict get $crossing side $clock_name]]
     note ${divided}_${clock_name} [format "%d crossing registers of %s, %.3f to %.3f ns, mean %.3f" [llength $times] \
       $clock_name [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
   }
+  set late_taps [dict merge $late_taps [dict get $crossing side clk_core]]
+}
+
+# The clk_core registers that meet either divided clock, once each, against the padding window of the late taps.
+if {[dict size $late_taps]} {
+  set times [dict values $late_taps]
+  set detail "crossing registers of clk_core, [range_text $times]"
+  if {$corner eq "slow"} {
+    set window $clock_window(late_tap)
+    append detail ", [outside $times $window] outside [lindex $window 0] to [lindex $window 1] ns"
+  }
+  note late_taps $detail
 }
 
 finish

@@ -42,3 +42,13 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches that flow/scan_stitch.tcl puts where a scan chain passes to another clock net; each is open while its launching clock is low and feeds only the next flop's scan input"
+
+# HAND-OFF VIEWS
+# Built by make views from the final database; make update-views copies them into views/.
+[[rebuilt]]
+committed = "views/lef/*.lef"
+built = "build/views/lef/*.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/views/lib/*.lib"
