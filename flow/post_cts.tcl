@@ -398,6 +398,9 @@ proc root_chain {} {
 
 proc trim_clock_tree {label} {
   for {set round 1} {$round <= 8} {incr round} {
+    # A fresh estimate ahead of the legalization: in run r13's third tree the estimate that followed it stopped with
+    # EST-0104 (inconsistent parasitics state) after the repeaters had been inserted.
+    estimate_parasitics -placement
     detailed_placement
     estimate_parasitics -placement
     worst_slack -max
