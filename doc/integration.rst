@@ -18,19 +18,140 @@ signed off, and the README lists what is open.
 Hand-off views
 --------------
 
-The README states whether the block is signed off and lists any open item.
+``make views`` builds every view from the final database into
+build/views/, and ``make signoff`` builds them too. The LEF and the Liberty
+files are small and committed in views/ (``make update-views`` copies them
+there), and sign-off holds the committed copies equal to the built ones. The
+GDS, netlists and SPEF are built, never committed. The README states whether
+the block is signed off and lists any open item.
 
-=================  ==============================================================
-View               Content
-=================  ==============================================================
-GDS                the routed block, macros included
-LEF                outline, pins and obstructions
-Liberty            timing abstract of the ports at the sign-off corners
-netlist            final Verilog netlist, with scan chains stitched
-SPEF               extracted parasitics of the routed block
-SDC                constraints for the func and shift modes
-pin order          flow/carthage_dil.pins (see Pin order)
-=================  ==============================================================
+=================  =====================================  ==============================================================
+View               File in build/views                    Content
+=================  =====================================  ==============================================================
+GDS                gds/carthage_dil.gds                   the routed block as streamed by the final stage, macros and
+                                                          fill included
+LEF                lef/carthage_dil.lef                   outline, signal pins as placed, VDD and VSS on the Metal5 and
+                                                          TopMetal1 straps, obstructions on Metal1 to Metal5
+netlist (timing)   verilog/carthage_dil.v                 final netlist without supply pins; fill and decap cells are
+                                                          left out, antenna diodes are kept
+netlist (LVS)      verilog/carthage_dil_pg.v              final netlist with VDD and VSS ports and every instance
+Liberty            lib/carthage_dil_MODE_CORNER.lib       timing abstract, func and shift at slow, typ and fast
+SPEF               spef/carthage_dil_CORNER.spef          extracted parasitics at slow, typ and fast
+SDC                sdc/carthage_dil_func.sdc,             func and shift constraints with every value resolved on the
+                   sdc/carthage_dil_shift.sdc             final database
+pin order          flow/carthage_dil.pins                 in the repository (see Pin order)
+=================  =====================================  ==============================================================
+
+Abstract
+~~~~~~~~
+
+Metal1 and Metal4 are obstructed over the whole outline. Metal2 and Metal3
+are obstructed everywhere except around each signal pin, where the pin is
+grown by the layer's minimum spacing (0.21 um). Metal5 is obstructed except
+over the supply straps, which are VDD and VSS pin shapes. TopMetal1 carries
+only the vertical supply straps, which are the block's supply pins, and has
+no obstruction. The block draws nothing on TopMetal2, and the LEF build fails
+if the GDS has a shape there. ``make check-lef`` holds the LEF's pins to the
+pin order file and to the floorplan's pin sides. The LEF has no antenna
+figures (ANTENNAGATEAREA, ANTENNADIFFAREA) and no SYMMETRY line.
+
+Timing abstract
+~~~~~~~~~~~~~~~
+
+The Liberty abstract (cell ``carthage_dil``) is built from the routed
+database with OpenSTA's write_timing_model, one file per mode and corner,
+each with only its own corner's Liberty and SPEF loaded.
+
+=======  =============  ======================================  ===================
+Corner   Cells          SRAM view                               Capacitance
+=======  =============  ======================================  ===================
+slow     1.08 V, 125 C  RM_IHPSG13_1P_2048x64 slow_1p08V_125C   x 1.12
+typ      1.20 V, 25 C   RM_IHPSG13_1P_2048x64 typ_1p20V_25C     x 1.00
+fast     1.32 V, -40 C  RM_IHPSG13_1P_2048x64 fast_1p32V_m55C   x 0.88
+=======  =============  ======================================  ===================
+
+Parasitics come from OpenRCX with the kit's calibrated rule set. The slow and
+fast corners scale capacitance by 12% and keep nominal resistance, so their
+wire delays are estimates. The kit has no -40 C SRAM view, so the fast corner
+uses the -55 C one, and fast figures on SRAM paths are estimates.
+
+The arcs count from the clock pin as the block's SDC drives it
+(sg13g2_buf_4), and they already contain the block's 5% derate, so the
+chip should set the derate of this instance to 1.0. They carry no clock
+reconvergence credit, and output hold uses the late clock-to-output delay.
+
+``make check-abstract`` times every port through the abstract in a small
+wrapper and compares it with the block's own port slack at the same mode and
+corner, within 2% of the period or 20 ps (slow and fast, both modes). Where
+it fails, the README and signoff/pending give the figure, and the slow
+clk_core port figures of the func views are then estimates.
+
+Ports on the divided clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_div2 and clk_div4 are made inside the block, and Liberty relates a port
+only to a clock pin. In the func views the west and east ports are therefore
+timed against clk_core, which carries the right delays but not the edge. The
+chip must add these multicycle paths, because the west registers capture on
+every second clk_core edge and the east registers launch on every fourth.
+They hold only while sync_strobe keeps the neighbours' dividers in phase
+with ours.
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup 2 -end -to [get_pins u_dil/s_axis_*]
+   set_multicycle_path -hold 1 -end -to [get_pins u_dil/s_axis_*]
+   set_multicycle_path -setup 4 -start -through [get_pins u_dil/m_axis_*]
+   set_multicycle_path -hold 3 -start -through [get_pins u_dil/m_axis_*]
+
+The check lists these ports and does not pass them.
+
+===========================  ==================================================
+Ports the abstract           Reason and chip constraint
+does not time
+===========================  ==================================================
+rst_core_n, rst_div2_n,      Asynchronous. Inside, the block holds each pin to
+rst_div4_n                   its first synchronizer stage with set_max_delay
+                             3.4 ns -ignore_clock_latency (func) and 16.0 ns
+                             (shift), without hold. Liberty cannot carry that
+                             bound, and its setup arc against the clock must
+                             not be taken as the reset's timing. Time the
+                             chip's release paths with set_max_delay
+                             -ignore_clock_latency and set_false_path -hold to
+                             these pins.
+test_mode, scan_en           Static: set_case_analysis 0 on both in func and 1
+                             on both in shift.
+scan_clk (func),             Unused in that mode.
+clk_core (shift)
+===========================  ==================================================
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The hand-off SDC is written by OpenSTA from constraints/func.sdc and
+constraints/shift.sdc on the final database, the slow-corner Liberty and the
+final SPEF. A fresh timer reads it with the timing netlist, and the build
+fails on any warning or on a worst setup or hold slack that differs from the
+mode's own SDC. It differs from constraints/ in these points:
+
+* The file sources nothing. constraints/ sources a helper of the sign-off
+  installation that gives the mean clock arrival at the registers. In the
+  hand-off SDC each port delay that asked for it names the register nearest
+  that mean with -reference_pin, so the file belongs to one layout and is
+  rebuilt with it.
+* clk_div2 and clk_div4 are defined on the divider gate outputs that the
+  layout holds, in place of the query over every copy of the gate.
+* Every clock is propagated, and the file opens with set_units.
+* The four derates become set_timing_derate -early 0.95 and -late 1.05
+  without an object class, which applies to cell and net delays alike.
+* Uncertainty is written per clock. Case analysis on test_mode and scan_en,
+  the set_max_delay -ignore_clock_latency on the reset ports and the hold
+  false path from them are kept.
+* Port collections are expanded to single ports. The driving cell is given
+  per input with zero input transition, and the load per output as
+  -pin_load 0.0200 (pF).
+* constraints/flow.sdc (scan_en free, 1.0 ns slew for repair) is for the flow
+  only and is not part of the hand-off.
 
 Clocks
 ------
