@@ -262,24 +262,40 @@ proc closest_chain {wanted} {
   return $best
 }
 
+# A replace_cell or remove_buffers leaves the parasitics estimate in a state in which the next insert_buffer stops
+# with EST-0104 (inconsistent parasitics state), as in run r13's third to fifth trees, so the estimate is redone
+# before the next edit.
+set ::parasitics_stale 0
+proc edit_ready {} {
+  if {$::parasitics_stale} {
+    estimate_parasitics -placement
+    set ::parasitics_stale 0
+  }
+}
+
 # Rebuilds a tap's chain to the given cells, keeping the instances that it can. Cells are added and removed at the
 # leaf end of the chain.
 proc set_chain {tap cells location} {
   set chain [dict get $::tap_chain $tap]
   while {[llength $chain] > [llength $cells]} {
+    edit_ready
     remove_buffers [get_cells [lindex $chain 0]]
+    set ::parasitics_stale 1
     set chain [lrange $chain 1 end]
   }
   while {[llength $chain] < [llength $cells]} {
     set head [expr {[llength $chain] ? [lindex $chain 0] : $tap}]
     set input [get_pins $head/A]
+    edit_ready
     set inserted [insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins $input \
       -buffer_cell [lindex $cells 0] -location $location -buffer_name ${tap}_delay -net_name ${tap}_delay_net]
     set chain [linsert $chain 0 [get_full_name [get_cells $inserted]]]
   }
   foreach name $chain cell $cells {
     if {[get_property [get_cells $name] ref_name] ne $cell} {
+      edit_ready
       replace_cell [get_cells $name] $cell
+      set ::parasitics_stale 1
     }
   }
   dict set ::tap_chain $tap $chain
@@ -371,8 +387,10 @@ proc root_chain {} {
 
 proc trim_clock_tree {label} {
   for {set round 1} {$round <= 8} {incr round} {
+    edit_ready
     detailed_placement
     estimate_parasitics -placement
+    set ::parasitics_stale 0
     worst_slack -max
     set measured {}
     set chains [dict values $::tap_chain]
@@ -395,6 +413,7 @@ proc trim_clock_tree {label} {
       set last [lindex $chain end]
       set index [lsearch $::root_ladder [get_property [get_cells $last] ref_name]]
       set index [expr {$mean > $::core_target ? $index + 1 : $index - 1}]
+      edit_ready
       if {$index >= [llength $::root_ladder] && [llength $chain] > 1} {
         remove_buffers [get_cells $last]
       } elseif {$index < 0} {
@@ -405,6 +424,7 @@ proc trim_clock_tree {label} {
       } elseif {$index < [llength $::root_ladder]} {
         replace_cell [get_cells $last] [lindex $::root_ladder $index]
       }
+      set ::parasitics_stale 1
     }
 
     # Taps
@@ -429,7 +449,9 @@ proc trim_clock_tree {label} {
       if {$next == $step} continue
       if {$next < 0} {
         if {$root_miss} continue
+        edit_ready
         remove_buffers [get_cells $tap]
+        set ::parasitics_stale 1
         dict set ::tap_chain $tap {}
       } else {
         set_chain $tap [lindex $::chain_ladder $next] [dict get $::tap_location $tap]
