@@ -141,6 +141,31 @@ set core_sinks [tree_sinks $root_net $all_copies]
 set core_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
 pad_to_target [$root_net getName] [pin_objects $core_loads] $core_sinks $core_target $root_location clk_core_root
 
+# Repeaters every 250 um on the clock wire from a root buffer to a distant gate, as the tree builder spaces its own
+# buffers, along the path down from the root to the gate's row and then across. On the unrepeated wire to the clk_div4
+# gate the placement estimate of run r10's clock-tree stage gave 0.664 ns for the stage where the extracted routed
+# wire gave 0.384 ns, so the routed clk_div4 mean came out at 2.945 ns against 3.2.
+proc repeat_wire {load_pin from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set down [expr {abs($y1 - $y0)}]
+  set across [expr {abs($x1 - $x0)}]
+  set count [expr {int(($down + $across) / 250.0)}]
+  set load [get_pins $load_pin]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set distance [expr {($down + $across) * $step / ($count + 1.0)}]
+    if {$distance <= $down} {
+      set location [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    } else {
+      set location [list [expr {$x0 + ($x1 > $x0 ? $distance - $down : $down - $distance)}] $y1]
+    }
+    set inserted [insert_buffer -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
+      -buffer_cell sg13g2_buf_8 -location $location -buffer_name ${name}_repeater -net_name ${name}_repeater_net]
+    set load [get_pins [get_full_name [get_cells $inserted]]/A]
+  }
+  return $count
+}
+
 # DIVIDED CLOCK ROOTS
 # Each copy is fed from a small buffer of its own at the root mux, which keeps the load on the mux low, with delay
 # cells next to the gate. The detached sinks get a copy of their gate of their own, placed among them and fed in the
@@ -154,6 +179,8 @@ dict for {clock_name copies} $divider_copies {
     insert_buffer -net [$root_net getName] -load_pins $gate_clock -buffer_cell sg13g2_buf_4 -location $root_location \
       -buffer_name ${clock_name}_root -net_name ${clock_name}_root_net
     set gate_location [lmap coordinate [$gate getLocation] {ord::dbu_to_microns $coordinate}]
+    puts "$name: [repeat_wire $name/CLK $root_location $gate_location $clock_name] repeaters"
+    estimate_parasitics -placement
     set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
     pad_to_target [get_full_name [get_nets -of_objects $gate_clock]] $gate_clock $sinks $divided_target $gate_location $clock_name
   }
@@ -188,6 +215,8 @@ dict for {net_name names} $detached_sinks {
   insert_buffer -net [$root_net getName] -load_pins $copy_clock -buffer_cell sg13g2_buf_4 -location $root_location \
     -buffer_name far_root -net_name far_root_net
   set location [lmap coordinate [$copy getLocation] {ord::dbu_to_microns $coordinate}]
+  puts "$far_name: [repeat_wire [$copy getName]/CLK $root_location $location $far_name] repeaters"
+  estimate_parasitics -placement
   pad_to_target [get_full_name [get_nets -of_objects $copy_clock]] $copy_clock $pins $divided_target $location $far_name
   lappend all_copies [$copy getName]
 }
