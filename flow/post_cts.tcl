@@ -48,6 +48,9 @@ proc pin_arrival {name} {
     }
     $paths finish
   }
+  if {[llength $times] == 0} {
+    error "no clock arrival at $name"
+  }
   expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
 }
 
@@ -434,6 +437,12 @@ proc trim_clock_tree {label} {
       dict set ::cell_delay $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
     }
 
+    # Every arrival is read before the first edit of the round, since an edit leaves the timing to be updated.
+    set tap_arrivals {}
+    dict for {tap group} $::tap_pins {
+      dict set tap_arrivals $tap [lmap pin $group {pin_arrival $pin}]
+    }
+
     # Root
     set mean [mean_arrival $::core_sinks]
     set root_miss [expr {abs($mean - $::core_target) > $::root_tolerance}]
@@ -460,8 +469,7 @@ proc trim_clock_tree {label} {
     set misses 0
     set low inf
     set high -inf
-    dict for {tap group} $::tap_pins {
-      set arrivals [lmap pin $group {pin_arrival $pin}]
+    dict for {tap arrivals} $tap_arrivals {
       set earliest [tcl::mathfunc::min {*}$arrivals]
       set latest [tcl::mathfunc::max {*}$arrivals]
       set low [expr {min($low, $earliest)}]
