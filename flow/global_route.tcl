@@ -5,3 +5,24 @@ set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# DUMMY CLOCK LOADS
+# The tree builder balances its leaves with dummy loads, which drive nothing: 563 cells and 6,632 um2 (0.40% of the
+# free core) in run r13's tree. They go here, before routing, because the cells were within 0.3% of the 52% limit
+# after the tree and run r10 added 4,610 um2 between its tree and its GDS. A leaf loses the few fF of each; the own
+# clock report on the routed database measures the skew that results.
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  set driving 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driving 1
+    }
+  }
+  if {$driving} continue
+  odb::dbInst_destroy $inst
+  incr removed
+}
+puts "dummy clock loads: $removed removed"
