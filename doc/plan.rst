@@ -445,12 +445,40 @@ SRAM clock pins             2.45 to 2.65     clk_core's early end (a goal that t
 Each late tap is an sg13g2_buf_4 that drives at most four registers, behind
 a chain of delay cells that drives only that buffer. In run r10 a single
 delay cell drove seven or eight clock pins and gave 61 pins over sign-off's
-150 ps at the typical corner. The chain is chosen from the shortfall, then
-measured after legalization and changed a step at a time until every tap's
-registers lie in the window (six rounds at most). The clock-tree stage then
-holds every register clock pin to 130 ps at the typical corner with
-placement-estimate parasitics (flow/clock_slew.tcl), which leaves 20 ps for
-the routed wires, and stops the flow before routing if one is over.
+150 ps at the typical corner. The chain is chosen from the shortfall.
+
+The padding is closed loop. After the taps are placed, and again after the
+repair has added its hold buffers, flow/post_cts.tcl legalizes, measures and
+trims, up to eight rounds each time:
+
+* The last clk_core root delay cell moves one step a round along a ladder
+  from sg13g2_dlygate4sd3_1 to sg13g2_buf_16 until the clk_core mean is
+  within 0.04 ns of 2.7 ns. That cell drives the wire to the tree's root
+  buffer, so its drive sets its delay more than its type does. Delay at the
+  root is common to every clk_core path, so it costs no skew.
+* Each tap whose registers leave the late-tap window moves by the chain
+  step that comes closest to the window's middle. A tap with an empty chain
+  that is still late is removed.
+
+In run r12 the taps were in their window after the first trim and 0.1 to
+0.3 ns late after the hold buffers, whose legalization had moved them up to
+100 um, and the clk_core mean drifted 0.11 ns. The second trim is there for
+that.
+
+The divided roots are fed from buffers at the root mux over long wires. The
+placement estimate of run r10's tree put the clk_div4 root wire at 0.664 ns
+where the extraction of the routed wire gave 0.384 ns, so the routed clk_div4
+mean came out at 2.945 ns. Each divided root wire gets a repeater every
+250 um (the tree builder's own spacing), so that the padding sees a wire
+whose estimate holds.
+
+The tree builder's dummy loads (563 cells, 6,632 um2 in run r13) are removed
+before global routing, to keep the cell area within 52%.
+
+The clock-tree stage then holds every register clock pin to 130 ps at the
+typical corner with placement-estimate parasitics (flow/clock_slew.tcl),
+which leaves 20 ps for the routed wires, and stops the flow before routing
+if one is over.
 
 Sign-off's clock figures cover only the level's own registers, so insertion
 delay, skew and crossing skew are measured by our own script: at the
@@ -496,10 +524,10 @@ global_place   scan stitching with lock-up latches, then tie sharing
 place          repair to 1.0 ns of slew (constraints/flow.sdc), legalization
 cts            divider gates, root and divided padding, late taps, reset
                tree, repair, then the clock-pin slew check
-route          global route with antenna diodes, detailed route (10
-               iterations)
+route          dummy clock loads removed, global route with antenna diodes,
+               detailed route (10 iterations)
 eco            extraction, timing report, antennas and the router's markers
-final          fill, supply guard, net names, GDS
+final          fill, supply guard, net and gate-copy names, GDS
 =============  ==============================================================
 
 * The floorplan step gives every constant pin a tie cell of its own (1,941
