@@ -42,11 +42,11 @@ after the repair as well as before it, the root chain is trimmed with the
 taps, and clock pins over 0.14 ns at the slow corner get a buffer of their
 own. Run r13 carries these.
 
-=====================================  ==========  ==========
-Figure (4_cts.odb, estimate, slow)     r10         r12
-=====================================  ==========  ==========
-clock pins over 130 ps, typical        142         1
-worst clock-pin slew, typical (ps)     192.7       143.9
-crossing clk_core registers (ns)       2.897-3.283 2.956-3.296
-clk_core skew (ns)                     0.708       0.714
-=====================================  ==========  ==========
+=====================================  ============  ============
+Figure (4_cts.odb, estimate, slow)     r10           r12
+=====================================  ============  ============
+clock pins over 130 ps, typical        142           1
+worst clock-pin slew, typical (ps)     192.7         143.9
+crossing clk_core registers (ns)       2.897-3.283   2.956-3.296
+clk_core skew (ns)                     0.708         0.714
+=====================================  ============  ============
