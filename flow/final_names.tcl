@@ -33,3 +33,19 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "final names: $moved divider gate copies renamed"
+
+# DOUBLED LEVELS
+# flow/post_cts.tcl names each late tap's delay cells and nets after the tap, whose name already holds its level
+# (u_packer/late_tap7703), and insert_buffer puts the level in front once more (u_packer/u_packer/late_tap7703_delay7704).
+# A SPEF reader finds no such level: the own clock report on run r13's first final database read 71 clock nets
+# without parasitics. The doubled level is dropped here.
+set undoubled 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {![regexp {^(.+)/\1/(.*)$} $name -> level rest]} continue
+  if {![$object rename $level/$rest]} {
+    error "final names: could not rename $name"
+  }
+  incr undoubled
+}
+puts "final names: $undoubled doubled levels dropped"

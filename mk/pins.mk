@@ -11,5 +11,5 @@ pin-table:
 PIN_CHECK_LEF ?= $(BUILD)/views/lef/carthage_dil.lef
 PIN_ORDER_FILE ?= flow/carthage_dil.pins
 
-check-lef:
+check-lef: $(PIN_CHECK_LEF)
 	python3 scripts/check_lef_pins.py --lef $(PIN_CHECK_LEF) --order $(PIN_ORDER_FILE)
