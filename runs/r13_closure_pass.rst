@@ -78,3 +78,90 @@ The own floorplan check on tree 7 read 853,701 um2 of cells (51.71%), against
 (4,610 um2) that would have ended within 0.01% of the limit, so the 563 dummy
 clock loads (6,632 um2) are removed before global routing (commit a18e310);
 the route stage was started again for it.
+
+Route, ECO and final stages
+---------------------------
+
+``make NUM_CORES=8`` from the tree on (68 minutes, then 5 minutes for a
+second final stage, below):
+
+* Dummy clock loads: ``dummy clock loads: 563 removed``.
+* Global route: no overflow (Metal2 50.1%, Metal3 52.2%, Metal4 22.6%,
+  Metal5 30.6%), worst slack +0.67 ns after repair; repair inserted 34
+  buffers for 38 slew misses against the flow's 1.0 ns and 61 hold buffers.
+* Detailed route: 28 minutes on 8 threads, markers by iteration 14,604,
+  2,537, 2,289, 24, 0.
+* ECO stage (``reports/5_2_eco.rpt``, nominal extraction, slew counted
+  against the flow's 1.0 ns)::
+
+      routed: setup 0.831 ns, hold 0.010 ns, slew 1277, capacitance 0, fanout 60, antenna nets 21
+      after antenna round 1 (timing from the last extraction): ... antenna nets 3
+      after antenna round 2 (timing from the last extraction): ... antenna nets 0
+      routing round 1: 0 nets with markers
+      antenna nets at the end: 0
+
+* Final stage: ``0 cuts in supply straps``, ``933 nets renamed``, ``1 divider
+  gate copies renamed``.
+
+The own clock report with the views' extracted SPEF then found 71 clock nets
+without parasitics, every one named like
+u_packer/u_packer/late_tap7703_delay_net7703: post_cts.tcl named each tap's
+delay cells and nets after the tap, whose name holds its level, and
+insert_buffer put the level in front again. The final stage now drops the
+doubled level (commit 77ecec1, ``142 doubled levels dropped``, 71 nets and 71
+instances); make redid only the final stage. On a renamed copy of the
+database every one of the 149 late-tap nets reads its wire capacitance from
+the SPEF, and the clock report on the new final database finds 0 of 1,954
+clock nets without parasitics.
+
+.. image:: r13_final.png
+
+Own checks on the final database (``make signoff``, commit d1ca499)
+-------------------------------------------------------------------
+
+* ``check-floorplan CHECK_LEGAL=1``: FLOORPLAN CHECK PASSED. 851,476 um2 of
+  cells, 51.58% of the core less the macros (r10: 866,040 um2, 52.46%);
+  82.63% with the macros.
+* ``scan-shift``: SCAN SHIFT PASS, 8 chains of 846 flops.
+* ``fourstate``: FOURSTATE PASS.
+* ``latency-table``: LATENCY TABLE PASS, 24 cycles from the aligned clk_div4
+  edge on short QPSK, 8PSK, 16APSK and 32APSK frames (short_frames) and on a
+  normal 32APSK frame (long_frames), on the RTL and on r13's netlist.
+* ``views``: LEF PIN CHECK PASSED; both hand-off SDCs read back with the
+  same worst slacks (func setup 0.8295 ns, hold 0.1866 ns; shift 8.1565 and
+  0.1865 ns); ``check-abstract`` fails three groups, all in func mode at the
+  slow corner::
+
+      FAIL func  slow  phase_div2  setup  block 4.734  model 4.479  gap -0.255  limit 0.229
+      FAIL func  slow  phase_div4  setup  block 4.418  model 4.183  gap -0.235  limit 0.229
+      FAIL func  slow  scan_in     hold   block 1.282  model 1.643  gap  0.426  limit 0.229
+
+* ``clock-report`` on ``4_cts.odb`` (placement estimate): fails clk_core
+  skew (0.778 ns) and window on the five far_clk_div4 sinks, which carry
+  clk_core on that database because the copy is renamed only at the final
+  stage (above).
+* ``clock-report-routed`` (``6_final.odb``, extracted SPEF):
+
+===============================  =======================  ===================  ==========
+Item                             Slow, extracted          Fast, extracted      Limit
+===============================  =======================  ===================  ==========
+clk_core mean (min to max)       2.580 (2.343-2.953)      1.094 (0.998-1.268)  2.7 +- 0.1
+clk_core skew                    **0.610**                0.270                0.6
+clk_div2 mean (min to max)       **3.318** (3.295-3.427)  1.392                3.2 +- 0.1
+clk_div4 mean (min to max)       3.175 (3.162-3.269)      1.307                3.2 +- 0.1
+SRAM A_CLK pins                  2.372 to 2.734           1.018 to 1.155
+late taps (207 registers)        2.688 to 2.953           1.140 to 1.268
+crossing, clk_core and clk_div2  **0.660**                0.269                0.5
+crossing, clk_core and clk_div4  **-0.579**               -0.204               0.5
+===============================  =======================  ===================  ==========
+
+The slow corner misses against the extraction what the tree met against its
+placement estimate (clk_core mean 2.671 ns, taps 2.881 to 3.025 ns, clk_div2
+3.248 ns): the extraction puts clk_core about 0.09 ns and the taps 0.1 to
+0.2 ns earlier, and clk_div2 0.07 ns later. The windows were derived for
+the estimate, so the skews between the groups grow by the sum. The worst
+crossing pairs are lock-up latches on the scan path, but the functional
+crossing registers alone span 2.688 to 2.953 ns against 3.162 to 3.427 ns.
+Next steps, from these figures: trim the taps and the roots once more on the
+routed database with the extracted parasitics (an ECO-stage step), or carry
+the measured offsets between estimate and extraction into the windows.
