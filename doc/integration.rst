@@ -10,8 +10,7 @@ the chip needs to place, connect, power and time the block. Every rule seen
 at the ports is in :doc:`interface`, and the sizes behind the figures are
 derived in :doc:`plan`.
 
-The present layout is run r10. Run r11 is r10 with more antenna rounds in the
-ECO stage and has the same timing, clock and supply figures. Each figure
+The present layout is run r13, the database of release 1.0. Each figure
 below names its run and source (the records are in runs/). The block is not
 signed off, and the README lists what is open.
 
@@ -189,47 +188,56 @@ matched delay.
 
    * - Clock
      - Target, slow (ns)
-     - Own clock report, r10, slow (ns)
-     - Sign-off port registers, r10, slow / typical / fast (ns)
+     - Own clock report, r13, slow, extracted (ns)
+     - Own clock report, r13, fast, extracted (ns)
+     - Sign-off port registers, r13, slow / typical / fast (ns)
    * - clk_core
      - 2.7
-     - 2.764 (2.576 to 3.286, SRAM clock pins 2.666 to 2.865)
-     - 2.703 / 1.704 / 1.137
+     - 2.580 (2.343 to 2.953, SRAM clock pins 2.372 to 2.734)
+     - 1.094 (0.998 to 1.268)
+     - 2.579 / 1.628 / 1.094
    * - clk_div2
      - 3.2
-     - 3.144 (3.112 to 3.199)
-     - 3.171 / 1.997 / 1.335
+     - 3.318 (3.295 to 3.427)
+     - 1.392 (1.381 to 1.449)
+     - 3.317 / 2.087 / 1.392
    * - clk_div4
      - 3.2
-     - 3.257 (3.251 to 3.269)
-     - 2.944 / 1.843 / 1.216
+     - 3.175 (3.162 to 3.269)
+     - 1.307 (1.301 to 1.345)
+     - 3.175 / 1.980 / 1.307
    * - scan_clk (shift)
      - none
      - not measured
-     - 4.123 / 2.507 / 1.593
+     - not measured
+     - 3.577 / 2.188 / 1.410
 
-The own clock report (``make clock-report`` on r10's ``6_final.odb``) reads
-every sink at the slow corner with placement-estimate parasitics. Sign-off's
-clocks check reads only the port registers, with extracted parasitics. The
-two agree within 0.07 ns for clk_core and clk_div2 but differ by 0.31 ns for
-clk_div4, although the own report's clk_div4 sinks include the same port
-registers. We have not found the cause. Run r11's own
-clock report gives the same figures as r10's.
+The own clock report (``make clock-report-routed``) reads every sink of the
+final database with the views' extracted SPEF, one corner per run.
+Sign-off's clocks check reads the port registers and agrees with it within
+0.002 ns. The tree was padded
+on placement-estimate parasitics, with which the clock-tree stage read
+clk_core at 2.671 ns, clk_div2 at 3.248 ns and clk_div4 at 3.231 ns, so the
+extracted clk_core mean misses its target by 0.02 ns and clk_div2 by
+0.018 ns at the slow corner. Both stand open in signoff/pending.
 
 Skew is held to 0.6 ns within a domain and 0.5 ns between crossing
-registers. The own clock report of r10 (and of r11) gives:
+registers. The own clock report of r13 gives:
 
-==================================  ==========  =============
-Item                                Limit (ns)  r10 (ns)
-==================================  ==========  =============
-clk_core skew                       0.6         **0.710**
-clk_div2 skew                       0.6         0.086
-clk_div4 skew                       0.6         0.018
-crossings clk_core and clk_div2     0.5         -0.237
-crossings clk_core and clk_div4     0.5         0.293
-==================================  ==========  =============
+==================================  ==========  ==========  ==========
+Item                                Limit (ns)  Slow (ns)   Fast (ns)
+==================================  ==========  ==========  ==========
+clk_core skew                       0.6         **0.610**   0.270
+clk_div2 skew                       0.6         0.133       0.067
+clk_div4 skew                       0.6         0.108       0.043
+crossings clk_core and clk_div2     0.5         **0.660**   0.269
+crossings clk_core and clk_div4     0.5         **-0.579**  -0.204
+==================================  ==========  ==========  ==========
 
-The clk_core skew is over its limit and stands open in signoff/pending.
+The slow-corner figures in bold are over their limits and stand open in
+signoff/pending. The worst crossing pairs are lock-up latches on the scan
+path. The functional crossing registers of clk_core lie at 2.688 to
+2.953 ns and the divided ones at 3.162 to 3.427 ns.
 
 Phase outputs
 ~~~~~~~~~~~~~
@@ -307,7 +315,7 @@ other signal port is timed on scan_clk with 16.0 ns maximum and 1.0 ns
 minimum delay, which leaves 40.0 - 16.0 - 0.34 = 23.7 ns in the block. The
 reset ports are held to 16.0 ns there.
 
-In r10's sign-off the sdc check finds these budgets in both SDC files, and
+In r13's sign-off the sdc check finds these budgets in both SDC files, and
 every port path meets them in both modes at the slow, typical and fast
 corners.
 
@@ -454,7 +462,7 @@ Power
 
 The block has one VDD and one VSS, and the macros' VDDARRAY! is tied to VDD
 inside it. The supply pins are the vertical TopMetal1 straps of the grid,
-2.2 um wide at a 75.6 um pitch and as tall as the core. In r10's layout VDD
+2.2 um wide at a 75.6 um pitch and as tall as the core. In r13's layout VDD
 has 34 straps (the first at x = 60.38 um) and VSS has 35 straps (the first at
 x = 22.58 um), plus four shorter VSS pieces over the two gaps between macro
 columns. TopMetal2 is left to the chip, which connects to every strap from
@@ -476,21 +484,20 @@ routing.
 
 The specification allows 2% static IR drop per rail, 24 mV at 1.20 V. Across
 a hierarchy the drops of the levels add, so the chip's own drop from its
-supply to our TopMetal1 pins and ours must stay within 2% together. r10's
+supply to our TopMetal1 pins and ours must stay within 2% together. r13's
 sign-off (ir check) gives these worst drops at the workload's power of
-44.62 mW (estimate) at the typical corner:
+43.7 mW (estimate) at the typical corner:
 
 ======  ==================  =================  ========================
 Rail    Worst drop          Share of the 2%    Left for the chip
 ======  ==================  =================  ========================
-VDD     0.797 mV, 0.066%    3.3%               1.934% (23.2 mV)
-VSS     0.953 mV, 0.079%    4.0%               1.921% (23.0 mV)
+VDD     0.934 mV, 0.078%    3.9%               1.922% (23.1 mV)
+VSS     0.831 mV, 0.069%    3.5%               1.931% (23.2 mV)
 ======  ==================  =================  ========================
 
 Both drops are estimates (see Estimates). The analysis takes every TopMetal1
 pin shape as an ideal source along its whole length, so the figures hold
-only where the chip connects to every strap. Run r11's ir logs give the same
-worst drops.
+only where the chip connects to every strap.
 
 Scan
 ----
@@ -510,8 +517,7 @@ in the SDC or in sign-off.
 A lock-up latch (sg13g2_dllrq_1, reset tied high) stands where a chain
 passes from one clock net to another, at the launching flop. It is open
 while the launching clock is low, so the two branches may differ by up to
-half a shift cycle. Chain lengths from the flow's scan report of r10 (the
-same in r11):
+half a shift cycle. Chain lengths from the flow's scan report of r13:
 
 =====  ======  ===============
 Chain  Flops   Lock-up latches
@@ -528,7 +534,7 @@ all    6,768   193
 =====  ======  ===============
 
 A chain shifts in 846 scan_clk cycles. The latches add no cycle. Our own
-scan shift simulation (``make scan-shift`` on r11's ``6_final.odb``) shifted
+scan shift simulation (``make scan-shift`` on r13's ``6_final.odb``) shifted
 1,756 cycles through all eight chains and compared 910 bits on each, with
 no mismatch.
 
@@ -539,7 +545,7 @@ We mark as estimates the figures that rest on an abstract, on typical
 models only, or on the fast SRAM view, which is characterised differently
 from the fast cells:
 
-* Power (44.62 mW) and the static IR drop. Both rest on typical-corner power
+* Power (43.7 mW) and the static IR drop. Both rest on typical-corner power
   only, for the cells and for the kit's typical SRAM view.
 * Any chip-level timing on the Liberty abstract of the block in place of its
   netlist and SPEF.

@@ -609,8 +609,15 @@ Our own scripts cover what the command does not:
 * scan shift simulation through every chain
 * a short four-state Icarus run in which no control output is unknown after
   reset
-* insertion delay, skew and crossing skew
+* insertion delay, skew and crossing skew, at the clock-tree stage with
+  placement estimates and on the routed database with extracted
+  parasitics at the slow and fast corners
 * utilization (both counts), aspect ratio and pin sides
+* the acceptance latency of short QPSK, 8PSK, 16APSK and 32APSK frames and
+  a normal 32APSK frame, on the RTL and on the final netlist
+* the hand-off views: the LEF's pins against the pin order file, the
+  hand-off SDC against each mode's own, and the Liberty abstract's port
+  timing against the block's
 * a CI check of the placed design and flow settings against the floorplan
   and scan targets (utilization, keep-outs, pin sides, macro orientation,
   chains, routing layers).

@@ -129,3 +129,23 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - 0 router markers, 0 antenna nets (sign-off antenna)
      - 866,046 (52.5%; 82.9% with macros)
      - :doc:`r11_antenna_rounds`
+   * - r12
+     - 8ea1f3f's post_cts.tcl on r10's placement (trial)
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`r12_late_tap_trial`
+   * - r13
+     - 8ea1f3f (clean checkout, ``make``), clock tree to GDS at 6b0dcc7 to 77ecec1; ``make signoff`` at d1ca499
+     - GDS, views, own checks and whole sign-off run in both modes, recorded; release run
+     - +0.812 (sign-off)
+     - 0.00 (sign-off)
+     - +0.065 (sign-off)
+     - 0
+     - pass (sign-off drc, lvs, antenna); 0 router markers
+     - 851,476 (51.6%; 82.6% with macros)
+     - :doc:`r13_closure_pass`

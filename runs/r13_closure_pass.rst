@@ -165,3 +165,45 @@ crossing registers alone span 2.688 to 2.953 ns against 3.162 to 3.427 ns.
 Next steps, from these figures: trim the taps and the roots once more on the
 routed database with the extracted parasitics (an ECO-stage step), or carry
 the measured offsets between estimate and extraction into the windows.
+
+Sign-off
+--------
+
+Two ``signoff run`` on the clone at commit d1ca499, after ``make views``,
+each with its own ``--out``: the release run, ``signoff run
+signoff/carthage_dil.toml -j 6 --release --out build/signoff/release``
+(started first, 30 minutes), and the whole run of ``make signoff
+SIGNOFF_ARGS="-j 8 --record"``.
+
+The release run printed::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 13454, recorded as 13450 (within 0.02)
+    SIGNOFF FAIL carthage_dil (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Every other check passed under the release bars: lock, rebuilt (7 of 7, the
+committed LEF and Liberty equal to the built ones), design, size, bench,
+structure, placement, antenna, grid, crossings, equiv, macros, parasitics,
+electrical, corners, slack, coverage, exceptions, constrained, clocks (16 of
+16; worst clock-pin slew 135.0 ps at the typical corner, against 186.4 ps in
+r10), sdc, power, routing, ir, gatesim, lvs (10 of 10), drc (3 of 3), mutants,
+rtl and goals. The record check compares with runs/signoff.csv, which still
+held r10's figures; excepted_endpoints moved by 4 with the new layout.
+
+==================================  =============  =============
+Figure (sign-off)                   r10            r13
+==================================  =============  =============
+setup slack (ns), slow corner       +0.712         +0.812
+hold slack (ns), fast corner        +0.055         +0.065
+worst clock-pin slew, typical (ps)  186.4          135.0
+clock pins over 150 ps              61             0
+cell area (um2)                     866,040        851,476
+wire length (um)                    3,241,550      3,205,703
+power (mW), typical, workload       44.62          43.74
+IR drop VDD / VSS (%)               0.066 / 0.079  0.078 / 0.069
+antenna nets                        1              0
+clk_core mean arrival, slow (ns)    2.703          2.579
+clk_div2 / clk_div4, slow (ns)      3.171 / 2.944  3.317 / 3.175
+==================================  =============  =============
+
+@@WHOLE@@
