@@ -206,4 +206,35 @@ clk_core mean arrival, slow (ns)    2.703          2.579
 clk_div2 / clk_div4, slow (ns)      3.171 / 2.944  3.317 / 3.175
 ==================================  =============  =============
 
-@@WHOLE@@
+The whole run (``make signoff``, ``-j 8 --record``, 74 minutes after the own
+checks, most of it in the kit's extra DRC decks) printed::
+
+    PASS  drc          3 of 3 items passed, 4509 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=8.5148e+05 wire_length_um=3.2057e+06 power_mw=43.739 period_ns=11.428 setup_slack_ns=0.81172 hold_slack_ns=0.06503
+    SIGNOFF PASS carthage_dil: 30 passed; not applicable: frozen, levels, faults, record
+    make signoff: failed: views clock-report clock-report-routed
+
+The three failed steps of ``make signoff`` are our own checks: check-abstract
+inside ``views``, the clock report at the clock-tree stage (the far copy's
+name) and the routed clock report at the slow corner, each described above.
+runs/signoff.csv was committed from this run (commit c9f8e5d), and the
+release run was made again on that commit::
+
+    PASS  drc          3 of 3 items passed, 1596 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS carthage_dil: 31 passed; not applicable: frozen, levels, faults
+
+``signoff run signoff/carthage_dil.toml -j 14 --release --out
+build/signoff/release2`` took 28 minutes. Release 1.0 is this database,
+tagged v1.0 on the commit that lands this record. It is not signed off, because
+three of our own checks fail on it; signoff/pending lists each with its
+figure.
+
+What this run decided: the late taps of at most four registers behind a
+buffer, the closed-loop trim, the shared ties and the removed dummy loads
+close clock-pin slew and utilization with setup, hold, slew and capacitance
+passing, and sign-off's own checks all pass. The clock windows met against
+placement estimates miss by 0.01 to 0.16 ns against the extraction at the
+slow corner, which is the next work.

@@ -9,107 +9,168 @@ LDPC/BCH decoder as 100-bit beats of 20 LLRs. It is one flat block in IHP
 SG13G2 at clk_core = 87.5 MHz, with clk_div2 and clk_div4 divided on the
 block and scan_clk for scan shift.
 
-![Routed design, run r10](runs/r10_final.png)
+<img src="runs/r13_final.png" width="480" alt="Routed design, run r13">
 
-The picture is the routed design of run r10: two rows of three macros facing
-the west-to-east channel that holds the logic, with the Metal5 and TopMetal1
-grid over them. (The picture shows cells and the grid, not the signal wires.)
+The picture is the routed design of run r13, the database of release 1.0:
+two rows of three macros facing the west-to-east channel that holds the
+logic, with the Metal5 and TopMetal1 grid over them (cells and grid, not the
+signal wires).
 
-## Status
+## Release 1.0
 
-The block is routed and streamed to GDS by `make` from a clean checkout, and
-has had whole `signoff run`s in both modes on those layouts. It is **not
-signed off**: the misses below stand in signoff/pending.
+Release 1.0 is the database of run r13, tagged `v1.0` on the commit that
+brings this README. Its flow, constraints, views and sign-off configuration
+are those of commit c9f8e5d, where the release run was made; the commits
+since change documents, runs/ and signoff/pending only. The figures and runs
+below come from a clean clone of main built with `make` and checked with
+`make signoff` (runs/r13_closure_pass.rst):
 
-* Run r09 (clean checkout of commit f41ab84, `make`): the first layout that
-  `make` alone rebuilt; whole sign-off run ending SIGNOFF OPEN, DRC passing
-  on the final GDS, setup -0.565 ns, hold -0.049 ns, slew and capacitance
-  misses.
-* Run r10 (clean checkout of commit 78e4f4b, `make`): Metal5 straps on
-  rails of their own net, lock-up latches at the launching flop, repair to
-  1.0 ns of slew with setup, hold and capacitance margins. Whole sign-off
-  run, recorded in runs/signoff.csv: setup, hold, slew and capacitance pass,
-  DRC and LVS pass; one antenna net failed.
-* Run r11 (commit 474b3dc: the ECO stage with up to four antenna rounds;
-  `make` in r10's build, which redid only the ECO and final stages, since the
-  earlier stages' inputs are unchanged): antenna passes. Its whole sign-off
-  run passed every check but clocks (open, as in r10) before its DRC, which
-  had not finished when this status was written; r11 therefore has no DRC
-  result and no verdict of its own (runs/r11_antenna_rounds.rst).
+* The whole `signoff run` on r13 (commit d1ca499, `--record`) ended
+  **SIGNOFF PASS**: 30 checks passed, runs/signoff.csv holds its figures.
+* `signoff run --release` on the same database, at commit c9f8e5d (the
+  recorded figures committed), ended **SIGNOFF PASS** (31 checks passed,
+  record among them). The first release run, made before runs/signoff.csv
+  held r13's figures, failed only its record check (excepted_endpoints
+  13,454 against r10's 13,450).
+* Release 1.0 is **not signed off**, because three of our own checks fail
+  on it: the clock report on the routed database at the slow corner
+  (clk_core skew 0.610 ns against 0.6, insertion and crossing skews below),
+  the clock report at the clock-tree stage (a naming artifact, below), and
+  the check of the Liberty abstract in func mode at the slow corner. The
+  floorplan check, the scan shift simulation, the four-state run and the
+  acceptance latency table pass.
 
-The figures below come from run r10's sign-off unless another run is
-named. RTL freeze is declared (below); runs/ holds the records.
+## Targets and measured figures
 
-| Target (specification) | Measured | Where |
+Every figure comes from run r13 (a clean clone of commit 8ea1f3f built by
+`make`, its clock tree and later stages redone at the commits named in
+runs/r13_closure_pass.rst, then `make signoff` at commit d1ca499) unless the
+row names another run.
+
+| Target (specification) | Measured | Run, check |
 |---|---|---|
-| clk_core 87.5 MHz, setup at the slow corner with 5% OCV | +0.712 ns, both modes | r10 and r11 sign-off |
-| Hold at every corner, both modes | +0.055 ns (fast corner) | r10 and r11 sign-off |
-| Slew and capacitance within Liberty's limits | no pin over | r10 and r11 sign-off |
-| Antenna | one net over (ratio 551 against 200) in r10; none in r11 | r10, r11 sign-off |
-| Input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4 | held to the limits by the sdc check; all port paths met | r10 sign-off |
-| Latency at most 28 cycles, the same for every frame | 24 from the aligned clk_div4 edge on every frame, at most 26 from the capture edge | bench |
-| Throughput up to 80 Msym/s | 87.5 Msym/s sustained over three normal 32APSK frames | bench |
-| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided) | 2.764, 3.144 and 3.257 ns | r10, own clock report |
-| Skew 0.6 ns in a domain, 0.5 ns at crossings | **clk_core 0.710 ns, over**; 0.086 / 0.018 ns in the divided domains; crossings -0.237 and 0.293 ns | r10 and r11, own clock report, open |
-| Clock slew 150 ps | **61 of 6,961 clock pins over at the typical corner** (worst 186 ps), all on late taps | r10 sign-off, open |
-| Utilization 52% (cells over core less macros), 1.5:1 | **52.46% after routing, over** (82.9% with macros), core 2600.64 x 1769.04 um, 1.47:1 | r10 and r11, floorplan check, open |
-| Static IR drop within 2% per rail | 0.066% on VDD and 0.079% on VSS, fed over the TopMetal1 pin shapes; power 44.62 mW on the workload at typical | r10 sign-off |
-| Pins west, east and north | all signal pins on their edges | floorplan check |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held; no Metal5 overlap between the supplies | floorplan check, sign-off routing |
+| clk_core 87.5 MHz, setup at the slow corner with 5% OCV, both modes | +0.812 ns (func, slow corner); shift +7.871 ns | r13 sign-off (slack) |
+| Hold at every corner, both modes | +0.065 ns (fast corner, both modes) | r13 sign-off (slack) |
+| Slew, capacitance and fanout within Liberty's limits | no pin over | r13 sign-off (electrical) |
+| Clock slew at register clock pins, 150 ps at the typical corner | no pin over, worst 135.0 ps (r10: 61 pins, worst 186.4 ps); 106.2 ps worst with placement estimates at the clock-tree stage | r13 sign-off (clocks), flow/clock_slew.tcl |
+| Antennas | no net over | r13 sign-off (antenna) |
+| Port budgets (input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4, 5.7/1.0 ns on clk_core) | held by the sdc check, all port paths met | r13 sign-off (sdc, slack) |
+| Latency at most 28 cycles, the same for every frame | 24 cycles from the aligned clk_div4 edge on every frame, at most 26 from the capture edge, RTL and netlist | bench, r13 latency table |
+| Throughput up to 80 Msym/s | 87.5 Msym/s sustained over three normal 32APSK frames | bench (workload run) |
+| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided), slow corner | **clk_core 2.580 ns**, **clk_div2 3.318 ns**, clk_div4 3.175 ns with extracted parasitics (2.671, 3.248 and 3.231 ns with placement estimates at the clock-tree stage) | r13, own clock report, open |
+| Skew 0.6 ns in a domain, macro clock pins included | **clk_core 0.610 ns** at the slow corner extracted (0.270 ns at the fast corner); divided 0.133 and 0.108 ns | r13, own clock report, open |
+| Skew 0.5 ns between crossing registers | **0.660 ns (clk_div2) and 0.579 ns (clk_div4)** at the slow corner extracted; 0.269 and 0.204 ns at the fast corner | r13, own clock report, open |
+| Utilization 52% (cells over core less macros), about 1.5:1 | 51.58% after routing (851,476 um2; r10: 52.46%), 82.6% with macros, core 2600.64 x 1769.04 um, 1.47:1 | r13, own floorplan check |
+| Die area fixed at RTL freeze, at most 4,696,000 um2 | 4,695,740 um2 (2620.80 x 1791.72 um) | r13 sign-off (goals) |
+| Static IR drop within 2% per rail | 0.08% on VDD (0.93 mV) and 0.07% on VSS (0.83 mV) at 43.7 mW (typical corner, workload activity; estimate) | r13 sign-off (ir, power) |
+| DRC and LVS clean, no waiver | DRC 0 (the kit's decks and extra rules; density not checked), LVS 10 of 10; the SRAM macros are the kit's black boxes | r13 sign-off (drc, lvs) |
+| Pins west, east and north; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held; LEF pins equal to the pin order file | r13 floorplan check, check-lef, sign-off routing |
+| Scan: every flop in eight chains, shift at 25 MHz | 8 chains of 846 flops, 193 lock-up latches; the shift simulation passes | r13 scan-shift |
 | About 31,000 cells | 36,360 synthesized at CONTEXT_DEPTH 8, the nearest of the allowed depths | sign-off (size) |
 
-Whole `signoff run signoff/carthage_dil.toml --record` on run r10's
-database and GDS, both modes, every corner (`--out` of its own; the summary
-is in runs/r10_flow_margins.rst):
-
-* Pass: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
-  structure, placement, macros, grid, routing, power, ir, lvs, drc (862
-  KLayout rules on the final GDS), corners, parasitics, crossings, sdc,
-  constrained, exceptions, goals, and slack and electrical once their stale
-  pending rows are gone. frozen, rebuilt, levels and faults have nothing to
-  judge here; record wrote its 15 figures to runs/signoff.csv.
-* Fail: antenna (one net; passes in r11).
-* Open, in signoff/pending with its figure: clocks (slew on 61 clock pins of
-  the late taps, where a delay cell drives seven or eight flops).
-
-Our own checks on r10's and r11's databases: the scan shift through all
-eight chains and the four-state run pass; the floorplan check fails on
-utilization (52.46% against 52%) and the clock report on clk_core skew
-(0.710 ns against 0.6). Both are in signoff/pending.
+## Closed and open
 
 Closed: the specification and interface (doc/), the reference model and its
-cases, the full RTL, the testbench (12 runs pass), coverage (lines 99.2%,
-branches 98.4%), mutants (26 of 30 and 18 of 20), both mode SDCs, the
-floorplan, grid, pins, scan chains with lock-up latches, routing with no
-marker, the GDS, setup, hold, slew, capacitance, antennas, DRC, LVS, IR
-drop and power, and `make` from a clean checkout to the GDS. The mutants
-that survive, and why no test at the ports reaches them, are listed in
-doc/plan.rst.
+cases, the full RTL, the testbench (12 runs), coverage and mutants, both mode
+SDCs, the floorplan, grid, pins and pin order file, scan chains with lock-up
+latches, routing with no marker, the GDS, setup, hold, slew, capacitance,
+fanout, clock-pin slew, antennas, IR drop and power, utilization after
+routing, the hand-off views with the LEF and SDC checks, the acceptance
+latency table, and `make` and `make signoff` from a clean checkout. The
+mutants that survive, and why no test at the ports reaches them, are listed
+in doc/plan.rst.
 
-Open, and listed in signoff/pending: clock slew at the late taps, clk_core
-skew, utilization after routing (the repair buffers of r10 cost 1.3% of
-cell area), and the ECO stage's timing round, which is off.
+Open, each in signoff/pending with its figure and cause:
+
+* clk_core skew 0.610 ns against 0.6, and the clk_core mean 2.580 ns against
+  2.7 +- 0.1 ns, at the slow corner with extracted parasitics (own clock
+  report). The tree is padded and trimmed on placement estimates, which met
+  every window at the clock-tree stage; the extraction puts clk_core 0.09 ns
+  and the late taps 0.1 to 0.2 ns earlier.
+* clk_div2 mean 3.318 ns against 3.2 +- 0.1 ns at the slow corner, extracted.
+* Crossing skew 0.660 ns (clk_core and clk_div2) and 0.579 ns (clk_div4 and
+  clk_core) against 0.5 ns at the slow corner, extracted, for the same
+  reason; the fast corner passes.
+* The Liberty abstract's check: in func mode at the slow corner the
+  phase_div2 and phase_div4 setup figures are 0.255 and 0.235 ns pessimistic
+  and the scan_in hold figure 0.426 ns optimistic against 0.229 ns allowed.
+  The setup gap is the clock reconvergence credit that write_timing_model
+  cannot carry; the hold gap is not explained. doc/integration.rst marks
+  those figures as estimates.
+* The clock report at the clock-tree stage (`make clock-report`, placement
+  estimate) reads a clk_core skew of 0.778 ns, because the far clk_div4 gate
+  copy takes the name that func.sdc finds only at the final stage; on the
+  final database those five registers are clk_div4 sinks.
+
+Sign-off's own checks all pass on r13 (below); the open items are targets
+that our own scripts measure. The next steps are a trim of the taps and the
+roots on the routed database with extracted parasitics, and the measured
+offsets between estimate and extraction carried into the windows
+(runs/r13_closure_pass.rst).
+
+Sign-off on r13 (whole run, `-j 8 --record`, SIGNOFF PASS): lock, rebuilt
+(the committed LEF and Liberty equal to the built ones), design, size,
+bench, structure, placement, antenna, grid, crossings, equiv, macros,
+parasitics, electrical, corners, slack, coverage, exceptions, constrained,
+clocks, sdc, gatesim, power, routing, mutants, ir, rtl, lvs, drc (the kit's
+decks and its extra rules, 0 violations; density not checked) and goals
+pass; frozen, levels, faults and record had nothing to judge.
+
+## Acceptance latency
+
+`make latency-table` runs the bench cases that hold the acceptance frames on
+the RTL and on the final netlist (Verilator, zero delay, func mode) and
+tabulates the latency of each frame, counted in clk_core cycles from the
+aligned clk_div4 edge. From run r13's netlist:
+
+| Frame type | Bench run | Latency on RTL | Latency on netlist |
+|---|---|---|---|
+| short QPSK | short_frames, frame 1 | 24 | 24 |
+| short 8PSK (pilots) | short_frames, frame 2 | 24 | 24 |
+| short 16APSK | short_frames, frame 3 | 24 | 24 |
+| short 32APSK | short_frames, frame 4 | 24 | 24 |
+| normal 32APSK | long_frames, frame 0 | 24 | 24 |
+
+Counted from the capture edge of the frame's last beat, the frames take 24
+to 26 cycles, the same on the RTL and on the netlist.
+
+## Hand-off views
+
+`make views` builds them from the final database into build/views/ (about
+five minutes), and `make signoff` builds them too. doc/integration.rst says
+what each holds and how the chip should use it.
+
+| View | Built file | Committed |
+|---|---|---|
+| GDS | gds/carthage_dil.gds | no |
+| Netlist for STA, and with supply pins for LVS | verilog/carthage_dil.v, carthage_dil_pg.v | no |
+| LEF abstract | lef/carthage_dil.lef | views/lef/ |
+| Liberty abstract, func and shift at slow, typ and fast | lib/carthage_dil_MODE_CORNER.lib | views/lib/ |
+| SPEF at slow, typ and fast | spef/carthage_dil_CORNER.spef | no |
+| SDC for func and shift, self-contained | sdc/carthage_dil_MODE.sdc | no |
+| Pin order | flow/carthage_dil.pins (doc/pin_table.rst) | yes |
+
+`make update-views` copies the built LEF and Liberty into views/, and
+sign-off's rebuilt check holds the committed copies equal to the built ones.
+The checks of the views are `make check-lef` (pins against the pin order
+file and the floorplan's sides) and `make check-abstract` (port slacks
+through the Liberty abstract against the block's own).
 
 ## RTL freeze
 
-RTL freeze is declared from commit a7d62c3 on. From here an RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
-Measured after routing (run r08, `6_final.odb`, without fill): 46,066
-standard cells (buffers, antenna diodes and lock-up latches included) in
-854,651 um2; six macros in 2,949,802 um2; core 4,600,636 um2. Utilization is
-51.8% of the core less the macros, and 82.7% with them. At 52% of the free
-area and 1.5 to 1, longer west to east, the core would be 2624.64 x 1750.14
-um (5,468 sites by 463 rows; die 2644.80 x 1772.82 um with the present
-margins). The block keeps its present outline, core 2600.64 x 1769.04 um
-(1.47 to 1, 51.8%), within 0.2% of that area: the lower ratio puts the
-added area into the channel (doc/plan.rst, Outline).
+RTL freeze is declared from commit a7d62c3 on. From there an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit; none was made since. The outline is fixed: die 2620.80 x 1791.72
+um, core 2600.64 x 1769.04 um (1.47 to 1), and sign-off's goal holds the die
+area to 4,696,000 um2 (doc/plan.rst, Floorplan).
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with
-OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with pytest,
-and the IHP SG13G2 kit in `$PDK_ROOT`.
+OpenROAD, OpenSTA and Yosys, Verilator, Icarus Verilog, KLayout, Python 3
+with pytest (and KLayout's Python module in `$PYTHON_EXE`), and the IHP
+SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
@@ -120,20 +181,26 @@ The test command, which CI runs:
 It runs the model tests, `signoff run signoff/carthage_dil.toml --only
 lock,design,bench,coverage,mutants`, the four-state check, the flow through
 global placement with the floorplan check, `signoff run --early` on the
-placed database, and the scan shift check. It takes about 11 minutes.
+placed database, and the scan shift check. It takes about 10 minutes.
 
 `make` with no target builds the GDS. The stages are `synth`, `floorplan`,
-`global_place`, `place`, `cts`, `route`, `eco` (flow/eco.tcl on the router's
-database: antenna and marker rounds; its timing round runs only with
-ECO_TIMING=1) and `final` (each saves its database under
-`build/flow/results` and is redone only when the content of its inputs,
-flow/config.mk among them, changes). `make signoff` builds the GDS, runs our
-own checks on it and then the whole `signoff run`. Other targets:
-`check-floorplan`, `clock-report`, `fourstate`, `scan-shift`, `picture`,
+`global_place`, `place`, `cts`, `route`, `eco` and `final`; each saves its
+database under `build/flow/results` and is redone only when the content of
+its inputs changes (doc/plan.rst, Flow). `make NUM_CORES=8` takes about 90
+minutes from an empty build (run r13).
+
+`make signoff` builds the GDS, then runs `make views` and its checks, both
+clock reports (`clock-report` on the tree database with placement-estimate
+parasitics, `clock-report-routed` on the final database with extracted
+parasitics at the slow and fast corners), `fourstate`, `latency-table`,
+`check-floorplan` and `scan-shift` on the final database, and the whole
+`signoff run`. Every step runs even when one fails, and the target fails at
+the end if any did. `SIGNOFF_ARGS="-j 8 --record"` passes arguments to
+signoff. A whole `signoff run` takes about 100 minutes, most of it in DRC.
+
+Other targets: `picture PICTURE_STAGE=6_final`, `pin-table`,
 `flow-run SCRIPT=...` (a script of one's own in ORFS's environment).
-`python3 model/make_cases.py` regenerates `tests/cases/`. A whole
-`signoff run` takes about 100 minutes on this machine, most of it in DRC
-(runs r09 and r10).
+`python3 model/make_cases.py` regenerates `tests/cases/`.
 
 ## Layout of the repository
 
@@ -143,9 +210,11 @@ own checks on it and then the whole `signoff run`. Other targets:
 | tb/ | the top-level testbench and the benches of the own checks |
 | model/ | the Python reference model and the case generator |
 | tests/cases/ | generated bench cases and the bad inputs of the own checks |
-| constraints/ | func.sdc and shift.sdc |
-| flow/ | ORFS configuration and our hooks |
-| scripts/ | own checks and the layout picture |
-| signoff/ | signoff configuration and the locked limits |
+| constraints/ | func.sdc and shift.sdc, and flow.sdc for the flow only |
+| flow/ | ORFS configuration, our hooks, clock targets and the pin order |
+| mk/ | make targets of the views and their checks |
+| scripts/ | own checks, view builders and the layout picture |
+| views/ | committed LEF and Liberty abstracts |
+| signoff/ | signoff configuration, the locked limits and the pending list |
 | doc/ | plan, interface, integration notes, design review |
 | runs/ | the run table and a record of each run |
