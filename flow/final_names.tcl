@@ -18,22 +18,6 @@ foreach net [$block getNets] {
 }
 puts "final names: $renamed nets renamed"
 
-# DIVIDER GATE COPIES
-# The copy of a divider gate that flow/post_cts.tcl places among distant divided sinks is named far_NET, and
-# constraints/func.sdc finds the gates by *u_clock_reset/*div2* and *div4*. Without the prefix, run r13's clock-tree
-# database timed the five clk_div4 registers behind far_clk_div4 as clk_core sinks, at 3.281 ns, which made a
-# clk_core skew of 0.778 ns. The copy takes its gate's level here, so sign-off and the clock report put clk_div4 on it.
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match far_* $name]} continue
-  if {![$inst rename u_clock_reset/$name]} {
-    error "final names: could not rename instance $name"
-  }
-  incr moved
-}
-puts "final names: $moved divider gate copies renamed"
-
 # DOUBLED LEVELS
 # flow/post_cts.tcl names each late tap's delay cells and nets after the tap, whose name already holds its level
 # (u_packer/late_tap7703), and insert_buffer puts the level in front once more (u_packer/u_packer/late_tap7703_delay7704).

@@ -190,10 +190,13 @@ dict for {clock_name copies} $divider_copies {
 }
 dict for {net_name names} $detached_sinks {
   set gate [[[$block findNet $net_name] getFirstOutput] getInst]
-  # The copy's names have no '/', which a SPEF reader takes for a level of hierarchy (run r07 lost the far net's
-  # parasitics so).
+  # The copy's nets have no '/', which a SPEF reader takes for a level of hierarchy (run r07 lost the far net's
+  # parasitics so). The copy itself takes the level of the divider gates, u_clock_reset, since constraints/func.sdc
+  # finds the gates by *u_clock_reset/*div2* and *div4*: run r13 named it so only at the final stage, and its
+  # clock-tree database timed the five clk_div4 registers behind it as clk_core sinks (a clk_core skew of 0.778 ns in
+  # the tree-stage clock report), as did the repair at this stage.
   set far_name far_[string map {/ _} $net_name]
-  set copy [odb::dbInst_create $block [$gate getMaster] $far_name]
+  set copy [odb::dbInst_create $block [$gate getMaster] u_clock_reset/$far_name]
   foreach term {GATE SCE} {
     [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
   }
