@@ -26,7 +26,8 @@ PLACE_INPUTS = $(CONFIG)
 CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl flow/clock_targets.tcl \
 	flow/reset_tree.tcl flow/clock_fanout.tcl flow/clock_slew.tcl
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl flow/antennas.tcl
-ECO_INPUTS = $(CONFIG) flow/eco.tcl flow/eco_extract.tcl
+ECO_INPUTS = $(CONFIG) flow/eco_clock.tcl flow/clock_trim.tcl flow/clock_targets.tcl flow/eco.tcl flow/eco_procs.tcl \
+	flow/eco_extract.tcl flow/final_names.tcl mk/corners.mk
 FINAL_INPUTS = $(CONFIG) flow/pre_final.tcl flow/final_supply.tcl flow/final_names.tcl
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed. ORFS's own
@@ -71,13 +72,14 @@ $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts && CLOCK_SLEW_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_init -threads $(NUM_CORES) flow/clock_slew.tcl)
 
-# The router's database is kept as 5_2_route_drt.odb; the ECO stage (flow/eco.tcl) reads it and writes 5_2_route.odb,
-# which ORFS's fill step then reads.
+# The router's database is kept as 5_2_route_drt.odb. The ECO stage trims the clock on it at the slow corner alone
+# (flow/eco_clock.tcl, 5_2_route_trim.odb), then mends it with both corners loaded (flow/eco.tcl) and writes
+# 5_2_route.odb, which ORFS's fill step then reads.
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	@$(call stage,route,$(STAMPS)/cts.sha $(ROUTE_INPUTS),do-5_1_grt do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb)
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	@$(call stage,eco,$(STAMPS)/route.sha $(ECO_INPUTS),run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	@$(call stage,eco,$(STAMPS)/route.sha $(ECO_INPUTS),run RUN_SCRIPT=$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	@$(call stage,final,$(STAMPS)/eco.sha $(FINAL_INPUTS),do-finish do-gds)

@@ -1,5 +1,5 @@
 # ECO ON THE ROUTED DATABASE
-# Reads the detailed router's database (5_2_route_drt.odb), extracts it and reports timing and electrical checks at
+# Reads the clock trim's database (5_2_route_trim.odb, flow/eco_clock.tcl), extracts it and reports timing and electrical checks at
 # the slow and the fast corner, then mends antennas and the router's last markers. Only nets whose pins changed, or
 # that the checker marks, lose their wires, and the router routes them again. The result is 5_2_route.odb, which the
 # fill step reads. With nothing to mend, the database passes through unchanged. Run by 'make eco' through ORFS's run
@@ -10,25 +10,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # 5_1_grt.sdc holds the constraints as post_cts.tcl read them with the tree built. Reading func.sdc again here made
 # the fanout count crash (sta::CheckFanouts).
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design 5_2_route_trim.odb 5_1_grt.sdc
 # The flow leaves scan_en free so that shift paths get hold repair; sign-off holds it constant in both modes, so its
 # own paths to the scan enable pins are not timed here.
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report_file [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
-
-# Both corners get the nominal extraction. The extraction runs in a session of its own (flow/eco_extract.tcl) on a
-# database written for it, so that this session's wires are never rewritten.
-proc extract {odb_file} {
-  set ::env(ECO_ODB) $odb_file
-  set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_eco.spef
-  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [file join $::env(FLOW_DIR) eco_extract.tcl] \
-    >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-  }
-}
+source [file join $::env(FLOW_DIR) eco_procs.tcl]
 
 # report_check_types goes first: the violation counts crashed in a session that had not run it.
 proc summary {label} {
@@ -43,46 +32,8 @@ proc summary {label} {
   flush $::report_file
 }
 
-# Each net's pins with their cell and place, to find the nets that an edit touched.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-    }]]
-  }
-  return $pins
-}
-
-proc route_changed {before} {
-  set block [ord::get_db_block]
-  set after [net_pins]
-  set changed 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-  puts $::report_file "rerouted nets: $changed"
-  reroute
-  return $changed
-}
-
-proc reroute {} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 10 -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend arguments -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$arguments
-}
-
-extract $::env(RESULTS_DIR)/5_2_route_drt.odb
-summary "routed"
+extract $::env(RESULTS_DIR)/5_2_route_trim.odb {slow fast}
+summary "routed, clock trimmed"
 
 # ANTENNAS
 # Up to four rounds: each repair reroutes the nets that it gave diodes, and a rerouted net can break the rule again.

@@ -10,13 +10,9 @@ KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Sign-off's corners: slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit's SRAM has no -40 C
 # view, so the fast corner takes its -55 C view, as the flow does.
-# The kit calibrates one OpenRCX rule set, which the flow uses too. Its uncalibrated min and max sets lie about 10%
-# (coupling) to 15% (area) from nominal, so the slow and fast SPEF scale all capacitance by 12%, as sign-off does.
-# Resistance stays nominal.
+# The kit calibrates one OpenRCX rule set, which the flow uses too. The capacitance scale of each corner is in
+# mk/corners.mk.
 RCX_RULES_FILE = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-CAP_SCALE_slow = 1.12
-CAP_SCALE_typ = 1.0
-CAP_SCALE_fast = 0.88
 LIBERTY_slow = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 LIBERTY_typ = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

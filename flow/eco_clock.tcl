@@ -1,0 +1,59 @@
+# CLOCK TRIM ON THE ROUTED DATABASE
+# The first step of the ECO stage: reads the detailed router's database (5_2_route_drt.odb) and writes
+# 5_2_route_trim.odb, which flow/eco.tcl reads. flow/clock_trim.tcl measures the clock arrivals at the slow corner on
+# the extraction and swaps the padding's cells until they lie in their windows. Each round with edits legalizes only
+# the cells that it changed, routes the nets whose pins changed and extracts again; at most three rounds.
+# The session loads the slow corner alone (the Makefile gives ORFS CORNERS=slow): with both corners loaded, the
+# divided clocks' latency up to their gates mixes the corners, and a first trial on run r13's routed database read
+# the clk_div2 and clk_div4 sinks 0.78 ns early at the slow corner.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set report_file [open $::env(REPORTS_DIR)/5_2_eco_clock.rpt w]
+source [file join $::env(FLOW_DIR) eco_procs.tcl]
+# The names that the final stage gives (flow/final_names.tcl) are given here, before each extraction, since a SPEF
+# reader finds no net with a doubled level: the first trial on run r13's routed database left 840 late-tap chain nets
+# without parasitics.
+source [file join $::env(FLOW_DIR) final_names.tcl]
+write_db $::env(RESULTS_DIR)/5_2_trim.odb
+extract $::env(RESULTS_DIR)/5_2_trim.odb slow
+
+source [file join $::env(FLOW_DIR) clock_trim.tcl]
+proc trim_legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::trim_changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+puts $report_file [trim_summary "before"]
+for {set round 1} {$round <= 3} {incr round} {
+  set before [net_pins]
+  trim_round $round
+  if {$::trim_edits == 0} break
+  # The nets whose pins changed lose their wires, and a global route of the whole block gives them guides; the
+  # detailed router keeps every net that still has its wires. An incremental global route around the edits stopped
+  # with GRT-0703 (no segment at a pin's position) in two trials on run r13's routed database, with the wires
+  # destroyed before and after it ended.
+  trim_legalize
+  destroy_changed $before
+  global_route
+  global_connect
+  reroute
+  source [file join $::env(FLOW_DIR) final_names.tcl]
+  write_db $::env(RESULTS_DIR)/5_2_trim.odb
+  extract $::env(RESULTS_DIR)/5_2_trim.odb slow
+  puts $report_file [trim_summary "after round $round"]
+  flush $report_file
+}
+
+puts $report_file [trim_summary "at the end"]
+close $report_file
+write_db $::env(RESULTS_DIR)/5_2_route_trim.odb
