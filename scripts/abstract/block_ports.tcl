@@ -59,13 +59,22 @@ proc record_setting {command arguments} {
       }
       lappend settings [list load [lindex $arguments 0]]
     }
+    set_timing_derate {
+      if {[llength $arguments] != 3 || [lindex $arguments 0] ni {-early -late} \
+          || [lindex $arguments 2] ni {-cell_delay -net_delay}} {
+        puts "Error: set_timing_derate $arguments is not handled"
+        exit 1
+      }
+      lappend settings [list derate [string range [lindex $arguments 0] 1 end] \
+        [string range [lindex $arguments 2] 1 end] [lindex $arguments 1]]
+    }
   }
 }
 foreach command {set_input_delay set_output_delay} {
   rename ::$command ::block_$command
   proc ::$command {args} "record_delay $command \$args; uplevel 1 \[list ::block_$command\] \$args"
 }
-foreach command {set_clock_uncertainty set_driving_cell set_load} {
+foreach command {set_clock_uncertainty set_driving_cell set_load set_timing_derate} {
   rename ::$command ::block_$command
   proc ::$command {args} "record_setting $command \$args; uplevel 1 \[list ::block_$command\] \$args"
 }
@@ -116,9 +125,10 @@ foreach delay $delays {
   lassign $delay command port clock side value reference
   set arrival 0
   if {$reference ne ""} {
-    # Input budgets start from the late arrival at the reference pin and output budgets from the early one.
-    set input [expr {$command eq "set_input_delay"}]
-    set arrival [clock_arrival $reference [expr {$input == ($side eq "max") ? "max" : "min"}]]
+    # Max budgets count from the late arrival at the reference pin and min budgets from the early one, on inputs
+    # and outputs alike, as the block's own checks do. Run r13's check took the early arrival for the outputs' max
+    # budgets and put phase_div2 setup 0.255 ns below the block's slack.
+    set arrival [clock_arrival $reference $side]
     if {$arrival eq ""} {
       puts "Error: no clock arrival at the reference pin of $port"
       exit 1

@@ -60,12 +60,15 @@ foreach row $rows {
 }
 
 # MARGINS AND ELECTRICALS
-# The clock ports get no driving cell, because the abstract's clock arcs already count from a driven clock port.
+# The clock ports get no driving cell, because the abstract's clock arcs already count from a driven clock port. The
+# block's OCV derates are applied here as the chip applies its own: write_timing_model writes nominal arcs (the same
+# file with and without the derates in its SDC).
 foreach row $rows {
   switch -- [lindex $row 0] {
     uncertainty { set_clock_uncertainty -[lindex $row 1] [lindex $row 2] [all_clocks] }
     driver { set_driving_cell -lib_cell [lindex $row 1] [all_inputs -no_clocks] }
     load { set_load [lindex $row 1] [all_outputs] }
+    derate { set_timing_derate -[lindex $row 1] -[lindex $row 2] [lindex $row 3] }
   }
 }
 

@@ -13,7 +13,8 @@ def read_table(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            expected = {"clock": 6, "delay": 7, "slack": 4, "port": 3, "uncertainty": 3, "driver": 2, "load": 2}
+            expected = {"clock": 6, "delay": 7, "slack": 4, "port": 3, "uncertainty": 3, "driver": 2, "load": 2,
+                        "derate": 4}
             if fields[0] not in expected or len(fields) != expected[fields[0]]:
                 raise ValueError(f"{path}:{number}: unparsed line '{line.rstrip()}'")
             rows.append(fields)

@@ -10,21 +10,32 @@ set stem [file dirname $liberty_file]/carthage_dil_${mode}_${corner}
 # and the west and east ports are timed from the clk_core pin over the same clock cells. Which clk_core edge they use
 # is left to the multicycle paths in doc/integration.rst.
 set sdc_file $::env(VIEW_SDC)
+set handle [open $sdc_file]
+set text [read $handle]
+close $handle
 if {$mode eq "func"} {
-  set handle [open $sdc_file]
-  set text [read $handle]
-  close $handle
   set generated [regsub -all -line {^create_generated_clock .*$} $text {} text]
   set arrivals [regsub -all {at_mean_arrival clk_div[24]} $text {at_mean_arrival clk_core} text]
   if {$generated != 2 || $arrivals != 2} {
     puts "Error: expected two generated clocks and two divided-clock budgets in $sdc_file, found $generated and $arrivals"
     exit 1
   }
-  set sdc_file $stem.model.sdc
-  set handle [open $sdc_file w]
-  puts -nonewline $handle $text
-  close $handle
 }
+
+# DATA INPUT DRIVERS
+# The model keeps the driving cell on the clock ports only. With it on every input, the data inputs' setup and hold
+# arcs already held the driver's delay, which the chip adds again from its own driver: run r13's func abstract read
+# scan_in hold 0.426 ns optimistic and setup 0.158 ns pessimistic against the block for that reason.
+set drivers [regsub -all -line {^set_driving_cell -lib_cell (\S+) \[all_inputs\]$} $text \
+  {set_driving_cell -lib_cell \1 [get_ports {clk_core scan_clk}]} text]
+if {$drivers != 1} {
+  puts "Error: expected one set_driving_cell on all inputs in $sdc_file, found $drivers"
+  exit 1
+}
+set sdc_file $stem.model.sdc
+set handle [open $sdc_file w]
+puts -nonewline $handle $text
+close $handle
 source $script_dir/load.tcl
 
 # MODEL
