@@ -283,8 +283,10 @@ proc trim_tap_chain {group} {
       $wanted < 0.47 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd3_1"}]
     set location [lmap coordinate [$tap getLocation] {ord::dbu_to_microns $coordinate}]
     set input [get_pins [get_full_name [get_cells $label]]/A]
+    # insert_buffer puts the level in front of the names itself.
+    set name [file tail $label]
     set inserted [insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins $input \
-      -buffer_cell $master -location $location -buffer_name ${label}_delay -net_name ${label}_delay_net]
+      -buffer_cell $master -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]
     dict set ::trim_changed [get_full_name [get_cells $inserted]] 1
     puts [format "clock trim: %s at %.3f ns, %s inserted" $label $value $master]
     return 1

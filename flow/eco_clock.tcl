@@ -11,9 +11,10 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set report_file [open $::env(REPORTS_DIR)/5_2_eco_clock.rpt w]
 source [file join $::env(FLOW_DIR) eco_procs.tcl]
-# The names that the final stage gives (flow/final_names.tcl) are given here, before each extraction, since a SPEF
-# reader finds no net with a doubled level: the first trial on run r13's routed database left 840 late-tap chain nets
-# without parasitics.
+# The names that the final stage gives (flow/final_names.tcl) are given here, before the first extraction, since a
+# SPEF reader finds no net with a doubled level: the first trial on run r13's routed database left 840 late-tap chain
+# nets without parasitics. Once the router has run in this session a rename stops it (DRT-0297, run r14's first ECO),
+# so the trim names its own cells without the doubled level.
 source [file join $::env(FLOW_DIR) final_names.tcl]
 write_db $::env(RESULTS_DIR)/5_2_trim.odb
 extract $::env(RESULTS_DIR)/5_2_trim.odb slow
@@ -47,7 +48,6 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route
   global_connect
   reroute
-  source [file join $::env(FLOW_DIR) final_names.tcl]
   write_db $::env(RESULTS_DIR)/5_2_trim.odb
   extract $::env(RESULTS_DIR)/5_2_trim.odb slow
   puts $report_file [trim_summary "after round $round"]
