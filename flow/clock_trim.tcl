@@ -272,7 +272,11 @@ proc trim_group_swaps {group} {
 proc trim_tap_chain {group} {
   lassign $group label kind cells pins target
   lassign [trim_error $group] error ok value
-  if {$ok} {
+  # A chain edit is a coarse step, so only a tap outside the window itself gets one. In run r14's first trims a
+  # tap at 2.897 ns, inside the window but short of its margin, got an sg13g2_buf_1 and came out at 3.077 ns.
+  set times [lmap pin $pins {trim_arrival $pin}]
+  lassign $::clock_window(late_tap) window_low window_high
+  if {[tcl::mathfunc::min {*}$times] >= $window_low && [tcl::mathfunc::max {*}$times] <= $window_high} {
     return 0
   }
   set block [ord::get_db_block]
