@@ -20,11 +20,12 @@ set ::trim_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1
 # A swap may not slow the cell's output edge past this, at the slow corner (ns): these nets feed clock buffers, and the
 # registers' clock pins are held to 150 ps at the typical corner.
 set ::trim_slew_limit 0.4
-# A group counts as trimmed within these distances of its target (ns): the root within the post_cts.tcl tolerance,
-# the taps with 0.02 ns to spare at each end of their window.
+# A root or copy group counts as trimmed within these distances of its target (ns), and a tap once its registers lie
+# in the late-tap window. A tap inside the window is left alone: in run r14's third trim round a tap at 2.897 ns, short
+# of a 0.02 ns margin that the trim then kept, had its sg13g2_buf_1 swapped for a delay cell that read 3.005 ns and
+# came out at 3.077 ns once legalized and routed, which put the clk_core skew at 0.613 ns.
 set ::trim_root_tolerance 0.03
 set ::trim_copy_tolerance 0.04
-set ::trim_tap_margin 0.02
 
 # Rising-edge arrival at a clock pin in ns, midway between early and late. The pin's arrival properties bring the
 # arrivals up to date by themselves, where a worst_slack takes 2.2 s on this block; the session holds one corner and
@@ -166,7 +167,7 @@ proc trim_error {group {fast 0}} {
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     lassign $::clock_window(late_tap) window_low window_high
-    set ok [expr {$low >= $window_low + $::trim_tap_margin && $high <= $window_high - $::trim_tap_margin}]
+    set ok [expr {$low >= $window_low && $high <= $window_high}]
     return [list [expr {abs(($low + $high) / 2.0 - $target)}] $ok [expr {($low + $high) / 2.0}]]
   }
   if {$kind eq "copy" && $fast} {
@@ -272,11 +273,7 @@ proc trim_group_swaps {group} {
 proc trim_tap_chain {group} {
   lassign $group label kind cells pins target
   lassign [trim_error $group] error ok value
-  # A chain edit is a coarse step, so only a tap outside the window itself gets one. In run r14's first trims a
-  # tap at 2.897 ns, inside the window but short of its margin, got an sg13g2_buf_1 and came out at 3.077 ns.
-  set times [lmap pin $pins {trim_arrival $pin}]
-  lassign $::clock_window(late_tap) window_low window_high
-  if {[tcl::mathfunc::min {*}$times] >= $window_low && [tcl::mathfunc::max {*}$times] <= $window_high} {
+  if {$ok} {
     return 0
   }
   set block [ord::get_db_block]
