@@ -26,8 +26,9 @@ PLACE_INPUTS = $(CONFIG)
 CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_dividers.tcl flow/post_cts.tcl flow/clock_targets.tcl \
 	flow/reset_tree.tcl flow/clock_fanout.tcl flow/clock_slew.tcl
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl flow/antennas.tcl
-ECO_INPUTS = $(CONFIG) flow/eco_clock.tcl flow/clock_trim.tcl flow/clock_targets.tcl flow/eco.tcl flow/eco_procs.tcl \
+CLOCK_TRIM_INPUTS = $(CONFIG) flow/eco_clock.tcl flow/clock_trim.tcl flow/clock_targets.tcl flow/eco_procs.tcl \
 	flow/eco_extract.tcl flow/final_names.tcl mk/corners.mk
+ECO_INPUTS = $(CONFIG) flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl mk/corners.mk
 FINAL_INPUTS = $(CONFIG) flow/pre_final.tcl flow/final_supply.tcl flow/final_names.tcl
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed. ORFS's own
@@ -45,7 +46,7 @@ stage = mkdir -p $(STAMPS); \
 
 # HAND-OFF VIEWS AND THEIR CHECKS
 include $(sort $(wildcard mk/*.mk))
-.PHONY: synth floorplan global_place place cts route eco final flow-ci check-floorplan ci picture FORCE
+.PHONY: synth floorplan global_place place cts route clock_trim eco final flow-ci check-floorplan ci picture FORCE
 
 synth: $(STAMPS)/synth.sha
 floorplan: $(STAMPS)/floorplan.sha
@@ -53,6 +54,7 @@ global_place: $(STAMPS)/global_place.sha
 place: $(STAMPS)/place.sha
 cts: $(STAMPS)/cts.sha
 route: $(STAMPS)/route.sha
+clock_trim: $(STAMPS)/clock_trim.sha
 eco: $(STAMPS)/eco.sha
 final: $(STAMPS)/final.sha
 
@@ -72,14 +74,17 @@ $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts && CLOCK_SLEW_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_init -threads $(NUM_CORES) flow/clock_slew.tcl)
 
-# The router's database is kept as 5_2_route_drt.odb. The ECO stage trims the clock on it at the slow corner alone
-# (flow/eco_clock.tcl, 5_2_route_trim.odb), then mends it with both corners loaded (flow/eco.tcl) and writes
-# 5_2_route.odb, which ORFS's fill step then reads.
+# The router's database is kept as 5_2_route_drt.odb. The clock trim works on it at the slow corner alone
+# (flow/eco_clock.tcl, 5_2_route_trim.odb); the ECO stage then mends that with both corners loaded (flow/eco.tcl)
+# and writes 5_2_route.odb, which ORFS's fill step then reads.
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	@$(call stage,route,$(STAMPS)/cts.sha $(ROUTE_INPUTS),do-5_1_grt do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb)
 
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	@$(call stage,eco,$(STAMPS)/route.sha $(ECO_INPUTS),run RUN_SCRIPT=$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+$(STAMPS)/clock_trim.sha: $(STAMPS)/route.sha FORCE
+	@$(call stage,clock_trim,$(STAMPS)/route.sha $(CLOCK_TRIM_INPUTS),run RUN_SCRIPT=$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow)
+
+$(STAMPS)/eco.sha: $(STAMPS)/clock_trim.sha FORCE
+	@$(call stage,eco,$(STAMPS)/clock_trim.sha $(ECO_INPUTS),run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	@$(call stage,final,$(STAMPS)/eco.sha $(FINAL_INPUTS),do-finish do-gds)

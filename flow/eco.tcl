@@ -35,6 +35,71 @@ proc summary {label} {
 extract $::env(RESULTS_DIR)/5_2_route_trim.odb {slow fast}
 summary "routed, clock trimmed"
 
+# MACRO OUTPUT LOADS
+# An SRAM output allows 64 fF. In run r14 the repair at global route left the buffer on u_memory/macro_dout[29]
+# 80 um from its pin, and A_DOUT[29] carried 75.6 fF at sign-off's slow corner. A macro output over its limit whose
+# only load is a buffer gets that buffer moved in front of the pin, just outside the macro's halo; the other cells
+# are locked while it is legalized.
+proc macro_output_misses {} {
+  set block [ord::get_db_block]
+  with_output_to_variable text {
+    report_check_types -max_capacitance -violators
+  }
+  set moves {}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $text] {
+    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      puts "ECO: $pin_name is over its capacitance limit and has no single buffer load"
+      continue
+    }
+    lappend moves $iterm [[lindex $loads 0] getInst]
+  }
+  return $moves
+}
+
+set moves [macro_output_misses]
+puts $report_file "macro outputs over their capacitance limit with a buffer to move: [expr {[llength $moves] / 2}]"
+if {[llength $moves]} {
+  set before [net_pins]
+  set halo [expr {[ord::microns_to_dbu 12.0]}]
+  set moved {}
+  foreach {iterm buffer} $moves {
+    set macro [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    lassign [$buffer getLocation] x y
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {$y < [$macro yMin]} {
+      set y [expr {[$macro yMin] - $halo}]
+    } elseif {$y > [$macro yMax]} {
+      set y [expr {[$macro yMax] + $halo}]
+    }
+    $buffer setLocation $x $y
+    dict set moved [$buffer getName] 1
+    puts $report_file "moved [$buffer getName] to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  destroy_changed $before
+  global_route
+  global_connect
+  reroute
+  write_db $::env(RESULTS_DIR)/5_2_eco_loads.odb
+  extract $::env(RESULTS_DIR)/5_2_eco_loads.odb {slow fast}
+  summary "macro output loads moved"
+}
+
 # ANTENNAS
 # Up to four rounds: each repair reroutes the nets that it gave diodes, and a rerouted net can break the rule again.
 # In run r10 two rounds left one net (u_memory/column_data[160], Metal3 at a ratio of 551 against 200 at sign-off),
