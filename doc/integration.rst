@@ -10,7 +10,7 @@ the chip needs to place, connect, power and time the block. Every rule seen
 at the ports is in :doc:`interface`, and the sizes behind the figures are
 derived in :doc:`plan`.
 
-The present layout is run r13, the database of release 1.0. Each figure
+The present layout is run r14; release 1.0 is run r13's. Each figure
 below names its run and source (the records are in runs/). The block is not
 signed off, and the README lists what is open.
 
@@ -74,16 +74,22 @@ fast corners scale capacitance by 12% and keep nominal resistance, so their
 wire delays are estimates. The kit has no -40 C SRAM view, so the fast corner
 uses the -55 C one, and fast figures on SRAM paths are estimates.
 
-The arcs count from the clock pin as the block's SDC drives it
-(sg13g2_buf_4), and they already contain the block's 5% derate, so the
-chip should set the derate of this instance to 1.0. They carry no clock
-reconvergence credit, and output hold uses the late clock-to-output delay.
+The clock arcs count from a clock pin driven as the block's SDC drives it
+(sg13g2_buf_4). The data inputs are modelled without a driver, so the
+chip's own driver delay adds to them. The arcs are nominal:
+write_timing_model leaves the SDC's derates out (the file is the same with
+and without them), so the chip's OCV derate applies to them as to its own
+cells. The setup and hold arcs of the inputs cannot carry the block's 5%
+derate on its clock and data paths inside, so they are optimistic by up to
+about 5% of the capture clock's insertion delay (0.12 to 0.23 ns at the slow
+corner, estimate). They carry no clock reconvergence credit.
 
 ``make check-abstract`` times every port through the abstract in a small
-wrapper and compares it with the block's own port slack at the same mode and
-corner, within 2% of the period or 20 ps (slow and fast, both modes). Where
-it fails, the README and signoff/pending give the figure, and the slow
-clk_core port figures of the func views are then estimates.
+wrapper, with the block's budgets, drivers, loads and derates, and compares
+it with the block's own port slack at the same mode and corner, within 2% of
+the period or 20 ps (slow and fast, both modes). Where it fails, the README
+and signoff/pending give the figure, and the slow clk_core port figures of
+the func views are then estimates.
 
 Ports on the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,56 +194,52 @@ matched delay.
 
    * - Clock
      - Target, slow (ns)
-     - Own clock report, r13, slow, extracted (ns)
-     - Own clock report, r13, fast, extracted (ns)
-     - Sign-off port registers, r13, slow / typical / fast (ns)
+     - Own clock report, r14, slow, extracted (ns)
+     - Own clock report, r14, fast, extracted (ns)
+     - Sign-off port registers, r14, slow / typical / fast (ns)
    * - clk_core
      - 2.7
-     - 2.580 (2.343 to 2.953, SRAM clock pins 2.372 to 2.734)
-     - 1.094 (0.998 to 1.268)
-     - 2.579 / 1.628 / 1.094
+     - 2.690 (2.460 to 3.034, SRAM clock pins 2.507 to 2.825)
+     - 1.144 (1.053 to 1.307)
+     - 2.689 / 1.703 / 1.143
    * - clk_div2
      - 3.2
-     - 3.318 (3.295 to 3.427)
-     - 1.392 (1.381 to 1.449)
-     - 3.317 / 2.087 / 1.392
+     - 3.161 (3.141 to 3.272)
+     - 1.342 (1.334 to 1.399)
+     - 3.162 / 1.997 / 1.343
    * - clk_div4
      - 3.2
-     - 3.175 (3.162 to 3.269)
-     - 1.307 (1.301 to 1.345)
-     - 3.175 / 1.980 / 1.307
+     - 3.201 (3.190 to 3.240)
+     - 1.320 (1.315 to 1.334)
+     - 3.201 / 1.998 / 1.320
    * - scan_clk (shift)
      - none
      - not measured
      - not measured
-     - 3.577 / 2.188 / 1.410
+     - 3.716 / 2.278 / 1.466
 
 The own clock report (``make clock-report-routed``) reads every sink of the
 final database with the views' extracted SPEF, one corner per run.
-Sign-off's clocks check reads the port registers and agrees with it within
-0.002 ns. The tree was padded
-on placement-estimate parasitics, with which the clock-tree stage read
-clk_core at 2.671 ns, clk_div2 at 3.248 ns and clk_div4 at 3.231 ns, so the
-extracted clk_core mean misses its target by 0.02 ns and clk_div2 by
-0.018 ns at the slow corner. Both stand open in signoff/pending.
+Sign-off's clocks check reads the port registers. The tree is padded on
+placement-estimate parasitics and then trimmed on the routed database with
+its extraction at the slow corner (:doc:`plan`, Clock tree).
 
 Skew is held to 0.6 ns within a domain and 0.5 ns between crossing
-registers. The own clock report of r13 gives:
+registers. The own clock report of r14 gives:
 
 ==================================  ==========  ==========  ==========
 Item                                Limit (ns)  Slow (ns)   Fast (ns)
 ==================================  ==========  ==========  ==========
-clk_core skew                       0.6         **0.610**   0.270
-clk_div2 skew                       0.6         0.133       0.067
-clk_div4 skew                       0.6         0.108       0.043
-crossings clk_core and clk_div2     0.5         **0.660**   0.269
-crossings clk_core and clk_div4     0.5         **-0.579**  -0.204
+clk_core skew                       0.6         0.574       0.254
+clk_div2 skew                       0.6         0.130       0.066
+clk_div4 skew                       0.6         0.049       0.019
+crossings clk_core and clk_div2     0.5         -0.335      -0.147
+crossings clk_core and clk_div4     0.5         -0.355      0.110
 ==================================  ==========  ==========  ==========
 
-The slow-corner figures in bold are over their limits and stand open in
-signoff/pending. The worst crossing pairs are lock-up latches on the scan
-path. The functional crossing registers of clk_core lie at 2.688 to
-2.953 ns and the divided ones at 3.162 to 3.427 ns.
+A crossing figure is the capture clock's arrival minus the launch clock's.
+The functional crossing registers of clk_core lie at 2.885 to 3.034 ns and
+the divided ones at 3.141 to 3.272 ns at the slow corner.
 
 Phase outputs
 ~~~~~~~~~~~~~
@@ -315,7 +317,7 @@ other signal port is timed on scan_clk with 16.0 ns maximum and 1.0 ns
 minimum delay, which leaves 40.0 - 16.0 - 0.34 = 23.7 ns in the block. The
 reset ports are held to 16.0 ns there.
 
-In r13's sign-off the sdc check finds these budgets in both SDC files, and
+In r14's sign-off the sdc check finds these budgets in both SDC files, and
 every port path meets them in both modes at the slow, typical and fast
 corners.
 
@@ -484,15 +486,15 @@ routing.
 
 The specification allows 2% static IR drop per rail, 24 mV at 1.20 V. Across
 a hierarchy the drops of the levels add, so the chip's own drop from its
-supply to our TopMetal1 pins and ours must stay within 2% together. r13's
+supply to our TopMetal1 pins and ours must stay within 2% together. r14's
 sign-off (ir check) gives these worst drops at the workload's power of
-43.7 mW (estimate) at the typical corner:
+43.8 mW (estimate) at the typical corner:
 
 ======  ==================  =================  ========================
 Rail    Worst drop          Share of the 2%    Left for the chip
 ======  ==================  =================  ========================
-VDD     0.934 mV, 0.078%    3.9%               1.922% (23.1 mV)
-VSS     0.831 mV, 0.069%    3.5%               1.931% (23.2 mV)
+VDD     0.963 mV, 0.080%    4.0%               1.920% (23.0 mV)
+VSS     0.834 mV, 0.070%    3.5%               1.930% (23.2 mV)
 ======  ==================  =================  ========================
 
 Both drops are estimates (see Estimates). The analysis takes every TopMetal1
@@ -517,7 +519,8 @@ in the SDC or in sign-off.
 A lock-up latch (sg13g2_dllrq_1, reset tied high) stands where a chain
 passes from one clock net to another, at the launching flop. It is open
 while the launching clock is low, so the two branches may differ by up to
-half a shift cycle. Chain lengths from the flow's scan report of r13:
+half a shift cycle. Chain lengths from the floorplan check of r14's final
+database:
 
 =====  ======  ===============
 Chain  Flops   Lock-up latches
@@ -534,7 +537,7 @@ all    6,768   193
 =====  ======  ===============
 
 A chain shifts in 846 scan_clk cycles. The latches add no cycle. Our own
-scan shift simulation (``make scan-shift`` on r13's ``6_final.odb``) shifted
+scan shift simulation (``make scan-shift`` on r14's ``6_final.odb``) shifted
 1,756 cycles through all eight chains and compared 910 bits on each, with
 no mismatch.
 
@@ -545,7 +548,7 @@ We mark as estimates the figures that rest on an abstract, on typical
 models only, or on the fast SRAM view, which is characterised differently
 from the fast cells:
 
-* Power (43.7 mW) and the static IR drop. Both rest on typical-corner power
+* Power (43.8 mW) and the static IR drop. Both rest on typical-corner power
   only, for the cells and for the kit's typical SRAM view.
 * Any chip-level timing on the Liberty abstract of the block in place of its
   netlist and SPEF.

@@ -475,6 +475,39 @@ whose estimate holds.
 The tree builder's dummy loads (563 cells, 6,632 um2 in run r13) are removed
 before global routing, to keep the cell area within 52%.
 
+The padding above works on placement estimates, and the extraction of the
+routed block does not follow them evenly. Run r13 met every window at the
+clock-tree stage, but its routed database, extracted, read the clk_core mean
+0.09 ns earlier (2.580 ns), the inputs of the late taps 0.1 to 0.2 ns
+earlier and clk_div2 0.07 ns later (3.318 ns). The ECO stage therefore
+trims once more on the routed database, at the slow corner, on the
+extracted parasitics (flow/eco_clock.tcl):
+
+* It swaps the cells that the padding owns: the clk_core root chain for the
+  clk_core mean, the cells from the root mux to each divider gate copy for
+  the mean of that copy's sinks, and each late tap's chain for its
+  registers. A swapped cell keeps its nets and their parasitics, so every
+  candidate is timed on the extraction. A single swap is tried first; a
+  root or copy group that no single swap improves tries pairs.
+* A tap that no swap brings into its window gets a delay cell more, or
+  loses the one next to its buffer.
+* The changed cells are legalized with every other cell locked, the nets
+  whose pins changed are routed again, and the database is extracted again
+  before the next round; at most three rounds.
+* The session holds the slow corner alone: with both corners loaded, the
+  divided clocks' latency up to their gates mixes the corners, and the
+  first trial read the clk_div2 sinks 0.78 ns early.
+
+On run r13's routed database the first round took the clk_core mean from
+2.583 to 2.768 ns, clk_div2 from 3.319 to 3.161 ns and the taps out of their
+window from 68 to 14 (the rerouted root wire moved the mean 0.06 ns from
+the swap's reading). In run r14 two rounds brought every group into its
+window, and the own clock report on the final database, extracted at the
+slow corner, read a clk_core mean of 2.690 ns, a clk_core skew of 0.574 ns,
+clk_div2 and clk_div4 at 3.161 and 3.201 ns and crossing skews of 0.335 and
+0.355 ns. A swap that is legalized and routed can land up to 0.07 ns from
+its reading, so a tap inside its window is left alone.
+
 The clock-tree stage then holds every register clock pin to 130 ps at the
 typical corner with placement-estimate parasitics (flow/clock_slew.tcl),
 which leaves 20 ps for the routed wires, and stops the flow before routing
@@ -526,8 +559,10 @@ cts            divider gates, root and divided padding, late taps, reset
                tree, repair, then the clock-pin slew check
 route          dummy clock loads removed, global route with antenna diodes,
                detailed route (10 iterations)
-eco            extraction, timing report, antennas and the router's markers
-final          fill, supply guard, net and gate-copy names, GDS
+clock_trim     clock trim on the extraction of the routed database
+eco            extraction, timing report, macro output loads, antennas and
+               the router's markers
+final          fill, supply guard, net names, GDS
 =============  ==============================================================
 
 * The floorplan step gives every constant pin a tie cell of its own (1,941
@@ -538,9 +573,18 @@ final          fill, supply guard, net and gate-copy names, GDS
 * Repair works to 1.0 ns of slew, a setup margin of 0.1 ns, a hold margin
   of 0.08 ns and a capacitance margin of 25%. Run r08 without them missed
   setup by 0.41 ns and slew on 62 nets at sign-off.
-* The ECO stage works on the detailed router's database. It extracts it and
+* The clock trim (flow/eco_clock.tcl and flow/clock_trim.tcl, see Clock
+  tree) works on the detailed router's database in a session that loads the
+  slow corner alone. The ECO stage then extracts the trimmed database and
   reports setup, hold, slew, capacitance, fanout and antennas at the slow
-  and fast corners. It then mends antennas in up to four rounds and reroutes
+  and fast corners, with the capacitance scaled as sign-off scales it
+  (mk/corners.mk).
+* An SRAM output over its 64 fF limit whose only load is a buffer gets that
+  buffer moved in front of the pin, outside the macro's halo, with every
+  other cell locked. In run r14 the repair at global route had left the
+  buffer on macro_dout[29] 80 um from the pin (75.6 fF at sign-off's slow
+  corner).
+* The ECO stage then mends antennas in up to four rounds and reroutes
   the nets that the router's checker still marks, twice at most. It repairs
   no timing: a timing round on the routed database made setup and slew worse
   in runs r07 and r08, because its buffers were legalized up to 500 sites

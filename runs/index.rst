@@ -149,3 +149,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass (sign-off drc, lvs, antenna); 0 router markers
      - 851,476 (51.6%; 82.6% with macros)
      - :doc:`r13_closure_pass`
+   * - r14
+     - r13's placement; clock tree and route at 1655e9e, clock trim, ECO and final at 5b69e42; ``make signoff`` at 643c70f
+     - GDS, views, own checks and whole sign-off run in both modes, recorded
+     - +0.425 (sign-off)
+     - 0.00 (sign-off)
+     - +0.028 (sign-off)
+     - 0
+     - pass (sign-off drc, lvs, antenna); 0 router markers
+     - 851,855 (51.6%; 82.6% with macros)
+     - :doc:`r14_routed_clock_trim`

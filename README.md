@@ -9,63 +9,57 @@ LDPC/BCH decoder as 100-bit beats of 20 LLRs. It is one flat block in IHP
 SG13G2 at clk_core = 87.5 MHz, with clk_div2 and clk_div4 divided on the
 block and scan_clk for scan shift.
 
-<img src="runs/r13_final.png" width="480" alt="Routed design, run r13">
+<img src="runs/r14_final.png" width="480" alt="Routed design, run r14">
 
-The picture is the routed design of run r13, the database of release 1.0:
-two rows of three macros facing the west-to-east channel that holds the
-logic, with the Metal5 and TopMetal1 grid over them (cells and grid, not the
-signal wires).
+The picture is the routed design of run r14, the present database: two rows
+of three macros facing the west-to-east channel that holds the logic, with
+the Metal5 and TopMetal1 grid over them (cells and grid, not the signal
+wires).
 
-## Release 1.0
+## Status
 
-Release 1.0 is the database of run r13, tagged `v1.0` on the commit that
-brings this README. Its flow, constraints, views and sign-off configuration
-are those of commit c9f8e5d, where the release run was made; the commits
-since change documents, runs/ and signoff/pending only. The figures and runs
-below come from a clean clone of main built with `make` and checked with
-`make signoff` (runs/r13_closure_pass.rst):
+The figures below come from run r14 (runs/r14_routed_clock_trim.rst): run
+r13's placement, the clock tree and routing redone at commit 1655e9e, the
+clock trim, ECO and final stages at 5b69e42, and `make signoff` at commit
+643c70f.
 
-* The whole `signoff run` on r13 (commit d1ca499, `--record`) ended
-  **SIGNOFF PASS**: 30 checks passed, runs/signoff.csv holds its figures.
-* `signoff run --release` on the same database, at commit c9f8e5d (the
-  recorded figures committed), ended **SIGNOFF PASS** (31 checks passed,
-  record among them). The first release run, made before runs/signoff.csv
-  held r13's figures, failed only its record check (excepted_endpoints
-  13,454 against r10's 13,450).
-* Release 1.0 is **not signed off**, because three of our own checks fail
-  on it: the clock report on the routed database at the slow corner
-  (clk_core skew 0.610 ns against 0.6, insertion and crossing skews below),
-  the clock report at the clock-tree stage (a naming artifact, below), and
-  the check of the Liberty abstract in func mode at the slow corner. The
-  floorplan check, the scan shift simulation, the four-state run and the
-  acceptance latency table pass.
+* `make signoff` on r14: the whole `signoff run` (`-j 12 --record`) ended
+  **SIGNOFF PASS**, and runs/signoff.csv holds its figures.
+* Our own checks on the same database: both clock reports pass, on the
+  clock-tree database with placement estimates and on the final database
+  with extracted parasitics at the slow and the fast corner; the floorplan
+  check, the scan shift simulation, the four-state run, the acceptance
+  latency table and the LEF check pass.
+* `make signoff` itself fails on one own check, the Liberty abstract's in
+  func mode at the slow corner (scan_in setup 0.241 ns optimistic against
+  0.229 ns allowed). The block is therefore **not signed off** as a whole.
+* Release 1.0 is run r13's database, tagged `v1.0` (commit a446f00), and
+  was not signed off (runs/r13_closure_pass.rst). r14 has had no release
+  run.
 
 ## Targets and measured figures
 
-Every figure comes from run r13 (a clean clone of commit 8ea1f3f built by
-`make`, its clock tree and later stages redone at the commits named in
-runs/r13_closure_pass.rst, then `make signoff` at commit d1ca499) unless the
-row names another run.
+Every figure comes from run r14 unless the row names another run.
 
 | Target (specification) | Measured | Run, check |
 |---|---|---|
-| clk_core 87.5 MHz, setup at the slow corner with 5% OCV, both modes | +0.812 ns (func, slow corner); shift +7.871 ns | r13 sign-off (slack) |
-| Hold at every corner, both modes | +0.065 ns (fast corner, both modes) | r13 sign-off (slack) |
-| Slew, capacitance and fanout within Liberty's limits | no pin over | r13 sign-off (electrical) |
-| Clock slew at register clock pins, 150 ps at the typical corner | no pin over, worst 135.0 ps (r10: 61 pins, worst 186.4 ps); 106.2 ps worst with placement estimates at the clock-tree stage | r13 sign-off (clocks), flow/clock_slew.tcl |
-| Antennas | no net over | r13 sign-off (antenna) |
-| Port budgets (input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4, 5.7/1.0 ns on clk_core) | held by the sdc check, all port paths met | r13 sign-off (sdc, slack) |
-| Latency at most 28 cycles, the same for every frame | 24 cycles from the aligned clk_div4 edge on every frame, at most 26 from the capture edge, RTL and netlist | bench, r13 latency table |
+| clk_core 87.5 MHz, setup at the slow corner with 5% OCV, both modes | +0.425 ns (func, slow corner; r13: +0.812 ns); shift +8.034 ns | r14 sign-off (slack) |
+| Hold at every corner, both modes | +0.028 ns (fast corner, both modes; r13: +0.065 ns) | r14 sign-off (slack) |
+| Slew, capacitance and fanout within Liberty's limits | no pin over (the first final database of r14 had A_DOUT[29] at 75.56 fF against 64, which the ECO stage now mends) | r14 sign-off (electrical) |
+| Clock slew at register clock pins, 150 ps at the typical corner | no pin over, worst 130.3 ps (r10: 61 pins, worst 186.4 ps); 106.2 ps worst with placement estimates at the clock-tree stage | r14 sign-off (clocks), flow/clock_slew.tcl |
+| Antennas | no net over | r14 sign-off (antenna) |
+| Port budgets (input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4, 5.7/1.0 ns on clk_core) | held by the sdc check, all port paths met | r14 sign-off (sdc, slack) |
+| Latency at most 28 cycles, the same for every frame | 24 cycles from the aligned clk_div4 edge on every frame, at most 26 from the capture edge, RTL and netlist | bench, r14 latency table |
 | Throughput up to 80 Msym/s | 87.5 Msym/s sustained over three normal 32APSK frames | bench (workload run) |
-| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided), slow corner | **clk_core 2.580 ns**, **clk_div2 3.318 ns**, clk_div4 3.175 ns with extracted parasitics (2.671, 3.248 and 3.231 ns with placement estimates at the clock-tree stage) | r13, own clock report, open |
-| Skew 0.6 ns in a domain, macro clock pins included | **clk_core 0.610 ns** at the slow corner extracted (0.270 ns at the fast corner); divided 0.133 and 0.108 ns | r13, own clock report, open |
-| Skew 0.5 ns between crossing registers | **0.660 ns (clk_div2) and 0.579 ns (clk_div4)** at the slow corner extracted; 0.269 and 0.204 ns at the fast corner | r13, own clock report, open |
-| Utilization 52% (cells over core less macros), about 1.5:1 | 51.58% after routing (851,476 um2; r10: 52.46%), 82.6% with macros, core 2600.64 x 1769.04 um, 1.47:1 | r13, own floorplan check |
-| Die area fixed at RTL freeze, at most 4,696,000 um2 | 4,695,740 um2 (2620.80 x 1791.72 um) | r13 sign-off (goals) |
-| Static IR drop within 2% per rail | 0.08% on VDD (0.93 mV) and 0.07% on VSS (0.83 mV) at 43.7 mW (typical corner, workload activity; estimate) | r13 sign-off (ir, power) |
-| DRC and LVS clean, no waiver | DRC 0 (the kit's decks and extra rules; density not checked), LVS 10 of 10; the SRAM macros are the kit's black boxes | r13 sign-off (drc, lvs) |
-| Pins west, east and north; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held; LEF pins equal to the pin order file | r13 floorplan check, check-lef, sign-off routing |
-| Scan: every flop in eight chains, shift at 25 MHz | 8 chains of 846 flops, 193 lock-up latches; the shift simulation passes | r13 scan-shift |
+| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided), slow corner | clk_core 2.690 ns, clk_div2 3.161 ns, clk_div4 3.201 ns with extracted parasitics (r13: 2.580, 3.318 and 3.175 ns) | r14, own clock report |
+| Skew 0.6 ns in a domain, macro clock pins included | clk_core 0.574 ns at the slow corner extracted (r13: 0.610 ns), 0.254 ns at the fast corner; divided 0.130 and 0.049 ns | r14, own clock report |
+| Skew 0.5 ns between crossing registers | 0.335 ns (clk_div2) and 0.355 ns (clk_div4) at the slow corner extracted (r13: 0.660 and 0.579 ns); 0.147 and 0.110 ns at the fast corner | r14, own clock report |
+| Utilization 52% (cells over core less macros), about 1.5:1 | 51.60% after routing (851,855 um2; r13: 51.58%), 82.63% with macros, core 2600.64 x 1769.04 um, 1.47:1 | r14, own floorplan check |
+| Die area fixed at RTL freeze, at most 4,696,000 um2 | 4,695,740 um2 (2620.80 x 1791.72 um) | r14 sign-off (goals) |
+| Static IR drop within 2% per rail | 0.080% on VDD (0.96 mV) and 0.070% on VSS (0.83 mV) at 43.8 mW (typical corner, workload activity; estimate) | r14 sign-off (ir, power) |
+| DRC and LVS clean, no waiver | DRC 0 (the kit's decks and extra rules; density not checked), LVS 10 of 10; the SRAM macros are the kit's black boxes | r14 sign-off (drc, lvs) |
+| Pins west, east and north; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held; LEF pins equal to the pin order file | r14 floorplan check, check-lef, sign-off routing |
+| Scan: every flop in eight chains, shift at 25 MHz | 8 chains of 846 flops, 193 lock-up latches; the shift simulation passes on the final database | r14 scan-shift |
 | About 31,000 cells | 36,360 synthesized at CONTEXT_DEPTH 8, the nearest of the allowed depths | sign-off (size) |
 
 ## Closed and open
@@ -75,53 +69,38 @@ cases, the full RTL, the testbench (12 runs), coverage and mutants, both mode
 SDCs, the floorplan, grid, pins and pin order file, scan chains with lock-up
 latches, routing with no marker, the GDS, setup, hold, slew, capacitance,
 fanout, clock-pin slew, antennas, IR drop and power, utilization after
-routing, the hand-off views with the LEF and SDC checks, the acceptance
-latency table, and `make` and `make signoff` from a clean checkout. The
-mutants that survive, and why no test at the ports reaches them, are listed
-in doc/plan.rst.
+routing, insertion delay, skew and crossing skew on the routed database
+with extracted parasitics (both corners), the hand-off views with the LEF
+and SDC checks, the acceptance latency table, and `make` and `make signoff`
+from a clean checkout. The mutants that survive, and why no test at the
+ports reaches them, are listed in doc/plan.rst.
 
-Open, each in signoff/pending with its figure and cause:
+Open, in signoff/pending with its figure and cause:
 
-* clk_core skew 0.610 ns against 0.6, and the clk_core mean 2.580 ns against
-  2.7 +- 0.1 ns, at the slow corner with extracted parasitics (own clock
-  report). The tree is padded and trimmed on placement estimates, which met
-  every window at the clock-tree stage; the extraction puts clk_core 0.09 ns
-  and the late taps 0.1 to 0.2 ns earlier.
-* clk_div2 mean 3.318 ns against 3.2 +- 0.1 ns at the slow corner, extracted.
-* Crossing skew 0.660 ns (clk_core and clk_div2) and 0.579 ns (clk_div4 and
-  clk_core) against 0.5 ns at the slow corner, extracted, for the same
-  reason; the fast corner passes.
-* The Liberty abstract's check: in func mode at the slow corner the
-  phase_div2 and phase_div4 setup figures are 0.255 and 0.235 ns pessimistic
-  and the scan_in hold figure 0.426 ns optimistic against 0.229 ns allowed.
-  The setup gap is the clock reconvergence credit that write_timing_model
-  cannot carry; the hold gap is not explained. doc/integration.rst marks
-  those figures as estimates.
-* The clock report at the clock-tree stage (`make clock-report`, placement
-  estimate) reads a clk_core skew of 0.778 ns, because the far clk_div4 gate
-  copy takes the name that func.sdc finds only at the final stage; on the
-  final database those five registers are clk_div4 sinks.
+* The Liberty abstract's check: in func mode at the slow corner the abstract
+  gives scan_in setup 0.241 ns above the block's own slack against 0.229 ns
+  allowed; every other port group passes in both modes and at both
+  corners. write_timing_model writes nominal arcs, and an input's setup or
+  hold arc cannot carry the block's 5% OCV on its paths inside.
+  doc/integration.rst gives the chip the margin to add. Two attempts so
+  far (r13 as built, r14 with the model's drivers, the reference side of
+  the output budgets and the wrapper's derates corrected).
 
-Sign-off's own checks all pass on r13 (below); the open items are targets
-that our own scripts measure. The next steps are a trim of the taps and the
-roots on the routed database with extracted parasitics, and the measured
-offsets between estimate and extraction carried into the windows
-(runs/r13_closure_pass.rst).
-
-Sign-off on r13 (whole run, `-j 8 --record`, SIGNOFF PASS): lock, rebuilt
+Sign-off on r14 (whole run, `-j 12 --record`, SIGNOFF PASS): lock, rebuilt
 (the committed LEF and Liberty equal to the built ones), design, size,
 bench, structure, placement, antenna, grid, crossings, equiv, macros,
 parasitics, electrical, corners, slack, coverage, exceptions, constrained,
 clocks, sdc, gatesim, power, routing, mutants, ir, rtl, lvs, drc (the kit's
 decks and its extra rules, 0 violations; density not checked) and goals
-pass; frozen, levels, faults and record had nothing to judge.
+pass; frozen, levels, faults and record had nothing to judge. `make
+signoff` ended with "failed: views", the abstract check above.
 
 ## Acceptance latency
 
 `make latency-table` runs the bench cases that hold the acceptance frames on
 the RTL and on the final netlist (Verilator, zero delay, func mode) and
 tabulates the latency of each frame, counted in clk_core cycles from the
-aligned clk_div4 edge. From run r13's netlist:
+aligned clk_div4 edge. From run r14's netlist:
 
 | Frame type | Bench run | Latency on RTL | Latency on netlist |
 |---|---|---|---|
@@ -184,10 +163,11 @@ global placement with the floorplan check, `signoff run --early` on the
 placed database, and the scan shift check. It takes about 10 minutes.
 
 `make` with no target builds the GDS. The stages are `synth`, `floorplan`,
-`global_place`, `place`, `cts`, `route`, `eco` and `final`; each saves its
-database under `build/flow/results` and is redone only when the content of
-its inputs changes (doc/plan.rst, Flow). `make NUM_CORES=8` takes about 90
-minutes from an empty build (run r13).
+`global_place`, `place`, `cts`, `route`, `clock_trim`, `eco` and `final`;
+each saves its database under `build/flow/results` and is redone only when
+the content of its inputs changes (doc/plan.rst, Flow). From an empty build,
+`make NUM_CORES=8` takes about 90 minutes to routing (run r13) and the clock
+trim and ECO stages about 60 more with 12 threads (run r14).
 
 `make signoff` builds the GDS, then runs `make views` and its checks, both
 clock reports (`clock-report` on the tree database with placement-estimate
