@@ -79,18 +79,7 @@ if {[llength $moves]} {
     dict set moved [$buffer getName] 1
     puts $report_file "moved [$buffer getName] to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_changed $moved
   destroy_changed $before
   global_route
   global_connect

@@ -20,20 +20,6 @@ write_db $::env(RESULTS_DIR)/5_2_trim.odb
 extract $::env(RESULTS_DIR)/5_2_trim.odb slow
 
 source [file join $::env(FLOW_DIR) clock_trim.tcl]
-proc trim_legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::trim_changed [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 puts $report_file [trim_summary "before"]
 for {set round 1} {$round <= 3} {incr round} {
   set before [net_pins]
@@ -43,7 +29,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # detailed router keeps every net that still has its wires. An incremental global route around the edits stopped
   # with GRT-0703 (no segment at a pin's position) in two trials on run r13's routed database, with the wires
   # destroyed before and after it ended.
-  trim_legalize
+  legalize_changed $::trim_changed
   destroy_changed $before
   global_route
   global_connect

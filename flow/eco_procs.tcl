@@ -60,3 +60,19 @@ proc reroute {} {
   }
   detailed_route {*}$arguments
 }
+
+# Legalizes the cells named in a dict with every other placed cell locked, so that only they move.
+proc legalize_changed {changed} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}

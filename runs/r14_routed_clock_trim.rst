@@ -221,3 +221,9 @@ corner is +0.028 ns, 0.037 ns less than r13's.
 Not run: no release run on r14. DRC density was not checked, as in r13.
 The stages ran with 8 threads to routing and 12 from the clock trim on, so
 a rebuild at another thread count may route differently.
+
+After the run, the legalization that the clock trim and the ECO stage
+each wrote for themselves became one procedure in flow/eco_procs.tcl
+(legalize_changed), with no change of behaviour. It changes the inputs of
+both stages, so make at a later commit redoes the clock trim and ECO stages
+of this database.
