@@ -21,7 +21,10 @@ wires).
 The figures below come from run r14 (runs/r14_routed_clock_trim.rst): run
 r13's placement, the clock tree and routing redone at commit 1655e9e, the
 clock trim, ECO and final stages at 5b69e42, and `make signoff` at commit
-643c70f.
+643c70f. The later commits change documents and runs/, and 4eb94eb turns
+a legalization written twice in the clock trim and ECO scripts into one
+procedure, with no change of behaviour; make at a later commit redoes those
+two stages and the final one.
 
 * `make signoff` on r14: the whole `signoff run` (`-j 12 --record`) ended
   **SIGNOFF PASS**, and runs/signoff.csv holds its figures.
