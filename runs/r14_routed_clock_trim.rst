@@ -88,7 +88,9 @@ tap at 3.077 ns, a clk_core skew of 0.613 ns: the trim then held the taps
 u_packer/late_tap7763 (2.897 ns) for an sg13g2_dlygate4sd1_1, read it at
 3.005 ns, and the legalized and rerouted cell came out at 3.077 ns. A tap
 inside its window is now left alone (6a818d0), and the third ECO ran from
-the router's database again.
+the router's database again. A start at c8006c1 in between, which only kept
+chain edits off taps inside the window, was stopped within two minutes,
+once the log showed that the round-3 change had been a swap.
 
 Trim of the third ECO (``5_2_eco_clock.rpt``, slow corner, extracted)::
 
