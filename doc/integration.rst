@@ -76,20 +76,58 @@ uses the -55 C one, and fast figures on SRAM paths are estimates.
 
 The clock arcs count from a clock pin driven as the block's SDC drives it
 (sg13g2_buf_4). The data inputs are modelled without a driver, so the
-chip's own driver delay adds to them. The arcs are nominal:
-write_timing_model leaves the SDC's derates out (the file is the same with
-and without them), so the chip's OCV derate applies to them as to its own
-cells. The setup and hold arcs of the inputs cannot carry the block's 5%
-derate on its clock and data paths inside, so they are optimistic by up to
-about 5% of the capture clock's insertion delay (0.12 to 0.23 ns at the slow
-corner, estimate). They carry no clock reconvergence credit.
+chip's own driver delay adds to them.
+
+The clock-to-output arcs are nominal: write_timing_model leaves the SDC's
+derates out (the file is the same with and without them), so the chip's OCV
+derate applies to them as to its own cells, and that reproduces the block's
+5% on its clock and data paths, which move the same way.
+
+The setup and hold arcs of the inputs carry the block's derates. Such an
+arc is the difference of a data path and a capture clock path, which the
+block's OCV moves in opposite directions, so no derate on the instance can
+stand in for it. scripts/abstract/check_arcs.tcl times each input's worst
+path, for each side and data transition, with the block's derates and again
+without them, and adds the difference of data path minus required time to
+the arc; the port's own arrival (its budget and any reference pin's clock
+arrival) is left out, since the chip supplies it. The offsets are written
+beside each built Liberty file (lib/carthage_dil_MODE_CORNER.offsets.tsv).
+On run r15's views they are:
+
+=======  ======================  ======================
+View     Setup arcs (ns)         Hold arcs (ns)
+=======  ======================  ======================
+func     +0.007 to +0.186 slow   +0.141 to +0.188 slow
+         +0.003 to +0.076 fast   +0.061 to +0.078 fast
+shift    +0.125 to +0.371 slow   +0.192 to +0.239 slow
+         +0.049 to +0.148 fast   +0.077 to +0.094 fast
+=======  ======================  ======================
+
+The chip must therefore derate no timing check of the instance
+(set_timing_derate -cell_check); -cell_delay and -net_delay derates leave
+check arcs alone. The arcs carry no clock reconvergence credit.
 
 ``make check-abstract`` times every port through the abstract in a small
 wrapper, with the block's budgets, drivers, loads and derates, and compares
 it with the block's own port slack at the same mode and corner, within 2% of
-the period or 20 ps (slow and fast, both modes). Where it fails, the README
-and signoff/pending give the figure, and the slow clk_core port figures of
-the func views are then estimates.
+the period or 20 ps (slow and fast, both modes). On run r15 every group
+passes. The largest gaps on clk_core ports, model minus block, are:
+
+========================  ===============  ===============  ========
+Ports, func mode          Slow             Fast             Limit
+========================  ===============  ===============  ========
+scan_in setup, hold       +0.082, -0.056   -0.009, +0.011   0.229 ns
+sync_strobe setup, hold   +0.020, -0.018   +0.005, -0.004   0.229 ns
+phase_div2 setup, hold    -0.096, +0.157   -0.040, +0.078   0.229 ns
+========================  ===============  ===============  ========
+
+Before the check arcs carried the derates, the same database gave scan_in
+setup +0.238 ns at func slow, over the limit (run r15, nominal arcs), as
+r14 had given +0.241 ns. The ports on the divided clocks, which the check
+lists rather than passes (next section), read the model up to 0.34 ns
+pessimistic at func slow (s_axis_* hold -0.342 ns, setup -0.306 ns, against
+2% of the clk_div2 period, 0.457 ns). The output arcs read up to 0.16 ns
+optimistic for hold and 0.10 ns pessimistic for setup at the slow corner.
 
 Ports on the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

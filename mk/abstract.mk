@@ -48,7 +48,7 @@ update-lib: $(VIEW_LIBS)
 
 define view_lib_rule
 $(VIEWS)/lib/carthage_dil_$(1)_$(2).lib: $(VIEWS)/spef/carthage_dil_$(2).spef constraints/$(1).sdc \
-		scripts/abstract/timing_model.tcl scripts/abstract/load.tcl
+		scripts/abstract/timing_model.tcl scripts/abstract/load.tcl scripts/abstract/check_arcs.tcl
 	mkdir -p $$(@D)
 	VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$$< VIEW_LIBERTY="$(LIBERTY_$(2))" VIEW_SDC=constraints/$(1).sdc \
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@.part $(OPENROAD_ONE) scripts/abstract/timing_model.tcl \
