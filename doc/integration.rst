@@ -10,9 +10,10 @@ the chip needs to place, connect, power and time the block. Every rule seen
 at the ports is in :doc:`interface`, and the sizes behind the figures are
 derived in :doc:`plan`.
 
-The present layout is run r14; release 1.0 is run r13's. Each figure
-below names its run and source (the records are in runs/). The block is not
-signed off, and the README lists what is open.
+The present layout is run r15, built by ``make`` from a clean checkout, and
+release 1.1 is made from it; release 1.0 was run r13's. Each figure below
+names its run and source (the records are in runs/). The README gives the
+sign-off verdict and what is open.
 
 Hand-off views
 --------------
@@ -111,7 +112,8 @@ check arcs alone. The arcs carry no clock reconvergence credit.
 wrapper, with the block's budgets, drivers, loads and derates, and compares
 it with the block's own port slack at the same mode and corner, within 2% of
 the period or 20 ps (slow and fast, both modes). On run r15 every group
-passes. The largest gaps on clk_core ports, model minus block, are:
+passes. Gaps on some clk_core ports, model minus block (the check prints
+every group):
 
 ========================  ===============  ===============  ========
 Ports, func mode          Slow             Fast             Limit
@@ -232,29 +234,29 @@ matched delay.
 
    * - Clock
      - Target, slow (ns)
-     - Own clock report, r14, slow, extracted (ns)
-     - Own clock report, r14, fast, extracted (ns)
-     - Sign-off port registers, r14, slow / typical / fast (ns)
+     - Own clock report, r15, slow, extracted (ns)
+     - Own clock report, r15, fast, extracted (ns)
+     - Sign-off port registers, r15, slow / typical / fast (ns)
    * - clk_core
      - 2.7
-     - 2.690 (2.460 to 3.034, SRAM clock pins 2.507 to 2.825)
-     - 1.144 (1.053 to 1.307)
-     - 2.689 / 1.703 / 1.143
+     - 2.680 (2.453 to 3.031, SRAM clock pins 2.489 to 2.816)
+     - 1.138 (1.048 to 1.309)
+     - 2.678 / 1.695 / 1.138
    * - clk_div2
      - 3.2
-     - 3.161 (3.141 to 3.272)
-     - 1.342 (1.334 to 1.399)
-     - 3.162 / 1.997 / 1.343
+     - 3.228 (3.207 to 3.335)
+     - 1.363 (1.353 to 1.418)
+     - 3.227 / 2.034 / 1.363
    * - clk_div4
      - 3.2
-     - 3.201 (3.190 to 3.240)
-     - 1.320 (1.315 to 1.334)
-     - 3.201 / 1.998 / 1.320
+     - 3.187 (3.176 to 3.241)
+     - 1.312 (1.307 to 1.334)
+     - 3.186 / 1.987 / 1.312
    * - scan_clk (shift)
      - none
      - not measured
      - not measured
-     - 3.716 / 2.278 / 1.466
+     - 3.708 / 2.272 / 1.462
 
 The own clock report (``make clock-report-routed``) reads every sink of the
 final database with the views' extracted SPEF, one corner per run.
@@ -263,21 +265,21 @@ placement-estimate parasitics and then trimmed on the routed database with
 its extraction at the slow corner (:doc:`plan`, Clock tree).
 
 Skew is held to 0.6 ns within a domain and 0.5 ns between crossing
-registers. The own clock report of r14 gives:
+registers. The own clock report of r15 gives:
 
 ==================================  ==========  ==========  ==========
 Item                                Limit (ns)  Slow (ns)   Fast (ns)
 ==================================  ==========  ==========  ==========
-clk_core skew                       0.6         0.574       0.254
-clk_div2 skew                       0.6         0.130       0.066
-clk_div4 skew                       0.6         0.049       0.019
-crossings clk_core and clk_div2     0.5         -0.335      -0.147
-crossings clk_core and clk_div4     0.5         -0.355      0.110
+clk_core skew                       0.6         0.577       0.261
+clk_div2 skew                       0.6         0.128       0.064
+clk_div4 skew                       0.6         0.066       0.026
+crossings clk_core and clk_div2     0.5         -0.411      -0.173
+crossings clk_core and clk_div4     0.5         -0.363      -0.106
 ==================================  ==========  ==========  ==========
 
 A crossing figure is the capture clock's arrival minus the launch clock's.
-The functional crossing registers of clk_core lie at 2.885 to 3.034 ns and
-the divided ones at 3.141 to 3.272 ns at the slow corner.
+The functional crossing registers of clk_core lie at 2.878 to 3.031 ns and
+the divided ones at 3.176 to 3.335 ns at the slow corner.
 
 Phase outputs
 ~~~~~~~~~~~~~
@@ -355,7 +357,7 @@ other signal port is timed on scan_clk with 16.0 ns maximum and 1.0 ns
 minimum delay, which leaves 40.0 - 16.0 - 0.34 = 23.7 ns in the block. The
 reset ports are held to 16.0 ns there.
 
-In r14's sign-off the sdc check finds these budgets in both SDC files, and
+In r15's sign-off the sdc check finds these budgets in both SDC files, and
 every port path meets them in both modes at the slow, typical and fast
 corners.
 
@@ -502,7 +504,7 @@ Power
 
 The block has one VDD and one VSS, and the macros' VDDARRAY! is tied to VDD
 inside it. The supply pins are the vertical TopMetal1 straps of the grid,
-2.2 um wide at a 75.6 um pitch and as tall as the core. In r13's layout VDD
+2.2 um wide at a 75.6 um pitch and as tall as the core. In r15's layout VDD
 has 34 straps (the first at x = 60.38 um) and VSS has 35 straps (the first at
 x = 22.58 um), plus four shorter VSS pieces over the two gaps between macro
 columns. TopMetal2 is left to the chip, which connects to every strap from
@@ -524,14 +526,14 @@ routing.
 
 The specification allows 2% static IR drop per rail, 24 mV at 1.20 V. Across
 a hierarchy the drops of the levels add, so the chip's own drop from its
-supply to our TopMetal1 pins and ours must stay within 2% together. r14's
+supply to our TopMetal1 pins and ours must stay within 2% together. r15's
 sign-off (ir check) gives these worst drops at the workload's power of
 43.8 mW (estimate) at the typical corner:
 
 ======  ==================  =================  ========================
 Rail    Worst drop          Share of the 2%    Left for the chip
 ======  ==================  =================  ========================
-VDD     0.963 mV, 0.080%    4.0%               1.920% (23.0 mV)
+VDD     0.959 mV, 0.080%    4.0%               1.920% (23.0 mV)
 VSS     0.834 mV, 0.070%    3.5%               1.930% (23.2 mV)
 ======  ==================  =================  ========================
 
@@ -557,7 +559,7 @@ in the SDC or in sign-off.
 A lock-up latch (sg13g2_dllrq_1, reset tied high) stands where a chain
 passes from one clock net to another, at the launching flop. It is open
 while the launching clock is low, so the two branches may differ by up to
-half a shift cycle. Chain lengths from the floorplan check of r14's final
+half a shift cycle. Chain lengths from the floorplan check of r15's final
 database:
 
 =====  ======  ===============
@@ -575,7 +577,7 @@ all    6,768   193
 =====  ======  ===============
 
 A chain shifts in 846 scan_clk cycles. The latches add no cycle. Our own
-scan shift simulation (``make scan-shift`` on r14's ``6_final.odb``) shifted
+scan shift simulation (``make scan-shift`` on r15's ``6_final.odb``) shifted
 1,756 cycles through all eight chains and compared 910 bits on each, with
 no mismatch.
 

@@ -159,3 +159,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass (sign-off drc, lvs, antenna); 0 router markers
      - 851,855 (51.6%; 82.6% with macros)
      - :doc:`r14_routed_clock_trim`
+   * - r15
+     - 6a38597 (clean checkout, ``make``, new machine); views, own checks and sign-off at aa54f3e
+     - GDS, views, own checks, recorded sign-off run (all but drc) and whole release run; release 1.1
+     - +0.460 (sign-off)
+     - 0.00 (sign-off)
+     - +0.028 (sign-off)
+     - 0
+     - pass (release run: drc without the kit's extra rules, lvs, antenna); 0 router markers
+     - 851,806 (51.6%; 82.6% with macros)
+     - :doc:`r15_clean_rebuild`
