@@ -2,7 +2,13 @@ BUILD ?= build
 FLOW_BUILD = $(BUILD)/flow
 STAMPS = $(FLOW_BUILD)/stamps
 RESULTS = $(FLOW_BUILD)/results
-NUM_CORES ?= 4
+# THREAD COUNTS
+# A stage's database can depend on the thread count that built it, so the counts are fixed here and `make` with no
+# arguments is the released build: FLOW_THREADS for every flow stage (ORFS's NUM_CORES, which the ECO stages' own
+# extraction sessions take too), CHECK_THREADS for our own checks, which write no database. The views and their checks
+# run on one thread (mk/views.mk, mk/abstract.mk). A NUM_CORES given to make is not used.
+FLOW_THREADS = 8
+CHECK_THREADS = 8
 
 RTL_FILES ?= rtl/dil_pkg.sv $(filter-out rtl/dil_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONFIG = flow/config.mk
@@ -15,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LOG_DIR=$(abspath $(FLOW_BUILD))/logs \
 	REPORTS_DIR=$(abspath $(FLOW_BUILD))/reports \
 	OBJECTS_DIR=$(abspath $(FLOW_BUILD))/objects \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(FLOW_THREADS)
 
 # STAGE INPUTS
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc constraints/flow.sdc $(CONFIG)
@@ -72,7 +78,7 @@ $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 
 # The tree is held to 130 ps of clock-pin slew at the typical corner before routing starts (flow/clock_slew.tcl).
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts && CLOCK_SLEW_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_init -threads $(NUM_CORES) flow/clock_slew.tcl)
+	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts && CLOCK_SLEW_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_init -threads $(FLOW_THREADS) flow/clock_slew.tcl)
 
 # The router's database is kept as 5_2_route_drt.odb. The clock trim works on it at the slow corner alone
 # (flow/eco_clock.tcl, 5_2_route_trim.odb); the ECO stage then mends that with both corners loaded (flow/eco.tcl)
@@ -100,7 +106,7 @@ flow-ci: global_place
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan:
-	CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL) CHECK_CONFIG=$(CONFIG) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL) CHECK_CONFIG=$(CONFIG) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
 
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -155,7 +161,7 @@ signoff: final
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 .PHONY: clock-report
 clock-report:
-	CLOCK_ODB=$(CLOCK_ODB) openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl
+	CLOCK_ODB=$(CLOCK_ODB) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_report.tcl
 
 # A script of one's own in ORFS's environment, for a look at a stage's database: make flow-run SCRIPT=path.tcl
 .PHONY: flow-run

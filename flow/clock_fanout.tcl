@@ -49,11 +49,14 @@ proc split_clock_fanout {root_nets} {
   set changed 1
   while {$changed} {
     set changed 0
-    set nets {}
+    # The nets go in order of name. Sorted as objects they went in order of their handles, which hold memory
+    # addresses: two runs of the clock-tree stage on run r15's placed database listed the nets in different orders
+    # in their logs, and so inserted and named the buffers in different orders.
+    set names {}
     foreach root $root_nets {
-      lappend nets {*}[clock_nets_below $root]
+      lappend names {*}[lmap net [clock_nets_below $root] {$net getName}]
     }
-    foreach net [lsort -unique $nets] {
+    foreach net [lmap name [lsort -unique $names] {$block findNet $name}] {
       set loads [net_loads $net]
       if {[llength $loads] <= $::clock_fanout_limit} continue
       # The builder's dummy loads (buffers with no output net) go first.

@@ -12,7 +12,7 @@ clock-report-routed: views-spef
 	for corner in slow fast; do \
 		log=$(CLOCK_LOGS)/$$corner.log; \
 		CLOCK_ODB=$(CLOCK_ROUTED_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF_DIR)/carthage_dil_$$corner.spef \
-			openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+			openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 		cat $$log; \
 	done; \
 	exit $$status
