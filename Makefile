@@ -34,7 +34,7 @@ CTS_INPUTS = $(CONFIG) constraints/func.sdc constraints/flow.sdc flow/cts_divide
 ROUTE_INPUTS = $(CONFIG) flow/global_route.tcl flow/antennas.tcl
 CLOCK_TRIM_INPUTS = $(CONFIG) flow/eco_clock.tcl flow/clock_trim.tcl flow/clock_targets.tcl flow/eco_procs.tcl \
 	flow/eco_extract.tcl flow/final_names.tcl mk/corners.mk
-ECO_INPUTS = $(CONFIG) flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl mk/corners.mk
+ECO_INPUTS = $(CONFIG) flow/eco.tcl flow/antenna_rounds.tcl flow/eco_procs.tcl flow/eco_extract.tcl mk/corners.mk
 FINAL_INPUTS = $(CONFIG) flow/pre_final.tcl flow/final_supply.tcl flow/final_names.tcl
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed. ORFS's own
@@ -162,6 +162,13 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 .PHONY: clock-report
 clock-report:
 	CLOCK_ODB=$(CLOCK_ODB) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_report.tcl
+
+# STAGE HASHES
+# build/flow/hashes.txt: each stage's database hash with its thread count, for the run record
+# (scripts/stage_hashes.sh).
+.PHONY: hashes
+hashes:
+	scripts/stage_hashes.sh $(RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/hashes.txt
 
 # A script of one's own in ORFS's environment, for a look at a stage's database: make flow-run SCRIPT=path.tcl
 .PHONY: flow-run

@@ -584,11 +584,41 @@ final          fill, supply guard, net names, GDS
   other cell locked. In run r14 the repair at global route had left the
   buffer on macro_dout[29] 80 um from the pin (75.6 fF at sign-off's slow
   corner).
-* The ECO stage then mends antennas in up to four rounds and reroutes
-  the nets that the router's checker still marks, twice at most. It repairs
+* The ECO stage then mends antennas (flow/antenna_rounds.tcl) and reroutes
+  the nets that the router's checker still marks, twice at most. Each
+  antenna round gives every gate pin above 80% of its antenna limit a diode
+  of its own beside it, with every other cell locked, and routes the nets
+  whose pins changed again; the rounds end when no pin is above 80%, after
+  six at most, and the stage stops with an error if a net still breaks the
+  rule, so that no such database reaches the final stage. The margin is
+  there because another build routes some wires a little differently: the
+  rebuild of release 1.1 (run r16) ended with one net at a ratio of 292
+  against 200 after rounds that had mended only the nets over the rule. It repairs
   no timing: a timing round on the routed database made setup and slew worse
   in runs r07 and r08, because its buffers were legalized up to 500 sites
   from their nets, and timing has passed at sign-off without it since r10.
+
+Repeatable build
+----------------
+
+Two builds of one commit must write the same database at every stage, so
+that the committed views and the record stand for what ``make`` rebuilds.
+The rules that the flow keeps for it:
+
+* Every thread count is fixed in the Makefile: FLOW_THREADS (8) for every
+  flow stage, which ORFS takes as NUM_CORES and the ECO stages' extraction
+  sessions take too, and CHECK_THREADS (8) for our own checks, which write
+  no database. The views run on one thread. A NUM_CORES given to make is
+  not read.
+* Our hooks visit objects in an order that follows the database: by name,
+  by position with ties kept in the database's order, or in the order that
+  a database query returns. An odb object's handle holds a memory address,
+  so a list of handles is never sorted. flow/clock_fanout.tcl sorted its
+  clock nets so up to release 1.1, and two clock-tree runs on one placed
+  database inserted its buffers in different orders (runs r16 and r17).
+* ``make hashes`` lists each stage's database hash with the thread count
+  from the stage's log (scripts/stage_hashes.sh). Each run record gives it
+  from this run on.
 
 Verification
 ------------

@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE
-# Reads the clock trim's database (5_2_route_trim.odb, flow/eco_clock.tcl), extracts it and reports timing and electrical checks at
-# the slow and the fast corner, then mends antennas and the router's last markers. Only nets whose pins changed, or
-# that the checker marks, lose their wires, and the router routes them again. The result is 5_2_route.odb, which the
+# Reads the clock trim's database (5_2_route_trim.odb, flow/eco_clock.tcl), extracts it and reports timing and
+# electrical checks at the slow and the fast corner, then mends antennas (flow/antenna_rounds.tcl) and the router's
+# last markers. Only nets whose pins changed, or that the checker marks, lose their wires, and the router routes them
+# again. The result is 5_2_route.odb, which the
 # fill step reads. With nothing to mend, the database passes through unchanged. Run by 'make eco' through ORFS's run
 # target.
 # Timing is not repaired here. A repair round on this database made setup and slew worse in runs r07 and r08,
@@ -90,19 +91,12 @@ if {[llength $moves]} {
 }
 
 # ANTENNAS
-# Up to four rounds: each repair reroutes the nets that it gave diodes, and a rerouted net can break the rule again.
-# In run r10 two rounds left one net (u_memory/column_data[160], Metal3 at a ratio of 551 against 200 at sign-off),
-# after 23 and then 3 nets had been mended.
-for {set round 1} {$round <= 4 && [check_antennas] > 0} {incr round} {
-  set before [net_pins]
-  global_route -start_incremental
-  repair_antennas -iterations 1 -ratio_margin 10
-  check_placement -verbose
-  global_route -end_incremental
-  global_connect
-  route_changed $before
-  summary "after antenna round $round (timing from the last extraction)"
-}
+# flow/antenna_rounds.tcl gives every gate pin above 80% of its antenna limit a diode beside it, in up to six rounds,
+# and stops the stage if a net still breaks the rule.
+source [file join $::env(FLOW_DIR) antenna_rounds.tcl]
+set near [antenna_rounds]
+puts $report_file "nets above 80% of an antenna limit after the antenna rounds: $near"
+summary "after the antenna rounds (timing from the last extraction)"
 
 # ROUTING
 # Nets that the router's checker still marks lose their wires and are routed again, at most twice. In run r07 the
@@ -129,6 +123,7 @@ proc marked_nets {file} {
   return $nets
 }
 
+set marker_rerouted 0
 for {set round 1} {$round <= 2} {incr round} {
   set marker_file $::env(REPORTS_DIR)/5_2_eco_drc_$round.rpt
   drt::check_drc -output_file $marker_file
@@ -141,9 +136,17 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   reroute
+  set marker_rerouted 1
 }
 
-# What the marker rounds' rerouting left for antennas is reported, not repaired.
-puts $report_file "antenna nets at the end: [check_antennas]"
+# A net that a marker round routed again can break an antenna rule again, so the antenna rounds run once more.
+if {$marker_rerouted} {
+  puts $report_file "nets above 80% of an antenna limit after the marker rounds: [antenna_rounds]"
+}
+set antenna_nets [check_antennas]
+puts $report_file "antenna nets at the end: $antenna_nets"
+if {$antenna_nets > 0} {
+  error "ECO: $antenna_nets nets break an antenna rule at the end of the stage"
+}
 close $report_file
 write_db $::env(RESULTS_DIR)/5_2_route.odb
