@@ -140,8 +140,9 @@ fourstate:
 # SIGN-OFF
 # The whole block to GDS, then the hand-off views and their checks, our own checks on the final database, and every
 # check of signoff. Each step runs even when one before it has failed, and the target fails at the end if any did.
-# Extra arguments for signoff: make signoff SIGNOFF_ARGS="-j 8 --record"
-SIGNOFF_ARGS ?=
+# With no arguments this is the release run (--release, on 8 cores). The record is written by a run of its own, since
+# signoff takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="-j 8 --record"
+SIGNOFF_ARGS ?= -j 8 --release
 SIGNOFF_STEPS = views clock-report clock-report-routed fourstate latency-table \
 	"check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1" "scan-shift SCAN_ODB=$(RESULTS)/6_final.odb"
 .PHONY: signoff
