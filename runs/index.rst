@@ -169,3 +169,23 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass (release run: drc without the kit's extra rules, lvs, antenna); 0 router markers
      - 851,806 (51.6%; 82.6% with macros)
      - :doc:`r15_clean_rebuild`
+   * - r16
+     - 667d986 (release 1.1, clean checkout, ``make route``, ``make signoff``)
+     - GDS, own checks and whole sign-off run, not signed off (antenna, rebuilt)
+     - +0.461 (sign-off)
+     - not read
+     - +0.027 (sign-off)
+     - not read
+     - drc and lvs pass; antenna fails (1 net)
+     - 851,830 (sign-off)
+     - :doc:`r16_release_1_1_rebuild`
+   * - r17
+     - 667d986 (clock-tree trials), dfcf55a and c9e2bc4 (fixes)
+     - clock tree twice on r15's placement; antenna rounds on r15's ECO database
+     - not read
+     - not read
+     - not read
+     - not read
+     - antenna: 0 nets over 80% after two rounds
+     - not read
+     - :doc:`r17_repeat_trials`

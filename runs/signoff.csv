@@ -1,16 +1,16 @@
 name,figure,value
 carthage_dil,bench_latency_cycles,26
 carthage_dil,bench_msym_per_s,87.5
-carthage_dil,cell_area_um2,851806
+carthage_dil,cell_area_um2,851950
 carthage_dil,core_area_um2,4.60064e+06
 carthage_dil,die_area_um2,4.69574e+06
 carthage_dil,excepted_endpoints,13454
 carthage_dil,exceptions,8
-carthage_dil,hold_slack_ns,0.028105
+carthage_dil,hold_slack_ns,0.034521
 carthage_dil,max_delays_ns,19.4
 carthage_dil,period_ns,11.428
-carthage_dil,power_mw,43.7763
-carthage_dil,setup_slack_ns,0.460334
+carthage_dil,power_mw,43.7276
+carthage_dil,setup_slack_ns,0.44068
 carthage_dil,synth_cells,36360
 carthage_dil,timed_endpoints,41477
-carthage_dil,wire_length_um,3.20574e+06
+carthage_dil,wire_length_um,3.20305e+06
