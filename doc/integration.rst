@@ -10,10 +10,11 @@ the chip needs to place, connect, power and time the block. Every rule seen
 at the ports is in :doc:`interface`, and the sizes behind the figures are
 derived in :doc:`plan`.
 
-The present layout is run r15, built by ``make`` from a clean checkout, and
-release 1.1 is made from it; release 1.0 was run r13's. Each figure below
-names its run and source (the records are in runs/). The README gives the
-sign-off verdict and what is open.
+The present layout is run r18, built twice by ``make`` from clean checkouts
+of one commit with the same database at every stage, and release 1.2 is
+made from it; release 1.1 was run r15's and release 1.0 run r13's. Each
+figure below names its run and source (the records are in runs/). The
+README gives the sign-off verdict and what is open.
 
 Hand-off views
 --------------
@@ -93,15 +94,15 @@ without them, and adds the difference of data path minus required time to
 the arc; the port's own arrival (its budget and any reference pin's clock
 arrival) is left out, since the chip supplies it. The offsets are written
 beside each built Liberty file (lib/carthage_dil_MODE_CORNER.offsets.tsv).
-On run r15's views they are:
+On run r18's views they are:
 
 =======  ======================  ======================
 View     Setup arcs (ns)         Hold arcs (ns)
 =======  ======================  ======================
-func     +0.007 to +0.186 slow   +0.141 to +0.188 slow
-         +0.003 to +0.076 fast   +0.061 to +0.078 fast
-shift    +0.125 to +0.371 slow   +0.192 to +0.239 slow
-         +0.049 to +0.148 fast   +0.077 to +0.094 fast
+func     +0.007 to +0.183 slow   +0.143 to +0.186 slow
+         +0.003 to +0.076 fast   +0.061 to +0.077 fast
+shift    +0.126 to +0.369 slow   +0.195 to +0.238 slow
+         +0.049 to +0.147 fast   +0.078 to +0.094 fast
 =======  ======================  ======================
 
 The chip must therefore derate no timing check of the instance
@@ -111,25 +112,26 @@ check arcs alone. The arcs carry no clock reconvergence credit.
 ``make check-abstract`` times every port through the abstract in a small
 wrapper, with the block's budgets, drivers, loads and derates, and compares
 it with the block's own port slack at the same mode and corner, within 2% of
-the period or 20 ps (slow and fast, both modes). On run r15 every group
+the period or 20 ps (slow and fast, both modes). On run r18 every group
 passes. Gaps on some clk_core ports, model minus block (the check prints
 every group):
 
 ========================  ===============  ===============  ========
 Ports, func mode          Slow             Fast             Limit
 ========================  ===============  ===============  ========
-scan_in setup, hold       +0.082, -0.056   -0.009, +0.011   0.229 ns
+scan_in setup, hold       +0.085, -0.059   -0.008, +0.011   0.229 ns
 sync_strobe setup, hold   +0.020, -0.018   +0.005, -0.004   0.229 ns
-phase_div2 setup, hold    -0.096, +0.157   -0.040, +0.078   0.229 ns
+phase_div2 setup, hold    -0.096, +0.154   -0.040, +0.077   0.229 ns
 ========================  ===============  ===============  ========
 
 Before the check arcs carried the derates, the same database gave scan_in
 setup +0.238 ns at func slow, over the limit (run r15, nominal arcs), as
 r14 had given +0.241 ns. The ports on the divided clocks, which the check
 lists rather than passes (next section), read the model up to 0.34 ns
-pessimistic at func slow (s_axis_* hold -0.342 ns, setup -0.306 ns, against
-2% of the clk_div2 period, 0.457 ns). The output arcs read up to 0.16 ns
-optimistic for hold and 0.10 ns pessimistic for setup at the slow corner.
+pessimistic at func slow (r18: s_axis_* hold -0.338 ns, setup -0.301 ns,
+against 2% of the clk_div2 period, 0.457 ns). The output arcs read up to
+0.16 ns optimistic for hold and 0.10 ns pessimistic for setup at the slow
+corner.
 
 Ports on the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,29 +236,29 @@ matched delay.
 
    * - Clock
      - Target, slow (ns)
-     - Own clock report, r15, slow, extracted (ns)
-     - Own clock report, r15, fast, extracted (ns)
-     - Sign-off port registers, r15, slow / typical / fast (ns)
+     - Own clock report, r18, slow, extracted (ns)
+     - Own clock report, r18, fast, extracted (ns)
+     - Sign-off port registers, r18, slow / typical / fast (ns)
    * - clk_core
      - 2.7
-     - 2.680 (2.453 to 3.031, SRAM clock pins 2.489 to 2.816)
-     - 1.138 (1.048 to 1.309)
-     - 2.678 / 1.695 / 1.138
+     - 2.719 (2.488 to 3.016, SRAM clock pins 2.533 to 2.868)
+     - 1.149 (1.057 to 1.272)
+     - 2.717 / 1.715 / 1.148
    * - clk_div2
      - 3.2
-     - 3.228 (3.207 to 3.335)
-     - 1.363 (1.353 to 1.418)
-     - 3.227 / 2.034 / 1.363
+     - 3.176 (3.154 to 3.283)
+     - 1.345 (1.336 to 1.401)
+     - 3.176 / 2.004 / 1.346
    * - clk_div4
      - 3.2
-     - 3.187 (3.176 to 3.241)
-     - 1.312 (1.307 to 1.334)
-     - 3.186 / 1.987 / 1.312
+     - 3.214 (3.165 to 3.228)
+     - 1.325 (1.314 to 1.332)
+     - 3.214 / 2.005 / 1.325
    * - scan_clk (shift)
      - none
      - not measured
      - not measured
-     - 3.708 / 2.272 / 1.462
+     - 3.772 / 2.307 / 1.480
 
 The own clock report (``make clock-report-routed``) reads every sink of the
 final database with the views' extracted SPEF, one corner per run.
@@ -265,21 +267,21 @@ placement-estimate parasitics and then trimmed on the routed database with
 its extraction at the slow corner (:doc:`plan`, Clock tree).
 
 Skew is held to 0.6 ns within a domain and 0.5 ns between crossing
-registers. The own clock report of r15 gives:
+registers. The own clock report of r18 gives:
 
 ==================================  ==========  ==========  ==========
 Item                                Limit (ns)  Slow (ns)   Fast (ns)
 ==================================  ==========  ==========  ==========
-clk_core skew                       0.6         0.577       0.261
-clk_div2 skew                       0.6         0.128       0.064
-clk_div4 skew                       0.6         0.066       0.026
-crossings clk_core and clk_div2     0.5         -0.411      -0.173
-crossings clk_core and clk_div4     0.5         -0.363      -0.106
+clk_core skew                       0.6         0.529       0.215
+clk_div2 skew                       0.6         0.129       0.065
+clk_div4 skew                       0.6         0.063       0.018
+crossings clk_core and clk_div2     0.5         -0.319      -0.145
+crossings clk_core and clk_div4     0.5         +0.351      +0.126
 ==================================  ==========  ==========  ==========
 
 A crossing figure is the capture clock's arrival minus the launch clock's.
-The functional crossing registers of clk_core lie at 2.878 to 3.031 ns and
-the divided ones at 3.176 to 3.335 ns at the slow corner.
+The functional crossing registers of clk_core lie at 2.874 to 3.016 ns and
+the divided ones at 3.154 to 3.283 ns at the slow corner.
 
 Phase outputs
 ~~~~~~~~~~~~~
@@ -357,7 +359,7 @@ other signal port is timed on scan_clk with 16.0 ns maximum and 1.0 ns
 minimum delay, which leaves 40.0 - 16.0 - 0.34 = 23.7 ns in the block. The
 reset ports are held to 16.0 ns there.
 
-In r15's sign-off the sdc check finds these budgets in both SDC files, and
+In r18's sign-off the sdc check finds these budgets in both SDC files, and
 every port path meets them in both modes at the slow, typical and fast
 corners.
 
@@ -504,7 +506,7 @@ Power
 
 The block has one VDD and one VSS, and the macros' VDDARRAY! is tied to VDD
 inside it. The supply pins are the vertical TopMetal1 straps of the grid,
-2.2 um wide at a 75.6 um pitch and as tall as the core. In r15's layout VDD
+2.2 um wide at a 75.6 um pitch and as tall as the core. In r18's layout VDD
 has 34 straps (the first at x = 60.38 um) and VSS has 35 straps (the first at
 x = 22.58 um), plus four shorter VSS pieces over the two gaps between macro
 columns. TopMetal2 is left to the chip, which connects to every strap from
@@ -526,20 +528,45 @@ routing.
 
 The specification allows 2% static IR drop per rail, 24 mV at 1.20 V. Across
 a hierarchy the drops of the levels add, so the chip's own drop from its
-supply to our TopMetal1 pins and ours must stay within 2% together. r15's
+supply to our TopMetal1 pins and ours must stay within 2% together. r18's
 sign-off (ir check) gives these worst drops at the workload's power of
-43.8 mW (estimate) at the typical corner:
+43.7 mW (estimate) at the typical corner:
 
 ======  ==================  =================  ========================
 Rail    Worst drop          Share of the 2%    Left for the chip
 ======  ==================  =================  ========================
-VDD     0.959 mV, 0.080%    4.0%               1.920% (23.0 mV)
+VDD     0.964 mV, 0.080%    4.0%               1.920% (23.0 mV)
 VSS     0.834 mV, 0.070%    3.5%               1.930% (23.2 mV)
 ======  ==================  =================  ========================
 
 Both drops are estimates (see Estimates). The analysis takes every TopMetal1
 pin shape as an ideal source along its whole length, so the figures hold
 only where the chip connects to every strap.
+
+Density and fill
+----------------
+
+The block's GDS holds no fill shapes, and its density fails the kit's
+density rules. The kit's deck (``run_drc.py --density_only``), run by hand
+on r18's GDS, reads over the whole die:
+
+==========  =======  ===========
+Layer       Density  Kit's range
+==========  =======  ===========
+Activ       32.6%    35 to 55%
+GatPoly     20.9%    at least 15%
+Metal1      32.9%    35 to 60%
+Metal2      27.5%    35 to 60%
+Metal3      31.2%    35 to 60%
+Metal4      33.1%    35 to 60%
+Metal5      8.8%     35 to 60%
+TopMetal1   5.8%     25 to 70%
+TopMetal2   0.0%     25 to 70%
+==========  =======  ===========
+
+It breaks M1.j to M5.j, TM1.c, TM2.c, AFil.g and M2Fil.h to M5Fil.h. The
+chip's fill must bring every layer over the block into range; sign-off's
+drc of the block does not check density.
 
 Scan
 ----
@@ -559,7 +586,7 @@ in the SDC or in sign-off.
 A lock-up latch (sg13g2_dllrq_1, reset tied high) stands where a chain
 passes from one clock net to another, at the launching flop. It is open
 while the launching clock is low, so the two branches may differ by up to
-half a shift cycle. Chain lengths from the floorplan check of r15's final
+half a shift cycle. Chain lengths from the floorplan check of r18's final
 database:
 
 =====  ======  ===============
@@ -577,7 +604,7 @@ all    6,768   193
 =====  ======  ===============
 
 A chain shifts in 846 scan_clk cycles. The latches add no cycle. Our own
-scan shift simulation (``make scan-shift`` on r15's ``6_final.odb``) shifted
+scan shift simulation (``make scan-shift`` on r18's ``6_final.odb``) shifted
 1,756 cycles through all eight chains and compared 910 bits on each, with
 no mismatch.
 

@@ -189,3 +189,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - antenna: 0 nets over 80% after two rounds
      - not read
      - :doc:`r17_repeat_trials`
+   * - r18
+     - dfcf55a (two clean checkouts, ``make route``), b1509e4 (``make final``); record at b1509e4, ``make signoff`` at 5327785
+     - GDS twice, the same database at every stage; views, own checks, recorded sign-off run (all but drc) and release run; release 1.2
+     - +0.441 (sign-off)
+     - 0.00 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - pass (release run: drc without the kit's extra rules, lvs, antenna; drc with them in a run of its own); 0 router markers
+     - 851,950 (51.6%; 82.6% with macros)
+     - :doc:`r18_release_1_2`
