@@ -13,15 +13,17 @@ CHECK_THREADS = 8
 RTL_FILES ?= rtl/dil_pkg.sv $(filter-out rtl/dil_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONFIG = flow/config.mk
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# $(call orfs_at,WORK FOLDER,RTL FILES): ORFS's make on a work folder of our own
+orfs_at = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(CONFIG)) \
-	VERILOG_FILES="$(abspath $(RTL_FILES))" \
-	WORK_HOME=$(abspath $(FLOW_BUILD)) \
-	RESULTS_DIR=$(abspath $(RESULTS)) \
-	LOG_DIR=$(abspath $(FLOW_BUILD))/logs \
-	REPORTS_DIR=$(abspath $(FLOW_BUILD))/reports \
-	OBJECTS_DIR=$(abspath $(FLOW_BUILD))/objects \
+	VERILOG_FILES="$(abspath $(2))" \
+	WORK_HOME=$(abspath $(1)) \
+	RESULTS_DIR=$(abspath $(1)/results) \
+	LOG_DIR=$(abspath $(1))/logs \
+	REPORTS_DIR=$(abspath $(1))/reports \
+	OBJECTS_DIR=$(abspath $(1))/objects \
 	NUM_CORES=$(FLOW_THREADS)
+ORFS = $(call orfs_at,$(FLOW_BUILD),$(RTL_FILES))
 
 # STAGE INPUTS
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc constraints/flow.sdc $(CONFIG)
@@ -39,14 +41,16 @@ FINAL_INPUTS = $(CONFIG) flow/pre_final.tcl flow/final_supply.tcl flow/final_nam
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed. ORFS's own
 # make goes by file dates, so its do- targets are called directly.
-# $(call stage,NAME,INPUTS,ORFS TARGETS)
-stage = mkdir -p $(STAMPS); \
-	hash=$$(cat $(2) | sha256sum | cut -c1-64); \
-	if [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null)" ]; then \
-		echo "$(1) is up to date"; \
+# $(call stage_at,STAMP FOLDER,NAME,INPUTS,COMMAND)
+stage_at = mkdir -p $(1); \
+	hash=$$(cat $(3) | sha256sum | cut -c1-64); \
+	if [ "$$hash" = "$$(cat $(1)/$(2).sha 2>/dev/null)" ]; then \
+		echo "$(2) is up to date"; \
 	else \
-		rm -f $(STAMPS)/$(1).sha && $(ORFS) $(3) && echo $$hash > $(STAMPS)/$(1).sha; \
+		rm -f $(1)/$(2).sha && $(4) && echo $$hash > $(1)/$(2).sha; \
 	fi
+# $(call stage,NAME,INPUTS,ORFS TARGETS)
+stage = $(call stage_at,$(STAMPS),$(1),$(2),$(ORFS) $(3))
 
 .DEFAULT_GOAL := final
 
@@ -111,6 +115,9 @@ check-floorplan:
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory eco-source
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/test_model.py
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_eco
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
@@ -134,14 +141,16 @@ SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
 scan-shift:
 	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --out $(BUILD)/scan_shift
 
+FOURSTATE_DESIGN ?= design.json
 fourstate:
-	scripts/fourstate.sh --out $(BUILD)/fourstate
+	scripts/fourstate.sh --design $(FOURSTATE_DESIGN) --out $(BUILD)/fourstate
 
 # SIGN-OFF
-# The whole block to GDS, then the hand-off views and their checks, our own checks on the final database, and every
-# check of signoff. Each step runs even when one before it has failed, and the target fails at the end if any did.
-# With no arguments this is the release run (--release, on 8 cores). The record is written by a run of its own, since
-# signoff takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="-j 8 --record"
+# Release 1.2's block to GDS, then its hand-off views and their checks, our own checks on its final database and
+# every check of signoff; then the same for the LLR range ECO (release 1.3, mk/eco.mk) on that database. Each step
+# runs even when one before it has failed, and the target fails at the end if any did. With no arguments both
+# signoff runs are release runs (--release, on 8 cores). The record is written by runs of their own, since signoff
+# takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="-j 8 --record"
 SIGNOFF_ARGS ?= -j 8 --release
 SIGNOFF_STEPS = views clock-report clock-report-routed fourstate latency-table \
 	"check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1" "scan-shift SCAN_ODB=$(RESULTS)/6_final.odb"
@@ -154,6 +163,14 @@ signoff: final
 	done; \
 	echo "== signoff run"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	echo "== make eco-final"; \
+	if $(MAKE) --no-print-directory eco-final; then \
+		$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+		echo "== signoff run (ECO)"; \
+		signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
+	else \
+		failed="$$failed eco-final"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

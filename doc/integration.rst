@@ -10,11 +10,35 @@ the chip needs to place, connect, power and time the block. Every rule seen
 at the ports is in :doc:`interface`, and the sizes behind the figures are
 derived in :doc:`plan`.
 
-The present layout is run r18, built twice by ``make`` from clean checkouts
-of one commit with the same database at every stage, and release 1.2 is
-made from it; release 1.1 was run r15's and release 1.0 run r13's. Each
-figure below names its run and source (the records are in runs/). The
-README gives the sign-off verdict and what is open.
+Release 1.2 is run r18, built twice by ``make`` from clean checkouts of one
+commit with the same database at every stage; release 1.1 was run r15's and
+release 1.0 run r13's. Release 1.3 is release 1.2's database with the LLR
+range ECO (see below). Each figure below names its run and source (the
+records are in runs/). The README gives the sign-off verdict and what is
+open.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one thing that the chip sees: every LLR on
+m_axis_tdata now lies within -15 to 15, so the decoder never receives
+5'h10 (:doc:`interface`, Demapping). A value that release 1.2 clamped to
+-16 now leaves as -15. Nothing else changes at the pins.
+
+* The outline, the pins and their order, the supply straps, the clock tree
+  and the place of every cell of release 1.2 are kept. Ten gates (two in
+  each LLR lane of the demapper) are added among the demapper's registers,
+  on sites that fillers held, and their nets are routed again.
+* The ports' timing, the clock insertion delays and the budgets are those
+  of release 1.2 within the figures that the README gives for each
+  release.
+* The views are new files of the same names: ``make eco-views`` builds them
+  into build/eco/llr_range/views, and the LEF and Liberty are committed in
+  views/llr_range/lef and views/llr_range/lib beside release 1.2's in
+  views/lef and views/lib. The LEF equals release 1.2's except where its
+  obstructions follow the GDS.
+* A chip that takes release 1.3 must take its GDS, netlist, SPEF and
+  Liberty together, since the netlist holds the new gates.
 
 Hand-off views
 --------------

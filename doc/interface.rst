@@ -13,7 +13,7 @@ Conventions
 
 * A cycle is a clk_core cycle (11.428 ns). Edges are rising edges.
 * Bit 0 is the least significant bit. Signed values are two's complement.
-* ``sat5(x)`` clamps ``x`` to the range -16 to 15.
+* ``sat5(x)`` clamps ``x`` to the LLR range of the release (see Demapping).
 * ``x >>> s`` is an arithmetic right shift (rounding towards minus infinity).
 
 Ports
@@ -231,6 +231,20 @@ modulation's constellation, the metric is
 
 and the LLR is ``sat5(D(j) >>> s)``, where ``s`` is the sum of the beam's
 and the modcod's LLR shift (0 to 14). A positive LLR favours bit 0.
+
+The LLR range depends on the release. From release 1.3 the clamp is
+symmetric, because the decoder's input stage converts each LLR into a sign
+and a 4-bit magnitude and has no code for -16.
+
+=========  ===========  =====================================================
+Release    LLR range    ``sat5(x)`` for ``x`` below the range
+=========  ===========  =====================================================
+1.0 - 1.2  -16 to 15    -16 (5'h10)
+1.3        -15 to 15    -15 (5'h11); 5'h10 never appears on m_axis_tdata
+=========  ===========  =====================================================
+
+Nothing else seen at the ports differs between the releases. Zero LLRs of
+unused lanes, answers, TUSER, TLAST, latency and throughput are the same.
 
 pi/2-BPSK uses two points that alternate with the payload symbol index
 ``k``: for even ``k``, label 0 is (71, 71) and label 1 is (-71, -71); for

@@ -38,13 +38,13 @@ $(VIEWS)/spef/carthage_dil_%.spef: $(VIEWS_AFTER) scripts/abstract/extract.tcl
 
 # LIBERTY ABSTRACTS
 # One STA run per mode and corner, with only that corner's Liberty and SPEF loaded. make update-lib copies them to
-# views/lib/ in the repository, where they are committed and sign-off holds them equal to the built ones.
+# views/lib/ in the repository (the ECO's to views/llr_range/lib/), where they are committed and sign-off holds them equal to the built ones.
 .PHONY: update-lib
 views-timing: $(VIEW_LIBS)
 
 update-lib: $(VIEW_LIBS)
-	mkdir -p views/lib
-	cp $(VIEW_LIBS) views/lib/
+	mkdir -p $(VIEWS_COMMITTED)/lib
+	cp $(VIEW_LIBS) $(VIEWS_COMMITTED)/lib/
 
 define view_lib_rule
 $(VIEWS)/lib/carthage_dil_$(1)_$(2).lib: $(VIEWS)/spef/carthage_dil_$(2).spef constraints/$(1).sdc \

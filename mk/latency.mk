@@ -3,7 +3,8 @@
 # here, so a missing one fails the target. Another netlist: make latency-table LATENCY_NETLIST=path/6_final.v
 LATENCY_NETLIST ?= $(RESULTS)/6_final.v
 LATENCY_JOBS ?= 3
+LATENCY_DESIGN ?= design.json
 
 .PHONY: latency-table
 latency-table:
-	python3 scripts/latency_table.py --netlist $(LATENCY_NETLIST) --out $(BUILD)/latency --jobs $(LATENCY_JOBS)
+	python3 scripts/latency_table.py --netlist $(LATENCY_NETLIST) --design $(LATENCY_DESIGN) --out $(BUILD)/latency --jobs $(LATENCY_JOBS)

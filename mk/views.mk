@@ -41,12 +41,13 @@ $(VIEWS)/lef/carthage_dil.lef: $(VIEWS_AFTER) $(RESULTS)/6_final.odb $(RESULTS)/
 		--map $(KIT_MAP) --out $@.tmp
 	mv $@.tmp $@
 
-update-lef: $(VIEWS)/lef/carthage_dil.lef
-	mkdir -p views/lef
-	cp $< views/lef/carthage_dil.lef
-
-# The committed LEF and Liberty views, from the present build.
+# The committed LEF and Liberty views, from the present build, in views/ (the ECO's in views/llr_range).
+VIEWS_COMMITTED ?= views
 update-views: update-lef update-lib
+
+update-lef: $(VIEWS)/lef/carthage_dil.lef
+	mkdir -p $(VIEWS_COMMITTED)/lef
+	cp $< $(VIEWS_COMMITTED)/lef/carthage_dil.lef
 
 # SDC
 # The slow corner's Liberty files, as the flow's configuration lists them.

@@ -2,12 +2,14 @@
 set -u -o pipefail
 
 out=build/fourstate
+design=design.json
 break_rtl=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --out) out=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --break) break_rtl=1; shift ;;
-    *) echo "usage: $0 [--out DIR] [--break]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--out DIR] [--design FILE] [--break]" >&2; exit 2 ;;
   esac
 done
 out=$(realpath -m "$out")
@@ -29,8 +31,8 @@ done
 # RTL
 mkdir -p "$out" || fail "cannot create $out"
 rm -f "$out/fourstate.vvp" "$out/compile.log" "$out/run.log"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "cannot read design.json"
-[ -n "$rtl" ] || fail "design.json lists no files"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || fail "cannot read $design"
+[ -n "$rtl" ] || fail "$design lists no files"
 
 # With --break, the answer queue's count loses its reset in a copy of the RTL, and the run must fail.
 if [ $break_rtl -eq 1 ]; then

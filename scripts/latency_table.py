@@ -165,10 +165,10 @@ def kit_models(out):
 
 
 # BUILD AND RUN
-def build(kind, design, models, out, jobs):
+def build(kind, design, bench, models, out, jobs):
     folder = os.path.join(out, kind)
     binary = os.path.join(folder, "obj", "bench")
-    sources = models + design + ["tb/carthage_dil_tb.sv"]
+    sources = models + design + bench
     for path in sources:
         if not os.path.isfile(path):
             raise TableError(f"missing source {path}")
@@ -315,6 +315,7 @@ def write_table(path, rows, netlist_source, notes, times):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/flow/results/6_final.v")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the repository root")
     parser.add_argument("--out", default="build/latency")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--log", action="append", default=[], metavar="KIND:CASE=FILE",
@@ -346,7 +347,9 @@ def main():
         netlist_source = "logs given on the command line"
         if "netlist" in simulated:
             netlist_source = f"{netlist} (sha256 {sha256(netlist)[:16]})"
-        design = json.load(open("design.json"))["files"]
+        description = json.load(open(args.design))
+        design = description["files"]
+        bench = description["bench"]["files"]
 
         # BUILDS
         os.makedirs(out, exist_ok=True)
@@ -354,8 +357,8 @@ def main():
             models, originals = kit_models(os.path.join(out, "models"))
         for kind in KINDS:
             if kind in simulated:
-                times.append((f"{kind} build", build(kind, design if kind == "rtl" else [netlist], models, out,
-                                                     args.jobs)))
+                times.append((f"{kind} build", build(kind, design if kind == "rtl" else [netlist], bench, models,
+                                                     out, args.jobs)))
 
         # RUNS
         frames = {}
@@ -391,13 +394,13 @@ def main():
         if len(seen) > 1:
             errors.append(f"latency differs between frame types: {', '.join(str(value) for value in sorted(seen))} cycles")
 
-        notes = [f"Bench runs: {', '.join(cases)}, func mode (test_mode 0, scan_en 0), testbench tb/carthage_dil_tb.sv."]
+        notes = [f"Bench runs: {', '.join(cases)}, func mode (test_mode 0, scan_en 0), testbench {' '.join(bench)}."]
         if simulated:
             version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.strip()
             notes += [
                 f"Simulator: {version}, zero delay (-DFUNCTIONAL, specify blocks ignored), "
                 f"run options {' '.join(RUN_OPTIONS)}.",
-                f"RTL: the files of design.json. Netlist: {netlist_source}.",
+                f"RTL: the files of {args.design}. Netlist: {netlist_source}.",
                 "Models: " + ", ".join(originals) + ". The cell models are used through a copy that ties each "
                 "delayed timing-check signal to its port, because Verilator leaves those of $recrem undriven, and "
                 "that replaces the sequential UDPs by always blocks with nonblocking assignments, because Verilator "

@@ -5,14 +5,15 @@
 # record: two builds of one commit at the same counts must give the same lines. A stage whose database or log is
 # missing, or whose log gives no count or two counts, is listed so, and the script then fails.
 # Usage: scripts/stage_hashes.sh RESULTS_DIR LOG_DIR OUT_FILE
+# STAGE_LIST, if set, replaces the flow's list of stages (the ECO's, mk/eco.mk).
 set -euo pipefail
 results=$1
 logs=$2
 out=$3
 # stage database:log of the session that wrote it
-stages="1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io
+stages=${STAGE_LIST:-"1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io
 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route_drt:5_2_route
-5_2_trim:5_2_eco_clock 5_2_route_trim:5_2_eco_clock 5_2_route:5_2_eco 5_3_fillcell 6_1_fill 6_final:6_report"
+5_2_trim:5_2_eco_clock 5_2_route_trim:5_2_eco_clock 5_2_route:5_2_eco 5_3_fillcell 6_1_fill 6_final:6_report"}
 faults=0
 {
     echo "# hash (sha1, first 20 hex digits), stage database, threads (from the stage's log)"
