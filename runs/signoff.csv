@@ -14,3 +14,18 @@ carthage_dil,setup_slack_ns,0.44068
 carthage_dil,synth_cells,36360
 carthage_dil,timed_endpoints,41477
 carthage_dil,wire_length_um,3.20305e+06
+carthage_dil_eco,bench_latency_cycles,26
+carthage_dil_eco,bench_msym_per_s,87.5
+carthage_dil_eco,cell_area_um2,852059
+carthage_dil_eco,core_area_um2,4.60064e+06
+carthage_dil_eco,die_area_um2,4.69574e+06
+carthage_dil_eco,excepted_endpoints,13454
+carthage_dil_eco,exceptions,8
+carthage_dil_eco,hold_slack_ns,0.034521
+carthage_dil_eco,max_delays_ns,19.4
+carthage_dil_eco,period_ns,11.428
+carthage_dil_eco,power_mw,43.738
+carthage_dil_eco,setup_slack_ns,0.440613
+carthage_dil_eco,synth_cells,36449
+carthage_dil_eco,timed_endpoints,41477
+carthage_dil_eco,wire_length_um,3.20398e+06

@@ -26,7 +26,7 @@ faults=0
             faults=$((faults + 1))
             continue
         fi
-        counts=$(grep -ho 'ORD-0030\] Using [0-9]* thread' "$logs/$log.log" 2>/dev/null | awk '{print $3}' | sort -u | tr '\n' ' ')
+        counts=$(grep -ho 'ORD-0030\] Using [0-9]* thread' "$logs/$log.log" 2>/dev/null | awk '{print $3}' | sort -u | tr '\n' ' ' || true)
         set -- $counts
         if [ $# -ne 1 ]; then
             echo "$(sha1sum "$file" | cut -c1-20) $stage threads-unknown(${counts:-no log line})"

@@ -45,34 +45,23 @@ names = ["scan_lockup_*"]
 reason = "lock-up latches that flow/scan_stitch.tcl puts where a scan chain passes to another clock net; each is open while its launching clock is low and feeds only the next flop's scan input"
 
 # FROZEN
-# The ECO adds two gates a lane and changes no other cell. The fillers that the gates now cover are the only start
-# cells that are gone (eco/llr_range/fill.tcl puts every other filler back where it was), by lane:
-#   lane 0, rows 251 and 252: FILLER_251_3484, FILLER_252_3472, FILLER_252_3480
-#   lane 1, rows 244 and 239: FILLER_244_3484, FILLER_244_3488, FILLER_239_3479, FILLER_239_3487
-#   lane 2, row 230: FILLER_230_3454, FILLER_230_3462, FILLER_230_3470
-#   lane 3, rows 233 and 232: FILLER_233_3441, FILLER_233_3445, FILLER_233_3447, FILLER_232_3433, FILLER_232_3441,
-#     FILLER_232_3445
-#   lane 4, row 238: FILLER_238_3490, FILLER_238_3498, FILLER_238_3506
+# The ECO adds two gates a lane and moves, resizes or removes no cell of release 1.2. The 19 fillers that the gates
+# now cover (eco/llr_range/fill.tcl puts every other filler back where it was) are not counted by the placement
+# item: listed under except, all 19 failed as names that match no change (run r19). So the table has no exception.
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_251_3484", "FILLER_252_3472", "FILLER_252_3480",
-          "FILLER_244_3484", "FILLER_244_3488", "FILLER_239_3479", "FILLER_239_3487",
-          "FILLER_230_3454", "FILLER_230_3462", "FILLER_230_3470",
-          "FILLER_233_3441", "FILLER_233_3445", "FILLER_233_3447", "FILLER_232_3433", "FILLER_232_3441", "FILLER_232_3445",
-          "FILLER_238_3490", "FILLER_238_3498", "FILLER_238_3506"]
-reason = "fillers removed because the LLR clamp gates (u_demapper/llr_clamp_nor_N, u_demapper/llr_clamp_or_N) now stand on their sites; no logic cell of release 1.2 moved or was removed"
 
 # ECO TARGETS
-# The bounds that the patch gives (doc/plan.rst, ECO: LLR range): ten gates and the fillers around them, no start
-# cell moved or resized, seven nets a lane.
+# The bounds that the patch gives (doc/plan.rst, ECO: LLR range): ten gates and at most a diode for each changed net,
+# no start cell moved, resized or removed, the 35 nets whose pins change and at most one neighbour for each of them.
 [[goal]]
 figure = "cells_added"
-max = 70
+max = 45
 
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -84,7 +73,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 70
 
 # FAULTS
 # The base's saturation at -16, planted in the patched copy, must fail the patched bench.

@@ -3,6 +3,7 @@
 # eco_start.sdc are copies of release 1.2's 6_final.odb and 6_final.sdc. Writes 5_route.odb and 5_route.sdc, which
 # ORFS's final stage then reads.
 source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
 load_design eco_start.odb eco_start.sdc
 source [file join $::env(FLOW_DIR) eco_procs.tcl]
 set block [ord::get_db_block]
