@@ -35,8 +35,9 @@ m_axis_tdata now lies within -15 to 15, so the decoder never receives
 * The views are new files of the same names: ``make eco-views`` builds them
   into build/eco/llr_range/views, and the LEF and Liberty are committed in
   views/llr_range/lef and views/llr_range/lib beside release 1.2's in
-  views/lef and views/lib. The LEF equals release 1.2's except where its
-  obstructions follow the GDS.
+  views/lef and views/lib. The LEF equals release 1.2's byte for byte (run
+  r19). The Liberty files differ in their timing values; the worst setup
+  and hold slacks inside the block are release 1.2's.
 * A chip that takes release 1.3 must take its GDS, netlist, SPEF and
   Liberty together, since the netlist holds the new gates.
 

@@ -695,7 +695,7 @@ environment and at FLOW_THREADS:
   antenna rounds of release 1.2's ECO stage run (flow/antenna_rounds.tcl, a
   diode at every gate pin above 80% of its limit), the stage stops on any
   router marker, and each filler goes back where it was unless a new cell
-  covers it; the holes left are filled with ECO_FILLER_ cells
+  covers it; the holes left are filled with ``ECO_FILLER_N`` cells
 * one timing session at the slow corner for setup and one at the fast
   corner for hold (eco/llr_range/timing.tcl), each with only its own
   Liberty and its own extraction loaded, as sign-off reads them.
@@ -769,6 +769,9 @@ Sign-off is the ``signoff`` command with signoff/carthage_dil.toml. CI runs
 ``signoff run --only lock,design,bench,coverage,mutants``, the four-state
 check, the flow through global placement with the floorplan check,
 ``signoff run --early`` on the placed database, and the scan shift check.
+For release 1.3 it also applies the ECO's patches, runs the patched model's
+tests and ``signoff run signoff/carthage_dil_eco.toml --only
+lock,design,bench,mutants,faults`` on the patched copy.
 
 At commit 59fddf4 all twelve runs pass, coverage is 99.2% of lines and
 98.4% of branches, and 26 of 30 mutants over all modules and 18 of 20 in

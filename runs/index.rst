@@ -199,3 +199,23 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass (release run: drc without the kit's extra rules, lvs, antenna; drc with them in a run of its own); 0 router markers
      - 851,950 (51.6%; 82.6% with macros)
      - :doc:`r18_release_1_2`
+   * - r19
+     - 9de336e (ECO stage), cbd02d4 (views, record); on a copy of r18's build B
+     - LLR range ECO on release 1.2's database: three trials, then views, own checks and the recorded sign-off run of the ECO configuration (all but drc)
+     - +0.441 (sign-off)
+     - 0.00 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - lvs, antenna and routing pass; drc not run; 0 router markers
+     - 852,059 (51.6%)
+     - :doc:`r19_llr_range_trials`
+   * - r20
+     - 9e328c1 (clean checkout, ``make final``), cbd02d4 (``make signoff``)
+     - release 1.2 rebuilt from an empty build (r18's hash at every stage), the ECO built on it, both configurations' release runs; release 1.3
+     - +0.441 (sign-off)
+     - 0.00 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - pass in both release runs (drc, lvs, antenna); 0 router markers
+     - 852,059 (51.6%)
+     - :doc:`r20_release_1_3`
