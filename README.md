@@ -23,8 +23,8 @@ the ECO adds ten small gates.
 |---|---|---|---|---|
 | 1.3 | `v1.3` | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml), see below |
 | 1.2 | `v1.2` | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
-| 1.1 | `v1.1` | | r15 | signed off only as r15's database, which its checkout does not rebuild (r16) |
-| 1.0 | `v1.0` | | r13 | not signed off |
+| 1.1 | `v1.1` | an earlier layout | r15 | signed off only as r15's database, which its checkout does not rebuild (r16) |
+| 1.0 | `v1.0` | an earlier layout | r13 | not signed off |
 
 * **Release 1.2** is run r18's database: two clean checkouts of one commit
   gave the same database at every stage (runs/r18_release_1_2.rst), and
@@ -37,7 +37,8 @@ the ECO adds ten small gates.
   bench and cases stay as released in rtl/, model/, tb/ and tests/; the
   change is the patches in eco/llr_range, which make applies to a copy in
   build/eco/llr_range/src, and a scripted ECO stage that adds ten gates to
-  release 1.2's final database and reroutes only their nets. Run r20: the
+  release 1.2's final database and reroutes the nets whose pins changed
+(the detailed router also took up seven neighbours). Run r20: the
   clean checkout above, brought to commit cbd02d4 with `git pull` (which
   changes no input of release 1.2's stages), ran `make signoff` with no
   arguments, which rebuilt nothing of release 1.2, built the ECO and ran
@@ -226,8 +227,8 @@ global placement with the floorplan check, `signoff run --early` on the
 placed database, and the scan shift check; then, for release 1.3, `make
 eco-source`, the patched model's tests and `signoff run
 signoff/carthage_dil_eco.toml --only lock,design,bench,mutants,faults` on
-the patched copy. It took 10.5 minutes in a clean clone at cbd02d4, with
-other runs on the machine.
+the patched copy. It took 11.7 minutes in a clean clone at 3e1b78e with an
+empty HOME (10.5 at cbd02d4, with `make signoff` beside it).
 
 `make` with no target builds release 1.2's GDS. The stages are `synth`,
 `floorplan`, `global_place`, `place`, `cts`, `route`, `clock_trim`, `eco`
