@@ -8,12 +8,11 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_arrival -max 5.7 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 1.0 [get_ports scan_en]
 # Its own paths, from the port to the scan enable pins, are not timed: sign-off holds scan_en constant in both modes,
-# and in run r07 repair chased misses on those pins alone (hold -0.34 ns, setup -0.15 ns at global route).
+# and with them timed the repair chases misses on those pins alone.
 set_false_path -from [get_ports scan_en]
 
 # SLEW FOR REPAIR
 # The flow repairs every net to 1.0 ns of slew, against the slow corner's Liberty limit of 2.5 ns that sign-off
-# holds. In run r08, nets that repair left at 1.7 to 2.2 ns set the worst setup paths (-0.413 ns at the modcod
-# table's gate enables), and 62 routed nets grew past the Liberty limit itself (worst 3.418 ns). Sign-off does not
-# read this file.
+# holds, because nets left at 1.7 to 2.2 ns set the worst setup paths and grow past the Liberty limit once routed.
+# Sign-off does not read this file.
 set_max_transition 1.0 [current_design]

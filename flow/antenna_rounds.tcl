@@ -1,22 +1,19 @@
 # ANTENNA ROUNDS ON THE ROUTED DATABASE
 # Sourced by flow/eco.tcl after flow/eco_procs.tcl. Each round repairs against a ratio below the rule, so that a wire
 # routed a little differently in another build still passes: every net whose worst antenna ratio, on any layer, is
-# above 80% of its limit counts as a miss. Release 1.1's ECO stage ran repair_antennas, with a margin of 10%, only while
-# a net broke the rule; in the rebuild of release 1.1 its four rounds left 2, 1, 2 and 1 nets, after which the stage
-# passed on a database with u_memory/net5236 at a ratio of 292 against 200.
+# above 80% of its limit counts as a miss.
 # A round gives each gate pin above 80% of its limit a diode of its own, beside the gate, and routes the nets whose
-# pins changed again. ORFS's repair_antennas is not used here: on run r15's routed database, with -ratio_margin 20,
-# it changed only the 20 nets over the rule, not the 37 others above 80%. The rounds end when no pin is above 80%, after at most six. The stage stops with an error
-# if a net still breaks the rule after the last round, so that no database that fails antenna reaches the final
-# stage.
+# pins changed again. ORFS's repair_antennas is not used, because it changes only the nets over the rule and leaves
+# those just under it. The rounds end when no pin is above 80%, after at most six. The stage stops with an error if a
+# net still breaks the rule after the last round, so that no database that fails antenna reaches the final stage.
 set ::antenna_margin 20
 set ::antenna_rounds 6
 set ::antenna_diode sg13g2_antennanp
 set ::antenna_report $::env(REPORTS_DIR)/5_2_eco_antennas.rpt
 
 # Every gate pin's worst ratio as a share of its limit, from check_antennas -verbose, which writes every net's pins
-# and layers to its report file (140 MB on run r15's routed database; a first trial read it in a Tcl loop, which took
-# about three minutes, so awk reads it). Returns a dict net -> pin -> share (1.0 at the limit) of the pins above half their limit, and sets
+# and layers to its report file. The report is about 140 MB on this block, too large for a Tcl loop, so awk reads it.
+# Returns a dict net -> pin -> share (1.0 at the limit) of the pins above half their limit, and sets
 # ::antenna_violated to a dict net -> pin -> 1 of the pins that the report marks as violated. A line that does not
 # parse, an empty report, or a count of violated nets that disagrees with check_antennas's own, is an error.
 set ::antenna_awk {

@@ -1,6 +1,6 @@
 # CLOCK FANOUT
 # The kit's Liberty allows a fanout of 8, on clock nets too. The tree builder keeps its leaf clusters to
-# CTS_CLUSTER_SIZE, but the first buffer of a small gated tree drove 16 to 32 loads in run r06. Every clock net with
+# CTS_CLUSTER_SIZE, but the first buffer of a small gated tree can drive 16 to 32 loads. Every clock net with
 # more than 8 loads gets its loads cut into groups of at most 8 by halving along the longer side, and each group a
 # buffer of its own at its centre, so that all of the net's sinks gain the same stage. Where the builder's dummy
 # loads tip a net over the limit, they are removed instead. Sourced by post_cts.tcl, ahead
@@ -49,9 +49,8 @@ proc split_clock_fanout {root_nets} {
   set changed 1
   while {$changed} {
     set changed 0
-    # The nets go in order of name. Sorted as objects they went in order of their handles, which hold memory
-    # addresses: two runs of the clock-tree stage on run r15's placed database listed the nets in different orders
-    # in their logs, and so inserted and named the buffers in different orders.
+    # The nets go in order of name, because objects sort by their handles, which hold memory addresses, and the
+    # buffers would then be inserted and named in a different order from run to run.
     set names {}
     foreach root $root_nets {
       lappend names {*}[lmap net [clock_nets_below $root] {$net getName}]

@@ -1,15 +1,15 @@
 # CLOCK TRIM ON EXTRACTED PARASITICS (sourced by flow/eco.tcl)
-# flow/post_cts.tcl pads and trims the clock tree on placement estimates, and run r13's routed database, extracted,
-# read clk_core 0.09 ns earlier (mean 2.580 ns), the inputs of the late taps 0.1 to 0.2 ns earlier, and clk_div2
-# 0.07 ns later (3.318 ns) than the estimates that had met every window at the clock-tree stage. Here the routed
+# flow/post_cts.tcl pads and trims the clock tree on placement estimates, and the routed database, extracted, reads
+# clk_core about 0.1 ns earlier, the inputs of the late taps 0.1 to 0.2 ns earlier, and clk_div2 about 0.07 ns later
+# than those estimates. Here the routed
 # database is measured at the slow corner on the extracted parasitics that eco.tcl has read, and the cells that the
 # tree's padding owns are swapped until the arrivals lie in the windows of flow/clock_targets.tcl:
 # - the clk_core root chain (clk_core_root_delay*), for the clk_core mean;
 # - the cells from the root mux to each divider gate copy (its root buffer, repeaters and delay cells), for the mean
 #   of that copy's sinks;
 # - each late tap's delay chain, for its registers.
-# A swapped cell keeps its nets and their extracted parasitics, so each candidate is timed on the extraction; on run
-# r13's final database the arrivals after two swaps equalled those after reading the SPEF again. A tap that no swap
+# A swapped cell keeps its nets and their extracted parasitics, so each candidate is timed on the extraction, and
+# the arrivals after a swap equal those after reading the SPEF again. A tap that no swap
 # brings into its window gets a delay cell more or one less; those nets have no parasitics until the next
 # extraction, so each round ends with legalization, routing of the nets that changed and a new extraction, and the
 # next round measures again.
@@ -21,9 +21,8 @@ set ::trim_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1
 # registers' clock pins are held to 150 ps at the typical corner.
 set ::trim_slew_limit 0.4
 # A root or copy group counts as trimmed within these distances of its target (ns), and a tap once its registers lie
-# in the late-tap window. A tap inside the window is left alone: in run r14's third trim round a tap at 2.897 ns, short
-# of a 0.02 ns margin that the trim then kept, had its sg13g2_buf_1 swapped for a delay cell that read 3.005 ns and
-# came out at 3.077 ns once legalized and routed, which put the clk_core skew at 0.613 ns.
+# in the late-tap window. A tap inside the window is left alone, because a swap reads only the extracted wire it
+# keeps, and the same tap can come out 0.07 ns later once legalized and routed, enough to break the clk_core skew.
 set ::trim_root_tolerance 0.03
 set ::trim_copy_tolerance 0.04
 
@@ -39,9 +38,8 @@ proc trim_arrival {pin} {
   expr {($late + $early) / 2.0}
 }
 
-# The divided clocks' latency up to their gates is kept from the last time that the clocks changed: after a swap on
-# the path to a gate, a trial on run r13's final database read the clk_div2 sinks unchanged, at 3.421 ns, until the
-# clocks were set propagated again (3.128 ns).
+# The divided clocks' latency up to their gates is kept from the last time that the clocks changed, so a swap on the
+# path to a gate shows at the sinks only once the clocks are set propagated again.
 proc trim_refresh {} {
   set_propagated_clock [get_clocks {clk_div2 clk_div4}]
 }
@@ -210,8 +208,8 @@ proc trim_slew_ok {insts} {
 }
 
 # Single swaps of the group's cells, the best one kept, until the group is trimmed or no swap helps. Where no single
-# swap helps, a root or divider copy group tries pairs of swaps: on run r13, clk_div2 stood 0.12 ns late and its
-# smallest single step (the last delay cell from dlygate4sd3 to dlygate4sd2) took off 0.29 ns.
+# swap helps, a root or divider copy group tries pairs of swaps, since a single step of a delay cell can be larger
+# than the group's distance from its target (0.29 ns from dlygate4sd3 to dlygate4sd2).
 proc trim_group_swaps {group} {
   lassign $group label kind cells pins target
   lassign [trim_error $group] error ok value

@@ -57,8 +57,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Repeaters every 250 um put the clk_core mean at 2.7 ns with the skew under 0.6 ns. At 100 um the mean was 3.2 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
-# No non-default rule on the tree's root nets: in run r07 the detailed router's last markers all lay beside the
-# doubly spaced roots of the 32 modcod-table gates, in the dense west end of the channel. CTS_ARGS replaces the flow's
+# No non-default rule on the tree's root nets: the detailed router's last markers lie beside doubly spaced roots of
+# the 32 modcod-table gates, in the dense west end of the channel. CTS_ARGS replaces the flow's
 # own arguments, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
@@ -67,11 +67,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_dividers.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # REPAIR
-# Run r08 lost 0.09 ns of hold at an SRAM address pin between global and detailed routing (-0.064 ns at sign-off
-# against a met margin of 0.03), and its worst setup paths were 0.41 ns short once extracted, though met at global
-# route. The margins cover that difference. Capacitance gets a margin too: the antenna diodes that come after
-# repair put five fanout buffers 20 to 24% over their 600 fF limit in run r08. (The slew limit for repair is in
-# constraints/flow.sdc.)
+# Hold at an SRAM address pin can lose 0.09 ns between global and detailed routing, and the worst setup paths up to
+# 0.4 ns once extracted, though met at global route. The margins cover that difference. Capacitance gets a margin
+# too, because the antenna diodes that come after repair can put fanout buffers 20 to 24% over their 600 fF limit.
+# (The slew limit for repair is in constraints/flow.sdc.)
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.1
 export CAP_MARGIN = 25
@@ -81,13 +80,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Antennas are repaired once after global routing, with a ratio margin, so that detailed routing needs no second
-# round: in run r06 the round after detailed routing (26 antenna faults) had not converged after 25 minutes.
+# round: a round after detailed routing does not converge in reasonable time on this block.
 # Whatever remains after detailed routing is left to the ECO stage (flow/eco.tcl).
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The router stops after ten iterations, the first of its stubborn-tile rounds. In run r07 it held 17 markers from
-# the seventh iteration on, and its tenth took over 12 minutes; the ECO stage reroutes the nets that are still marked.
+# The router stops after ten iterations, the first of its stubborn-tile rounds, since it holds its last few markers
+# from about the seventh iteration on; the ECO stage reroutes the nets that are still marked.
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # FINISHING

@@ -5,9 +5,8 @@
 # again. The result is 5_2_route.odb, which the
 # fill step reads. With nothing to mend, the database passes through unchanged. Run by 'make eco' through ORFS's run
 # target.
-# Timing is not repaired here. A repair round on this database made setup and slew worse in runs r07 and r08,
-# because its buffers were legalized up to 500 sites from their nets, and the repair at global route has met timing
-# at sign-off since run r10.
+# Timing is not repaired here: on the routed database a repair round legalizes its buffers far from their nets and
+# makes setup and slew worse, and the repair at global route leaves sign-off's timing met.
 source $::env(SCRIPTS_DIR)/load.tcl
 # 5_1_grt.sdc holds the constraints as post_cts.tcl read them with the tree built. Reading func.sdc again here made
 # the fanout count crash (sta::CheckFanouts).
@@ -37,8 +36,8 @@ extract $::env(RESULTS_DIR)/5_2_route_trim.odb {slow fast}
 summary "routed, clock trimmed"
 
 # MACRO OUTPUT LOADS
-# An SRAM output allows 64 fF. In run r14 the repair at global route left the buffer on u_memory/macro_dout[29]
-# 80 um from its pin, and A_DOUT[29] carried 75.6 fF at sign-off's slow corner. A macro output over its limit whose
+# An SRAM output allows 64 fF, and the repair at global route can leave an output's buffer far enough from its pin to
+# exceed that at sign-off's slow corner. A macro output over its limit whose
 # only load is a buffer gets that buffer moved in front of the pin, just outside the macro's halo; the other cells
 # are locked while it is legalized.
 proc macro_output_misses {} {
@@ -99,8 +98,8 @@ puts $report_file "nets above 80% of an antenna limit after the antenna rounds: 
 summary "after the antenna rounds (timing from the last extraction)"
 
 # ROUTING
-# Nets that the router's checker still marks lose their wires and are routed again, at most twice. In run r07 the
-# router stopped its own iterations with 17 spacing markers, mostly beside the non-default-rule clock nets.
+# Nets that the router's checker still marks lose their wires and are routed again, at most twice. The router stops
+# its own iterations early (flow/config.mk) and can leave a few spacing markers.
 proc marked_nets {file} {
   set block [ord::get_db_block]
   set nets {}

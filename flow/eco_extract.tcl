@@ -1,5 +1,5 @@
 # Extraction for the ECO stage at one corner, in a session of its own: extract_parasitics rewrites the wires that it
-# reads, and the detailed router then refused 52 of them in the same session as non-orthogonal (DRT-1010, run r07).
+# reads, and the detailed router then refuses them in the same session as non-orthogonal (DRT-1010).
 # The capacitance is scaled for the corner (ECO_CAP_SCALE), as mk/abstract.mk does for the views.
 read_db $::env(ECO_ODB)
 define_process_corner -ext_model_index 0 X

@@ -1,7 +1,7 @@
 # NAMES (PRE_FINAL_REPORT_TCL)
 # A net that has the name of an instance makes the final Verilog unreadable to Yosys ("Cannot add cell ... a signal
-# with the same name"), as in run r08's first sign-off run, where post_cts.tcl had given delay cells and their nets
-# one name. Such nets get the suffix _net here; names carry no connectivity, so the layout is unchanged.
+# with the same name"). Such nets get the suffix _net here; names carry no connectivity, so the layout is
+# unchanged.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -21,8 +21,8 @@ puts "final names: $renamed nets renamed"
 # DOUBLED LEVELS
 # flow/post_cts.tcl names each late tap's delay cells and nets after the tap, whose name already holds its level
 # (u_packer/late_tap7703), and insert_buffer puts the level in front once more (u_packer/u_packer/late_tap7703_delay7704).
-# A SPEF reader finds no such level: the own clock report on run r13's first final database read 71 clock nets
-# without parasitics. The doubled level is dropped here.
+# A SPEF reader finds no such level, so those clock nets would have no parasitics. The doubled level is dropped
+# here.
 set undoubled 0
 foreach object [concat [$block getNets] [$block getInsts]] {
   set name [$object getName]

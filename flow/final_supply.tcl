@@ -1,8 +1,7 @@
 # SUPPLY OVERLAPS (PRE_FINAL_REPORT_TCL, before final_names.tcl)
-# Up to run r08 the Metal5 straps were 37.8 um (ten rows) apart, so the VSS straps lay over VDD rails, and the core
-# grid's VDD via stacks from Metal1 to TopMetal1 passed through them: in run r08, 204 VDD stacks with their Metal5
-# patches stood inside VSS straps, a VDD-to-VSS short that sign-off's routing check found. flow/pdn.tcl now centres
-# each strap on a rail of its own net, so this step should find nothing to cut; it stays as a guard. Each strap of
+# A Metal5 strap that lies over a rail of the other supply takes that rail's via stacks from Metal1 to TopMetal1
+# inside it, a VDD-to-VSS short. flow/pdn.tcl centres each strap on a rail of its own net, so this step should find
+# nothing to cut; it stays as a guard. Each strap of
 # one supply is cut around every shape of the other supply that lies in it on the same layer, leaving the layer's
 # wide spacing on each side. The pieces stay joined through their own TopMetal1 vias. The numbers of cuts are
 # printed; an overlap left after the cuts stops the flow.

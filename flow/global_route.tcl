@@ -7,9 +7,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # DUMMY CLOCK LOADS
-# The tree builder balances its leaves with dummy loads, which drive nothing: 563 cells and 6,632 um2 (0.40% of the
-# free core) in run r13's tree. They go here, before routing, because the cells were within 0.3% of the 52% limit
-# after the tree and run r10 added 4,610 um2 between its tree and its GDS. A leaf loses the few fF of each; the own
+# The tree builder balances its leaves with dummy loads, which drive nothing: about 560 cells and 6,600 um2 (0.4% of
+# the free core). They go here, before routing, because the cells lie within 0.3% of the 52% limit after the tree
+# and repair adds more area on the way to the GDS. A leaf loses the few fF of each; the own
 # clock report on the routed database measures the skew that results.
 set block [ord::get_db_block]
 set removed 0

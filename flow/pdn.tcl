@@ -22,9 +22,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # TopMetal1 pass only through straps of their own net. Rails alternate between the nets from row to row, VSS at the
 # core's bottom edge, so two straps of one net lie an even number of rows apart and a VDD and a VSS strap an odd
 # number. The offset is the centre of the first (VDD) strap, five rows (18.9 um) up; the VSS strap follows nine rows
-# (34.02 um) later, and the pitch is twenty rows. In run r08 the straps were ten rows apart, so the VSS straps lay over
-# VDD rails and the final stage had to cut 204 VDD via stacks out of them (flow/final_supply.tcl, which stays as a
-# guard). pdngen wants the pitch to hold two strap pairs, so the larger gap of eleven rows comes after the VSS strap.
+# (34.02 um) later, and the pitch is twenty rows. A strap over a rail of the other net would take that rail's via
+# stacks inside it (flow/final_supply.tcl stays as a guard). pdngen wants the pitch to hold two strap pairs, so the
+# larger gap of eleven rows comes after the VSS strap.
 define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -spacing 32.02 -pitch 75.6 -offset 18.9 -starts_with POWER
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}

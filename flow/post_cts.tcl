@@ -2,8 +2,8 @@
 # Means at the slow corner, in ns. The placement constraints are still loaded here, and their generated clocks keep
 # the latency that the divider gates had before they were moved. They are deleted, so that clk_core runs through the
 # gates and every arrival counts from the clk_core port. The constraints are read again below.
-# The divided targets sit 0.08 ns under the plan's 3.2 ns, since run r06 read the divided means 0.09 and 0.13 ns above
-# the padded value on the finished tree database.
+# The divided targets sit 0.08 ns under the plan's 3.2 ns, since the finished tree database reads the divided means
+# about 0.1 ns above the padded value.
 source [file join $::env(FLOW_DIR) clock_targets.tcl]
 set core_target $clock_mean(clk_core)
 set divided_target [expr {$clock_mean(clk_div2) - 0.08}]
@@ -145,9 +145,9 @@ set core_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ?
 pad_to_target [$root_net getName] [pin_objects $core_loads] $core_sinks $core_target $root_location clk_core_root
 
 # Repeaters every 250 um on the clock wire from a root buffer to a distant gate, as the tree builder spaces its own
-# buffers, along the path down from the root to the gate's row and then across. On the unrepeated wire to the clk_div4
-# gate the placement estimate of run r10's clock-tree stage gave 0.664 ns for the stage where the extracted routed
-# wire gave 0.384 ns, so the routed clk_div4 mean came out at 2.945 ns against 3.2.
+# buffers, along the path down from the root to the gate's row and then across. Without them the placement estimate
+# of the long wire to the clk_div4 gate is far above the extracted routed delay, so the routed clk_div4 mean comes
+# out early.
 proc repeat_wire {load_pin from to name} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -190,11 +190,9 @@ dict for {clock_name copies} $divider_copies {
 }
 dict for {net_name names} $detached_sinks {
   set gate [[[$block findNet $net_name] getFirstOutput] getInst]
-  # The copy's nets have no '/', which a SPEF reader takes for a level of hierarchy (run r07 lost the far net's
-  # parasitics so). The copy itself takes the level of the divider gates, u_clock_reset, since constraints/func.sdc
-  # finds the gates by *u_clock_reset/*div2* and *div4*: run r13 named it so only at the final stage, and its
-  # clock-tree database timed the five clk_div4 registers behind it as clk_core sinks (a clk_core skew of 0.778 ns in
-  # the tree-stage clock report), as did the repair at this stage.
+  # The copy's nets have no '/', which a SPEF reader takes for a level of hierarchy. The copy itself takes the level
+  # of the divider gates, u_clock_reset, since constraints/func.sdc finds the gates by *u_clock_reset/*div2* and
+  # *div4*; under another name the registers behind it would be timed as clk_core sinks at this stage.
   set far_name far_[string map {/ _} $net_name]
   set copy [odb::dbInst_create $block [$gate getMaster] u_clock_reset/$far_name]
   foreach term {GATE SCE} {
@@ -230,7 +228,7 @@ dict for {net_name names} $detached_sinks {
 # LATE TAPS
 # The clk_core registers that launch to or capture from a divided register move to taps of their own on their leaf
 # net, at most four registers a tap, each tap an sg13g2_buf_4 behind a chain of delay cells. A delay cell drives only
-# its tap's buffer, since its own output slew at seven or eight clock pins reached 186 ps in run r10. The chains are
+# its tap's buffer, since its own output slew at seven or eight clock pins is near 190 ps. The chains are
 # chosen from the shortfall, then measured after legalization and trimmed until every tap's registers lie in the
 # late-tap window.
 set divided_sinks {}
@@ -298,7 +296,7 @@ proc closest_chain {wanted} {
 }
 
 # A replace_cell or remove_buffers leaves the parasitics estimate in a state in which the next insert_buffer stops
-# with EST-0104 (inconsistent parasitics state), as in run r13's third to fifth trees, so the estimate is redone
+# with EST-0104 (inconsistent parasitics state), so the estimate is redone
 # before the next edit.
 set ::parasitics_stale 0
 proc edit_ready {} {
@@ -370,8 +368,8 @@ dict for {leaf pins} $crossing {
 }
 
 # CLOCK PIN SLEW
-# A leaf net that reaches far sinks gives them slow edges: the first tree of run r12 had
-# u_clock_reset/phase_div4_port at 144 ps at the typical corner, behind a leaf buffer with 190 fF of wire. Clock
+# A leaf net that reaches far sinks gives them slow edges, up to 144 ps at the typical corner behind a leaf buffer
+# with 190 fF of wire. Clock
 # pins over 0.14 ns at the slow corner (about 130 ps at the typical corner on such wire-dominated nets) get a buffer
 # of their own among them.
 estimate_parasitics -placement
@@ -394,12 +392,12 @@ puts "clock pin slew: [llength [concat {*}[dict values $slow_pins]]] pins over 0
 
 # TRIM
 # The clk_core root chain and the late taps are measured and trimmed together, once before the repair and once after
-# it. In run r12's first tree the legalization of the hold buffers moved taps and their delay cells up to 100 um
-# and put them 0.1 to 0.3 ns late, and the clk_core mean drifted 0.11 ns over the padded value. Each round
+# it, because legalizing the hold buffers can move taps and their delay cells up to 100 um, 0.1 to 0.3 ns late, and
+# drift the clk_core mean over the padded value. Each round
 # legalizes and measures. The last root delay cell is swapped for the cell that brings the clk_core mean closest to
 # its target, and every tap out of its window moves by the ladder step that comes closest to the window's middle, at
 # least one step. A tap whose chain is empty and still late is removed. The last root delay cell drives the long wire
-# to the tree's root buffer (80 fF in run r13's first tree), so its delay follows its drive more than its type: it
+# to the tree's root buffer (about 80 fF), so its delay follows its drive more than its type: it
 # moves one step a round along a ladder from the slowest delay cell to the strongest buffer, in the direction that
 # the clk_core mean asks for. Hold at the crossings is repaired again after
 # global routing.

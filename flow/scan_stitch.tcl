@@ -156,8 +156,8 @@ foreach chain $chains {
     # Where the chain passes to another clock net, a latch that is open while the launching clock is low holds the
     # bit for half a shift cycle, so that the branches' insertion delays may differ by up to that much.
     # The latch is placed at the launching flop, among the other sinks of the clock net that it hangs on, so that the
-    # tree gives it a short leaf wire. In run r08 the latches stood at the capturing flop, away from their own clock
-    # net's sinks, and had the worst clock-pin slews of the block (263.9 ps at the typical corner).
+    # tree gives it a short leaf wire. At the capturing flop it would lie away from its own clock net's sinks, with
+    # the block's worst clock-pin slew.
     set clock [[[$inst findITerm CLK] getNet] getName]
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set name scan_lockup_${index}_$crossings

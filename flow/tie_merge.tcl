@@ -1,6 +1,6 @@
 # TIE CELLS
-# The floorplan step gives every constant pin a tie cell of its own: 1,941 ties and 14,087 um2 in run r10, 1,278 of
-# them on the SRAMs' BIST, mask and spare data pins. Loads in one 40 um square share a tie here, eight at most, the
+# The floorplan step gives every constant pin a tie cell of its own, about 1,900 ties, two thirds of them on the
+# SRAMs' BIST, mask and spare data pins. Loads in one 40 um square share a tie here, eight at most, the
 # Liberty's default max_fanout. The tie that is kept stays where global placement put it, beside its first load.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

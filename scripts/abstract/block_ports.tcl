@@ -126,8 +126,8 @@ foreach delay $delays {
   set arrival 0
   if {$reference ne ""} {
     # Max budgets count from the late arrival at the reference pin and min budgets from the early one, on inputs
-    # and outputs alike, as the block's own checks do. Run r13's check took the early arrival for the outputs' max
-    # budgets and put phase_div2 setup 0.255 ns below the block's slack.
+    # and outputs alike, as the block's own checks do. The early arrival for the outputs' max budgets would put
+    # phase_div2 setup about 0.25 ns below the block's slack.
     set arrival [clock_arrival $reference $side]
     if {$arrival eq ""} {
       puts "Error: no clock arrival at the reference pin of $port"

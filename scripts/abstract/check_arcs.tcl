@@ -2,8 +2,8 @@
 # write_timing_model writes nominal arcs: the file is the same with and without the SDC's derates. A clock-to-output
 # arc still takes the chip's derate as one cell delay, since its clock and data paths inside move the same way. A
 # setup or hold arc of an input is the difference of a data path and a capture clock path that the block's OCV moves
-# in opposite directions, and no derate on the instance reproduces that. Run r14's func abstract read scan_in setup
-# 0.241 ns optimistic at the slow corner for that reason. These procedures measure, on each input's worst path, how
+# in opposite directions, and no derate on the instance reproduces that: without this step the func abstract reads
+# scan_in setup about 0.24 ns optimistic at the slow corner. These procedures measure, on each input's worst path, how
 # far the block's derates move the check (data path inside the block against the capture side's required time), and
 # add that to the arc, so that the check arcs carry the block's OCV and the chip derates no check of the instance.
 

@@ -24,8 +24,8 @@ if {$mode eq "func"} {
 
 # DATA INPUT DRIVERS
 # The model keeps the driving cell on the clock ports only. With it on every input, the data inputs' setup and hold
-# arcs already held the driver's delay, which the chip adds again from its own driver: run r13's func abstract read
-# scan_in hold 0.426 ns optimistic and setup 0.158 ns pessimistic against the block for that reason.
+# arcs would already hold the driver's delay, which the chip adds again from its own driver, and the func abstract
+# would read scan_in hold about 0.4 ns optimistic and setup 0.16 ns pessimistic against the block.
 set drivers [regsub -all -line {^set_driving_cell -lib_cell (\S+) \[all_inputs\]$} $text \
   {set_driving_cell -lib_cell \1 [get_ports {clk_core scan_clk}]} text]
 if {$drivers != 1} {
