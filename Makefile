@@ -118,6 +118,8 @@ ci:
 	$(MAKE) --no-print-directory eco-source
 	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/test_model.py
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_eco
+	signoff run $(FILL_SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/ci_fill
+	signoff run $(DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_density
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
@@ -146,33 +148,83 @@ fourstate:
 	scripts/fourstate.sh --design $(FOURSTATE_DESIGN) --out $(BUILD)/fourstate
 
 # SIGN-OFF
-# Release 1.2's block to GDS, then its hand-off views and their checks, our own checks on its final database and
-# every check of signoff; then the same for the LLR range ECO (release 1.3, mk/eco.mk) on that database. Each step
-# runs even when one before it has failed, and the target fails at the end if any did. With no arguments both
-# signoff runs are release runs (--release, on 8 cores). The record is written by runs of their own, since signoff
-# takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="-j 8 --record"
-SIGNOFF_ARGS ?= -j 8 --release
+# First the three databases, one after the other: release 1.2 (the flow above), release 1.3 (the LLR range ECO on
+# it, mk/eco.mk) and release 1.4 (the fill stage on that, mk/fill.mk). Then, side by side, each release's views,
+# own checks and signoff run, and the density run on release 1.4's GDS. A step runs even when another has failed,
+# and the target fails at the end if any did. Each release run must end SIGNOFF PASS, and the density run SIGNOFF
+# OPEN or PASS, since its pending rows are the chip's layers. With no arguments the three release runs take
+# --release; the four runs share the machine at SIGNOFF_JOBS each. The record is written by runs of their own,
+# since signoff takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="--record"
+SIGNOFF_JOBS = 4
+SIGNOFF_ARGS ?= --release
+# The density run has open rows (the chip's TopMetal2), which a release run does not allow.
+DENSITY_ARGS ?=
+SIGNOFF_STATUS = $(BUILD)/signoff/status
 SIGNOFF_STEPS = views clock-report clock-report-routed fourstate latency-table \
 	"check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1" "scan-shift SCAN_ODB=$(RESULTS)/6_final.odb"
-.PHONY: signoff
-signoff: final
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+SIGNOFF_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-density
+
+# $(call signoff_verdict,CONFIG,NAME,ACCEPTED VERDICTS,ARGUMENTS): a signoff run whose verdict is not accepted is a
+# failure
+signoff_verdict = signoff run $(1) -j $(SIGNOFF_JOBS) $(4) --out $(BUILD)/signoff/$(2); \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+		$(BUILD)/signoff/$(2)/report.json 2>/dev/null || echo none); \
+	echo "$(2): verdict $$verdict"; \
+	case " $(3) " in *" $$verdict "*) ;; *) failed="$$failed signoff-$(2)";; esac
+
+# $(call signoff_steps,MAKE COMMAND,STEPS,LABEL): each step in turn, its failure kept in $$failed
+signoff_steps = for step in $(2); do \
+		echo "== make $$step$(3)"; \
+		$(1) $$step || failed="$$failed $${step%% *}$(3)"; \
+	done
+
+# $(call signoff_status,NAME): the failures of one release, for the summary
+signoff_status = mkdir -p $(SIGNOFF_STATUS); echo "$$failed" > $(SIGNOFF_STATUS)/$(1); \
+	if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; echo "make $(1): every step passed"
+
+.PHONY: signoff signoff-databases $(SIGNOFF_RELEASES)
+signoff:
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); failed=""; \
+	for step in final eco-final fill-final; do \
 		echo "== make $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "== signoff run"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	echo "== make eco-final"; \
-	if $(MAKE) --no-print-directory eco-final; then \
-		$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-		echo "== signoff run (ECO)"; \
-		signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
-	else \
-		failed="$$failed eco-final"; \
-	fi; \
+	echo "$$failed" > $(SIGNOFF_STATUS)/databases; \
+	$(MAKE) --no-print-directory -k -j 4 -O $(SIGNOFF_RELEASES); \
+	failed=""; \
+	for name in databases $(SIGNOFF_RELEASES); do \
+		[ -f $(SIGNOFF_STATUS)/$$name ] || failed="$$failed $$name(no status)"; \
+		for step in $$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null); do failed="$$failed $$step"; done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+signoff-1.2:
+	@failed=""; \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(SIGNOFF_STEPS),); \
+	echo "== signoff run (release 1.2)"; \
+	$(call signoff_verdict,$(SIGNOFF_CONFIG),carthage_dil,PASS,$(SIGNOFF_ARGS)); \
+	$(call signoff_status,signoff-1.2)
+
+signoff-1.3:
+	@failed=""; \
+	$(call signoff_steps,$(ECO_MAKE),$(ECO_CHECK_STEPS), (release 1.3)); \
+	echo "== signoff run (release 1.3)"; \
+	$(call signoff_verdict,$(ECO_CONFIG),carthage_dil_eco,PASS,$(SIGNOFF_ARGS)); \
+	$(call signoff_status,signoff-1.3)
+
+signoff-1.4:
+	@failed=""; \
+	$(call signoff_steps,$(FILL_MAKE),$(FILL_CHECK_STEPS), (release 1.4)); \
+	echo "== signoff run (release 1.4)"; \
+	$(call signoff_verdict,$(FILL_SIGNOFF_CONFIG),carthage_dil_fill,PASS,$(SIGNOFF_ARGS)); \
+	$(call signoff_status,signoff-1.4)
+
+signoff-density:
+	@failed=""; \
+	echo "== signoff run (density of release 1.4)"; \
+	$(call signoff_verdict,$(DENSITY_CONFIG),carthage_dil_density,OPEN PASS,$(DENSITY_ARGS)); \
+	$(call signoff_status,signoff-density)
 
 # CLOCK TREE CHECK
 # Insertion delay, skew and crossing skew against the plan, on the clock-tree database unless CLOCK_ODB names another.

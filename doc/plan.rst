@@ -737,6 +737,165 @@ exception. The clock tree's cells and sinks are unchanged, so the own clock
 report on the ECO's database must give release 1.2's figures within a few
 picoseconds.
 
+Fill (release 1.4)
+------------------
+
+Release 1.4 is release 1.3's final database with fill, so that the block's
+GDS meets the kit's density rules on every layer that the block owns. The
+chip's fill cannot reach these layers: the LEF obstructs Metal1 to Metal5
+over the whole outline, and the chip never sees the block's Activ. The fill
+is a stage of its own on release 1.3's database, in build/fill, and
+releases 1.2 and 1.3 are built and signed off as before.
+
+The kit's rules, and release 1.3's GDS against them (KLayout, flat and
+merged, drawn and fill datatypes together; the density deck gave the same
+figures):
+
+==========  ===========  ====================  ======================
+Layer       Release 1.3  Global range          800 um windows
+==========  ===========  ====================  ======================
+Activ       32.59%       35 to 55% (AFil.g)    25 to 65% (AFil.g2/3)
+GatPoly     20.87%       at least 15%          none
+Metal1      32.91%       35 to 60% (M1.j/k)    25 to 75% (M1Fil.h/k)
+Metal2      27.48%       35 to 60%             25 to 75%
+Metal3      31.22%       35 to 60%             25 to 75%
+Metal4      33.11%       35 to 60%             25 to 75%
+Metal5      8.84%        35 to 60%             25 to 75%
+TopMetal1   5.84%        25 to 70% (TM1.c/d)   none
+TopMetal2   0%           25 to 70% (TM2.c/d)   none
+==========  ===========  ====================  ======================
+
+The worst windows before fill were Metal2 at 18.0% and Metal4 at 20.0%,
+both over the logic channel, where the macros' own metal is absent.
+
+Activ
+~~~~~
+
+Activ is short by 113,000 um2, 2.4% of the die. Fill in the GDS may only go
+where no cell lies, and the rows hold no gap: fillers cover 663,230 um2 and
+logic 852,059 um2. Outside every cell and macro there are 230,649 um2: the
+ring between core and die edge (95,104 um2) and the macro halos and the
+channels between macros (135,546 um2). After the kit's Activ fill
+keep-outs (0.42 um from Activ, 1.1 um from GatPoly and Cont, 1.0 um from
+NWell edges, nBuLay and TRANS, 1.5 um from PWell:block edges) and 1.1 um
+from the die edge, 182,856 um2 remain, which the kit's tile (3.4 um squares
+on a 5 um pitch) covers only to 26%. That alone reaches 33.6%.
+
+The rest comes from the rows. The kit's fillers already carry Activ (34% of
+sg13g2_fill_4, 37% of sg13g2_fill_8), and sg13g2_decap_4, of the same width
+as a fill_4, carries 49%. The fill stage puts a decap_4 in every four-site
+slot of a fill_4 or fill_8 (82,543 slots in release 1.3), unless the decap's
+Metal1 would come within 0.18 um (M1.b) of a Via1 landing, the only signal
+Metal1 outside the cells, since signals run on Metal2 and up. The closest
+slot lies 0.185 um from a landing, so every slot takes a decap. The decaps
+add 73,000 um2 of Activ, and Metal1 goes from 32.9% to 37.5% with them.
+They connect to VDD and VSS only and add about 33 uW of leakage at the
+typical corner (82,543 times 396 pW).
+
+The kit's own filler script (filler.py, which runs the kit's Activ and
+GatPoly fill macro) fills only inside a seal ring, which a block has not. A
+copy with the die standing for the seal ring's hole read every layer of the
+die, the SRAMs' insides too, and was stopped by the machine at 44 GB after
+15 minutes, with no output. fill/activ.py therefore draws the kit's tile
+with the kit's keep-outs into the top cell alone, reading only the shapes
+near the free area (under a minute), and fills the strips that the tile
+leaves with 1.6 um squares on a 2.2 um pitch (within AFil.a1, 1.0 um, and
+AFil.b, 0.42 um). GatPoly (20.9%) needs no fill.
+
+Metal
+~~~~~
+
+Metal2 to Metal5 and TopMetal1 get fill in the database from OpenROAD's
+density_fill (fill/rules.json), so that the GDS stream, sign-off's
+comparison of the GDS with the database and the views carry it. Metal1
+needs none once the decaps are in. density_fill has no density target: it
+fills every free place with the largest shape that fits, so the sizes and
+spacings set the result.
+
+==========  ===========================  ==========  ===========
+Layer       Shapes (um)                  To fill     To wires
+==========  ===========================  ==========  ===========
+Metal2      5x5, 2x5, 1x5, 2x2, 1x2      0.6 um      0.6 um
+Metal3      5x5, 5x2, 2x2, 2x1           0.6 um      0.8 um
+Metal4      5x5, 2x5, 2x2, 1x2           0.6 um      0.8 um
+Metal5      5x2, 2x2                     1.2 um      1.0 um
+TopMetal1   10x10, 5x10, 5x5             3.0 um      3.0 um
+==========  ===========================  ==========  ===========
+
+The kit's fill rules bound the shapes: 1 to 5 um wide on Metal1 to Metal5
+(MFil.a2 and the extra rules' MnFil.a1), 0.42 um from other fill and from
+metal (MnFil.b, MFil.c), and 5 to 10 um wide and 3 um from TopMetal1
+(TM1Fil.a, a1, b, c). Within those bounds the spacing to wires is as large
+as each layer's density allows, to keep the coupling onto signal nets
+small. Metal2 is the tight layer: over the channel it carries most of the
+routing, and it reaches 35% with 0.6 um to wires but not with 0.8 um. The
+platform's fill.json (5x2 and 2x5 shapes at 1.2 and 1.0 um) leaves Metal1 to
+Metal3 under 35% and fills TopMetal2, which is the chip's.
+
+Clock wires keep fill 2.0 um away on every layer, because the tree's
+figures lie close to their windows: clk_core's skew is 0.529 ns against
+0.6, and its insertion delay 2.719 ns against 2.7 ns. density_fill has no
+spacing by net, so each clock wire, grown by the difference, becomes a
+shape of a temporary special net that the fill must clear, which is
+destroyed before the database is written. The 2 um keep-out costs Metal2
+about 1.3 points of density.
+
+TopMetal1 and TopMetal2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block fills TopMetal1 between its straps. The layer carries the block's
+grid and no signal of the chip, and its density rule (TM1.c, at least 25%)
+is global, so the block meets it itself rather than leave the chip to fill
+over it. The LEF therefore obstructs TopMetal1 between the straps, with the
+layer's spacing around each strap, and the chip connects to the straps from
+TopMetal2 only. TopMetal2 belongs to the chip (specification, Targets): the
+block draws nothing on it, and the chip's fill must bring it to 25 to 70%
+over the block as elsewhere. TM2.c is the one rule that stays open in the
+block's density run.
+
+Fill stage
+~~~~~~~~~~
+
+``make fill-route`` copies release 1.3's 6_final.odb into build/fill/flow
+and runs fill/fill.tcl in ORFS's environment at FLOW_THREADS: the decaps,
+the clock keep-out, density_fill, and then the router's checker with every
+fill shape as an obstruction on its layer, since the checker reads no fill
+shape itself. ``make fill-final`` runs ORFS's final stage and GDS, and
+fill/activ.py, which flattens the stream's metal fill cell into the top cell
+and adds the Activ fill there, writes 6_final.gds.
+
+The extractor reads no fill shape either. The views' extraction
+(scripts/abstract/extract.tcl) therefore turns each fill shape of a database
+into a wire of a special ground net for the session alone, so that the
+views' SPEF, the Liberty abstracts, the own clock report and ``make
+fill-timing`` (fill/timing.tcl, the worst setup at the slow corner and hold
+at the fast one in each mode) hold the fill as grounded metal. Sign-off's
+own extraction does not see the fill (see the run record).
+
+Frozen and targets
+~~~~~~~~~~~~~~~~~~
+
+signoff/carthage_dil_fill.toml signs off release 1.4 with the same locked
+limits, and signoff/carthage_dil_density.toml runs the same checks with the
+kit's density rules. Both include signoff/release_1_4.toml. Its [frozen]
+table starts from release 1.3's 6_final.odb and keeps the netlist,
+placement, clock tree, ports, pins, pin order and outline. [frozen] counts
+no decap, as it counts no filler (both are the kit's CORE SPACER cells), so
+the table has no exception: listed under except, the decaps failed as names
+that match no change (run r21). The goals:
+
+==============  =====  ==========================================================
+Figure          Bound  From
+==============  =====  ==========================================================
+cells_added     0      decaps take fillers' sites and are not counted
+cells_removed   0      fillers are not counted
+cells_resized   0      no cell changes its master
+cells_moved     0      no cell moves
+nets_rerouted   1      the fill, which [frozen] counts as one rerouted net (the
+                       database with its fill removed gives 0); no net's wires
+                       change
+==============  =====  ==========================================================
+
 Verification
 ------------
 

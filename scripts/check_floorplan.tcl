@@ -34,16 +34,20 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # UTILIZATION
+# Fillers and decaps (the kit's CORE SPACER cells) hold the free sites and do not count.
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
+set spacer_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] eq "BLOCK"} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match *fill* [$master getName]]} {
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    set spacer_area [expr {$spacer_area + $area}]
+  } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -53,6 +57,7 @@ set total_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result [expr {$free_utilization <= $utilization_limit}] utilization \
   [format "cells %.0f um2 over core less macros %.0f um2: %.2f%% (limit %.1f%%)" $cell_area [expr {$core_area - $macro_area}] $free_utilization $utilization_limit]
 result 1 utilization_total [format "cells and macros over core %.0f um2: %.2f%%" $core_area $total_utilization]
+note spacers [format "fillers and decaps %.0f um2" $spacer_area]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - 1.5) <= 0.05}] aspect_ratio [format "core %.2f x %.2f um, %.3f west to east over north to south" \
   [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect]

@@ -21,9 +21,8 @@ sdc = ["constraints/shift.sdc"]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 # CROSSINGS
-# Shift mode only shifts the chains and is not searched, so it needs no entry: run r08's sign-off run failed an
-# entry for it that matched no crossing. In shift the reset synchronizers pass the ports straight through, and
-# the tester holds them inactive.
+# Shift mode only shifts the chains and is not searched, so it needs no entry (an entry for it would match no
+# crossing). In shift the reset synchronizers pass the ports straight through, and the tester holds them inactive.
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func"]

@@ -45,9 +45,9 @@ names = ["scan_lockup_*"]
 reason = "lock-up latches that flow/scan_stitch.tcl puts where a scan chain passes to another clock net; each is open while its launching clock is low and feeds only the next flop's scan input"
 
 # FROZEN
-# The ECO adds two gates a lane and moves, resizes or removes no cell of release 1.2. The 19 fillers that the gates
-# now cover (eco/llr_range/fill.tcl puts every other filler back where it was) are not counted by the placement
-# item: listed under except, all 19 failed as names that match no change (run r19). So the table has no exception.
+# The ECO adds two gates a lane and moves, resizes or removes no cell of release 1.2. The fillers that the gates now
+# cover (eco/llr_range/fill.tcl puts every other filler back where it was) are not counted by the placement item,
+# so the table has no exception.
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

@@ -8,6 +8,7 @@ GENERATOR = "scripts/views/lef_shapes.tcl and scripts/views/write_lef.py"
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PINS = ["Metal5", "TopMetal1"]
 CHIP_LAYER = "TopMetal2"
+FILL_DATATYPE = 22
 
 
 def read_shapes(path):
@@ -131,7 +132,8 @@ def main():
 
     # OBSTRUCTIONS
     # Each pin shape is cut out of its layer with the layer's minimum spacing around it, so that a wire of the chip
-    # can land on the pin. Metal1 to Metal5 are obstructed everywhere else. TopMetal1 is obstructed only where the
+    # can land on the pin. Metal1 to Metal5 are obstructed everywhere else. A block with TopMetal1 fill has that
+    # layer obstructed between the straps in the same way; without fill, TopMetal1 is obstructed only where the
     # stream has metal beyond the strap rectangles (via enclosures at the strap ends).
     pin_shapes = {}
     for table in (shapes["pins"], shapes["straps"]):
@@ -143,7 +145,13 @@ def main():
         cut = pin_shapes.get(layer, db.Region()).sized(spacing[layer]) & db.Region(outline)
         obstructions[layer] = rectangles(db.Region(outline) - cut)
     top_metal = stream_region(stream, top, kit_layers["TopMetal1"])
-    obstructions["TopMetal1"] = rectangles(top_metal - pin_shapes["TopMetal1"])
+    top_metal_fill = stream_region(stream, top, {(layer, datatype) for layer, datatype in kit_layers["TopMetal1"]
+                                                 if datatype == FILL_DATATYPE})
+    if top_metal_fill.is_empty():
+        obstructions["TopMetal1"] = rectangles(top_metal - pin_shapes["TopMetal1"])
+    else:
+        cut = pin_shapes["TopMetal1"].sized(spacing["TopMetal1"]) & db.Region(outline)
+        obstructions["TopMetal1"] = rectangles(db.Region(outline) - cut)
 
     # LEF
     lines = [
