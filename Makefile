@@ -178,6 +178,10 @@ signoff_steps = for step in $(2); do \
 		$(1) $$step || failed="$$failed $${step%% *}$(3)"; \
 	done
 
+# $(call run_checks,MAKE COMMAND,STEPS,LABEL,TARGET): the steps, then a failure if any failed
+run_checks = failed=""; $(call signoff_steps,$(1),$(2),$(3)); \
+	if [ -n "$$failed" ]; then echo "make $(4): failed:$$failed"; exit 1; fi; echo "make $(4): every step passed"
+
 # $(call signoff_status,NAME): the failures of one release, for the summary
 signoff_status = mkdir -p $(SIGNOFF_STATUS); echo "$$failed" > $(SIGNOFF_STATUS)/$(1); \
 	if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; echo "make $(1): every step passed"

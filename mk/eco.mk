@@ -70,13 +70,7 @@ eco-update-views: eco-final
 	$(ECO_MAKE) update-views VIEWS_COMMITTED=$(ECO_VIEWS)
 
 eco-checks: eco-final
-	@failed=""; \
-	for step in $(ECO_CHECK_STEPS); do \
-		echo "== make $$step (ECO)"; \
-		$(ECO_MAKE) $$step || failed="$$failed $${step%% *}"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make eco-checks: failed:$$failed"; exit 1; fi; \
-	echo "make eco-checks: every step passed"
+	@$(call run_checks,$(ECO_MAKE),$(ECO_CHECK_STEPS), (ECO),eco-checks)
 
 # STAGE HASHES
 # $(ECO_FLOW)/hashes.txt: the start copy, the edit session's database and the final stage's, with their thread counts.

@@ -49,13 +49,7 @@ fill-update-views: fill-final
 	$(FILL_MAKE) update-views VIEWS_COMMITTED=$(FILL_VIEWS)
 
 fill-checks: fill-final
-	@failed=""; \
-	for step in $(FILL_CHECK_STEPS); do \
-		echo "== make $$step (fill)"; \
-		$(FILL_MAKE) $$step || failed="$$failed $${step%% *}"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make fill-checks: failed:$$failed"; exit 1; fi; \
-	echo "make fill-checks: every step passed"
+	@$(call run_checks,$(FILL_MAKE),$(FILL_CHECK_STEPS), (fill),fill-checks)
 
 # STAGE HASHES
 # $(FILL_FLOW)/hashes.txt: the start copy, the fill session's database and the final stage's, with their thread
