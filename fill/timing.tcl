@@ -22,7 +22,8 @@ set check [expr {$delay eq "max" ? "setup" : "hold"}]
 # WORST PATHS
 report_checks -path_delay $delay -group_path_count 3 -format end
 report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap input_pins}
-report_check_types -max_slew -max_capacitance -violators
+# -max_fanout stays in this report: without it this OpenROAD build crashed (signal 11) once the report was done.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
