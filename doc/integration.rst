@@ -13,9 +13,29 @@ derived in :doc:`plan`.
 Release 1.2 is run r18, built twice by ``make`` from clean checkouts of one
 commit with the same database at every stage; release 1.1 was run r15's and
 release 1.0 run r13's. Release 1.3 is release 1.2's database with the LLR
-range ECO (see below). Each figure below names its run and source (the
-records are in runs/). The README gives the sign-off verdict and what is
-open.
+range ECO, and release 1.4 is release 1.3's database with fill (see
+below). Each figure below names its run and source (the records are in
+runs/). The README gives the sign-off verdict and what is open.
+
+Release 1.4
+-----------
+
+Release 1.4 adds fill and changes nothing at the pins. Its GDS meets the
+kit's density rules on every layer that the block owns, so that the chip
+needs no fill over the block below TopMetal2 (see Density and fill).
+
+* The netlist, the cells and their places, the routing, the clock tree and
+  the pins are release 1.3's. The wider fillers in the rows became
+  sg13g2_decap_4 cells, which connect only to VDD and VSS, and the
+  database carries metal fill on Metal2 to TopMetal1.
+* The LEF differs from release 1.3's in one layer: TopMetal1 is now
+  obstructed between the supply straps, with 1.64 um around each strap,
+  because the block fills it. The chip reaches the straps from TopMetal2.
+* The views are built by ``make fill-views`` into build/fill/views, and the
+  LEF and Liberty are committed in views/fill. The Liberty files and the
+  SPEF hold the fill as grounded metal (see Timing with the fill).
+* A chip that takes release 1.4 takes its GDS and LEF together, since the
+  LEF's TopMetal1 obstruction stands for the fill in the GDS.
 
 Release 1.3
 -----------
@@ -76,8 +96,10 @@ are obstructed everywhere except around each signal pin, where the pin is
 grown by the layer's minimum spacing (0.21 um). Metal5 is obstructed except
 over the supply straps, which are VDD and VSS pin shapes. TopMetal1 carries
 only the vertical supply straps, which are the block's supply pins, and has
-no obstruction. The block draws nothing on TopMetal2, and the LEF build fails
-if the GDS has a shape there. ``make check-lef`` holds the LEF's pins to the
+no obstruction in releases 1.2 and 1.3. In release 1.4, which fills
+TopMetal1, the layer is obstructed like Metal5, everywhere but over the
+straps and 1.64 um around them. The block draws nothing on TopMetal2, and
+the LEF build fails if the GDS has a shape there. ``make check-lef`` holds the LEF's pins to the
 pin order file and to the floorplan's pin sides. The LEF has no antenna
 figures (ANTENNAGATEAREA, ANTENNADIFFAREA) and no SYMMETRY line.
 
@@ -571,27 +593,78 @@ only where the chip connects to every strap.
 Density and fill
 ----------------
 
-The block's GDS holds no fill shapes, and its density fails the kit's
-density rules. The kit's deck (``run_drc.py --density_only``), run by hand
-on r18's GDS, reads over the whole die:
+From release 1.4 the block's GDS holds its own fill, and the kit's density
+rules pass over the block on every layer but TopMetal2. The fill in the
+block:
 
-==========  =======  ===========
-Layer       Density  Kit's range
-==========  =======  ===========
-Activ       32.6%    35 to 55%
-GatPoly     20.9%    at least 15%
-Metal1      32.9%    35 to 60%
-Metal2      27.5%    35 to 60%
-Metal3      31.2%    35 to 60%
-Metal4      33.1%    35 to 60%
-Metal5      8.8%     35 to 60%
-TopMetal1   5.8%     25 to 70%
-TopMetal2   0.0%     25 to 70%
-==========  =======  ===========
+==========  ==============================================================
+Layer       Fill
+==========  ==============================================================
+Activ       sg13g2_decap_4 cells in the rows, where release 1.3 had the
+            wider fillers, and Activ fill tiles in the top cell between
+            the core and the die edge and in the macro halos
+GatPoly     none needed (above the kit's 15% without fill)
+Metal1      none needed (the decaps' Metal1 brings it above 35%)
+Metal2-5    fill shapes in the database, 0.6 to 1.0 um from wires, 2 um
+            from clock wires and never above or below a clock wire
+TopMetal1   fill shapes between the straps, 3 um from them
+TopMetal2   none: the chip's layer
+==========  ==============================================================
 
-It breaks M1.j to M5.j, TM1.c, TM2.c, AFil.g and M2Fil.h to M5Fil.h. The
-chip's fill must bring every layer over the block into range; sign-off's
-drc of the block does not check density.
+Release 1.4's densities over the die, from the kit's density deck in the
+density configuration's run in run r22 (signoff/carthage_dil_density.toml
+on release 1.4's GDS, hash 7c905b217c020ed875fb):
+
+==========  ===========  ============================
+Layer       Density      Kit's bound
+==========  ===========  ============================
+Activ       35.62%       35 to 55%
+GatPoly     20.84%       at least 15%
+Metal1      37.46%       35 to 60%
+Metal2      35.61%       35 to 60%
+Metal3      37.70%       35 to 60%
+Metal4      43.16%       35 to 60%
+Metal5      40.77%       35 to 60%
+TopMetal1   43.13%       25 to 70%
+TopMetal2    0.00%       25 to 70%: the chip's (TM2.c)
+==========  ===========  ============================
+
+Activ and Metal2 pass by 0.6 points, so the chip's fill around the block
+should not leave the windows that cross its edge short on these layers.
+
+Every fill shape stays at least 1.0 um (Activ 1.1 um, TopMetal1 3.0 um)
+inside the block's edge. What the chip must still do:
+
+* fill TopMetal2 over the block like the rest of the chip, to the kit's 25
+  to 70% (TM2.c, TM2.d), since the block draws nothing there
+* keep its own fill and wiring off TopMetal1 over the block, which the LEF
+  obstructs between the straps
+* run the kit's density deck on the chip's GDS, since the rules are global
+  and the 800 um windows cross the block's edge.
+
+Releases 1.2 and 1.3 hold no fill and break the rules as before (run r18's
+hand run: Activ 32.6%, Metal1 to Metal5 8.8 to 33.1%, TopMetal1 5.8%).
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction does not see the fill. The views' extraction holds
+each fill shape as grounded metal, which is pessimistic, since the fill
+floats; the Liberty abstracts, the SPEF and the clock figures of release 1.4
+come from it. With it the worst setup and hold slacks and the clock tree's
+figures are (run r22, against release 1.3 with the same script):
+
+* worst setup, func slow: +0.3943 ns (release 1.3: +0.4055 ns); shift slow
+  +7.4968 ns (+7.8093 ns)
+* worst hold, fast: +0.0327 ns (+0.0308 ns)
+* insertion delay, slow: clk_core 2.730 ns, clk_div2 3.184 ns, clk_div4
+  3.228 ns (2.719, 3.176, 3.214 ns), all within 2.70 and 3.20 +- 0.10 ns
+* skew: clk_core 0.531 ns slow, 0.214 ns fast; crossing skew -0.317 and
+  +0.353 ns slow, -0.145 and +0.126 ns fast, within 0.6 and 0.5 ns.
+
+A chip that times the block from its netlist and sign-off's SPEF sees
+release 1.3's figures; the Liberty abstracts of release 1.4 (views/fill/)
+carry the fill.
 
 Scan
 ----

@@ -219,3 +219,23 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass in both release runs (drc, lvs, antenna); 0 router markers
      - 852,059 (51.6%)
      - :doc:`r20_release_1_3`
+   * - r21
+     - ca31325 (script comments), 7cc142d and 65dfb12 (fill stage, views, record)
+     - fill trials on copies of release 1.3's database, the fill stage, its views and the recorded runs of the fill and density configurations
+     - +0.441 (sign-off); +0.394 with the fill in the views' extraction
+     - 0.00 (sign-off)
+     - +0.035 (sign-off); +0.033 with the fill
+     - 0
+     - density deck: only TM2.c (the chip's); extra rules pass on the first fill version's GDS; 0 router markers with the fill as obstructions
+     - 852,059 (51.6%; decaps not counted, as fillers)
+     - :doc:`r21_fill_trials`
+   * - r22
+     - 65dfb12 (clean clone, ``make signoff``)
+     - releases 1.2, 1.3 and 1.4 built from synthesis (the same hashes in three builds), all three release runs and the density run; release 1.4
+     - +0.441 (sign-off); +0.394 with the fill in the views' extraction
+     - 0.00 (sign-off)
+     - +0.035 (sign-off); +0.033 with the fill
+     - 0
+     - pass in all three release runs; density only TM2.c (the chip's); extra rules pass on release 1.4's GDS; 0 router markers
+     - 852,059 (51.6%; decaps not counted, as fillers)
+     - :doc:`r22_release_1_4`

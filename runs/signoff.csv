@@ -14,6 +14,21 @@ carthage_dil,setup_slack_ns,0.44068
 carthage_dil,synth_cells,36360
 carthage_dil,timed_endpoints,41477
 carthage_dil,wire_length_um,3.20305e+06
+carthage_dil_density,bench_latency_cycles,26
+carthage_dil_density,bench_msym_per_s,87.5
+carthage_dil_density,cell_area_um2,852059
+carthage_dil_density,core_area_um2,4.60064e+06
+carthage_dil_density,die_area_um2,4.69574e+06
+carthage_dil_density,excepted_endpoints,13454
+carthage_dil_density,exceptions,8
+carthage_dil_density,hold_slack_ns,0.034521
+carthage_dil_density,max_delays_ns,19.4
+carthage_dil_density,period_ns,11.428
+carthage_dil_density,power_mw,43.7707
+carthage_dil_density,setup_slack_ns,0.440613
+carthage_dil_density,synth_cells,36449
+carthage_dil_density,timed_endpoints,41477
+carthage_dil_density,wire_length_um,3.20398e+06
 carthage_dil_eco,bench_latency_cycles,26
 carthage_dil_eco,bench_msym_per_s,87.5
 carthage_dil_eco,cell_area_um2,852059
@@ -44,18 +59,3 @@ carthage_dil_fill,setup_slack_ns,0.440613
 carthage_dil_fill,synth_cells,36449
 carthage_dil_fill,timed_endpoints,41477
 carthage_dil_fill,wire_length_um,3.20398e+06
-carthage_dil_density,bench_latency_cycles,26
-carthage_dil_density,bench_msym_per_s,87.5
-carthage_dil_density,cell_area_um2,852059
-carthage_dil_density,core_area_um2,4.60064e+06
-carthage_dil_density,die_area_um2,4.69574e+06
-carthage_dil_density,excepted_endpoints,13454
-carthage_dil_density,exceptions,8
-carthage_dil_density,hold_slack_ns,0.034521
-carthage_dil_density,max_delays_ns,19.4
-carthage_dil_density,period_ns,11.428
-carthage_dil_density,power_mw,43.7707
-carthage_dil_density,setup_slack_ns,0.440613
-carthage_dil_density,synth_cells,36449
-carthage_dil_density,timed_endpoints,41477
-carthage_dil_density,wire_length_um,3.20398e+06

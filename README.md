@@ -9,22 +9,26 @@ LDPC/BCH decoder as 100-bit beats of 20 LLRs. It is one flat block in IHP
 SG13G2 at clk_core = 87.5 MHz, with clk_div2 and clk_div4 divided on the
 block and scan_clk for scan shift.
 
-<img src="runs/r20_final.png" width="480" alt="Routed design, run r20">
+<img src="runs/r22_final.png" width="480" alt="Routed design with fill, run r22">
 
-The picture is the routed design of release 1.3 (run r20): two rows of three
+The picture is the routed design of release 1.4 (run r22): two rows of three
 macros facing the west-to-east channel that holds the logic, with the
 Metal5 and TopMetal1 grid over them (cells and grid, not the signal wires).
-At this scale it cannot be told from release 1.2's (runs/r18_final.png):
-the ECO adds ten small gates.
+The channel's rows are full: the decaps of the fill stage stand where
+release 1.3 had its wider fillers (runs/r20_final.png).
 
 ## Status
 
-| Release | Tag | What it is | Run | Sign-off |
-|---|---|---|---|---|
-| 1.3 | `v1.3` | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml), see below |
-| 1.2 | `v1.2` | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
-| 1.1 | `v1.1` | an earlier layout | r15 | signed off only as r15's database, which its checkout does not rebuild (r16) |
-| 1.0 | `v1.0` | an earlier layout | r13 | not signed off |
+| Release | Tag | Commit | What it is | Run | Sign-off |
+|---|---|---|---|---|---|
+| 1.4 | `v1.4` | FILL_COMMIT (built at 65dfb12) | release 1.3's database with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
+| 1.3 | `v1.3` | 95c4e98 (built at cbd02d4) | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml) |
+| 1.2 | `v1.2` | 9e328c1 | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
+| 1.1 | `v1.1` | 667d986 | an earlier layout | r15 | signed off only as r15's database, which its checkout does not rebuild (r16) |
+| 1.0 | `v1.0` | a446f00 | an earlier layout | r13 | not signed off |
+
+Tags do not travel with every copy of the repository: a clone that lacks
+them finds each release at the commit above (`git checkout 9e328c1`).
 
 * **Release 1.2** is run r18's database: two clean checkouts of one commit
   gave the same database at every stage (runs/r18_release_1_2.rst), and
@@ -45,6 +49,21 @@ the ECO adds ten small gates.
   both configurations' release runs and every own check on both databases
   (runs/r20_release_1_3.rst). The ECO's views and record come from the
   development build (run r19), whose ECO database has the same hash.
+* **Release 1.4** is release 1.3's database with fill (doc/plan.rst, Fill
+  (release 1.4)): a scripted stage (fill/fill.tcl) puts sg13g2_decap_4
+  cells in the sites of the wider fillers, metal fill on Metal2 to
+  TopMetal1 in the database, kept 2 um from clock wires on their own and
+  the neighbouring layers, and checks it with the router's checker; then
+  fill/activ.py adds Activ fill tiles to the GDS's top cell. Run r22: a
+  clean clone of 65dfb12 with an empty build folder ran `make signoff`
+  with no arguments, which built all three databases (release 1.2's and
+  1.3's hashes equal r18's and r20's at every stage) and ended with SIGNOFF
+  PASS for carthage_dil, carthage_dil_eco and carthage_dil_fill, SIGNOFF
+  OPEN for the density configuration (TM2.c only), and every own step
+  passing on all three databases, in 1 hour 44 minutes. Two earlier builds
+  of the fill stage (r22's builds A and B) gave the same database and GDS
+  hashes. The commits after 65dfb12 change no build input: records, README,
+  doc/ and the pending row's reason text.
 
 ## Targets and measured figures
 
@@ -85,6 +104,38 @@ by signoff/carthage_dil_eco.toml, with r19's and r20's figures:
 | cells_moved | 0 | 0 |
 | nets_rerouted | 70 | 42 (35 whose pins changed and 7 neighbours; the first bound of 35 was wrong, run r19) |
 
+Release 1.4 against release 1.3, run r22 (the signoff runs of `make
+signoff`, the kit's density deck, `make fill-timing` and the own clock
+report with the fill in the views' extraction, which sign-off's does not
+have):
+
+| Figure | Release 1.3 | Release 1.4 | Source |
+|---|---|---|---|
+| Setup, func slow (sign-off) | +0.441 ns | +0.441 ns | sign-off (slack); its extraction does not see the fill |
+| Hold, fast (sign-off) | +0.035 ns | +0.035 ns | sign-off (slack) |
+| Setup, func slow, fill in the extraction | +0.4055 ns | +0.3943 ns | make fill-timing |
+| Setup, shift slow, fill in the extraction | +7.8093 ns | +7.4968 ns | make fill-timing |
+| Hold, fast, fill in the extraction | +0.0308 ns | +0.0327 ns | make fill-timing |
+| Insertion delay, slow: clk_core, clk_div2, clk_div4 | 2.719, 3.176, 3.214 ns | 2.730, 3.184, 3.228 ns | own clock report |
+| Skew clk_core, slow / fast | 0.529 / 0.215 ns | 0.531 / 0.214 ns | own clock report |
+| Crossing skew, slow | -0.319, +0.351 ns | -0.317, +0.353 ns | own clock report |
+| Power (typical, workload) | 43.738 mW | 43.771 mW (decap leakage) | sign-off (power) |
+| IR drop VDD | 0.080% | 0.082% | sign-off (ir) |
+| Density Activ, GatPoly, Metal1 | 32.59, 20.87, 32.91% | 35.62, 20.84, 37.46% | kit's density deck |
+| Density Metal2 to Metal5 | 27.48, 31.22, 33.11, 8.84% | 35.61, 37.70, 43.16, 40.77% | kit's density deck |
+| Density TopMetal1, TopMetal2 | 5.84, 0.00% | 43.13, 0.00% (the chip's) | kit's density deck |
+| Wire length (signal) | 3,203,981 um | 3,203,981 um | sign-off (routing) |
+| GDS size | 60,691,840 bytes | 83,888,242 bytes | build/.../6_final.gds |
+| Fill stage time | | 6 min 9 s (fill session 2 min 52 s) | r22 build C |
+| DRC time, release run (590 rules) | 1,027 s | 1,224 s | sign-off (drc) |
+| DRC with the kit's extra rules (862 rules) | 77 min in r19, on a loaded machine | 1,689 s, 0 markers | own drc run |
+
+Release 1.4's goals (signoff/release_1_4.toml): cells_added, cells_removed,
+cells_resized and cells_moved 0 (bound 0); nets_rerouted 1 (bound 1: the
+fill, counted as one net). [frozen] against release 1.3's final database:
+0 changes to netlist, placement, clock tree, ports, pins, pin order and
+outline.
+
 ## Closed and open
 
 Closed: the specification and interface (doc/), the reference model and its
@@ -100,22 +151,37 @@ from the tagged commit itself), antenna repair with a margin, and `make` and
 `make signoff` from a clean checkout. The LLR range ECO (release 1.3): its
 patches, the patched bench with the -16 fault, the ECO stage on release
 1.2's database, its own sign-off configuration with [frozen] and its goals,
-its views, and `make signoff` for both releases. signoff/pending is empty.
+its views, and `make signoff` for both releases. The fill stage (release
+1.4): decaps, metal fill in the database, Activ fill in the GDS, its
+release configuration with [frozen] and goals, the density configuration,
+timing and the clock report with the fill in the views' extraction, its
+views (LEF with TopMetal1 obstructed between the straps, Liberty), and
+`make signoff` for all three releases from a clean checkout (run r22).
+signoff/pending holds one row, under the density configuration only:
+TM2.c, TopMetal2's global density, which is the chip's layer.
 
 Open: nothing that an issue of the specification asks for.
 
 Known weaknesses and what was not done, each in the run record or
 doc/plan.rst:
 
-* DRC density fails, in both releases. Sign-off's drc does not check
-  density; the kit's density deck (`run_drc.py --density_only`), run by
-  hand on the GDS of r15 and of r18, breaks 12 rules (M1.j to M5.j, TM1.c,
-  TM2.c, AFil.g, M2Fil.h to M5Fil.h): on r18 Activ covers 32.6% (at least
-  35%), Metal1 to Metal5 8.8 to 33.1% (at least 35%) and TopMetal1 5.8% (at
-  least 25%) of the die. The block's GDS has no fill shapes; the chip's fill
-  must add them (doc/integration.rst), or the block needs a fill step of its
-  own, which it does not have. The deck was not run on release 1.3's GDS,
-  which adds ten cells.
+* Releases 1.2 and 1.3 have no fill and break the kit's density rules
+  (release 1.3 in run r22: Activ 32.59%, Metal1 to Metal5 8.84 to 33.11%,
+  TopMetal1 5.84%). Release 1.4 is the one to tape out.
+* Release 1.4 passes Activ and Metal2 density by 0.6 points (35.62% and
+  35.61% against 35%). The block's figures are global over its own die;
+  the chip's 800 um windows cross the block's edge and must be checked on
+  the chip's GDS.
+* Sign-off's extraction does not see the fill (run r21: a net beside fill
+  reads the same in its SPEF before and after), so sign-off's slack and
+  clock figures of release 1.4 equal release 1.3's. The fill's effect is
+  measured with the views' extraction, which holds each fill shape as
+  grounded metal: pessimistic, since the fill floats. A floating-fill
+  extraction was not run.
+* fill/timing.tcl reports 67 pins over the fanout limit on both release 1.3
+  and 1.4 and does not judge them; sign-off's electrical check passes.
+* Hold at the fast corner with the fill is 2 ps better than without
+  (+0.0327 against +0.0308 ns); the cause was not studied.
 * The ECO's detailed route also rerouted seven nets whose pins did not
   change, among them the clock leaf net clknet_5_19_0_clk_regs and the reset
   tree net reset_tree_875_net (run r19). The own clock report reads release
@@ -147,7 +213,14 @@ doc/plan.rst:
   The margin (80% of each limit) is the flow's own choice, not the
   specification's.
 
-Sign-off: in run r20, `make signoff` gave SIGNOFF PASS for both
+Sign-off: in run r22, at 65dfb12 in a clean clone, `make signoff` gave
+SIGNOFF PASS for carthage_dil (30 passed), carthage_dil_eco (32 passed) and
+carthage_dil_fill (32 passed), and SIGNOFF OPEN for carthage_dil_density
+(30 passed, drc open on TM2.c alone, which signoff/pending lists); the lock
+check was not applicable in that clone, and `signoff run CONFIG --only
+lock` passed for all four configurations after it. A drc run of its own
+with the kit's extra rules on release 1.4's GDS passed (862 rules, 0
+markers). Earlier, in run r20, `make signoff` gave SIGNOFF PASS for both
 configurations in their release runs (SIGNOFF PASS carthage_dil: 31 passed, frozen, levels and faults not applicable; SIGNOFF PASS carthage_dil_eco: 33 passed, levels not applicable), and every own step passed on both databases. A drc run of its own
 on r18's build B, without the release bars, ran the kit's 862 rules with its
 extra rules and passed, and one on run r19's ECO GDS (the same database as
@@ -227,7 +300,8 @@ global placement with the floorplan check, `signoff run --early` on the
 placed database, and the scan shift check; then, for release 1.3, `make
 eco-source`, the patched model's tests and `signoff run
 signoff/carthage_dil_eco.toml --only lock,design,bench,mutants,faults` on
-the patched copy. It took 11.7 minutes in a clean clone at 3e1b78e with an
+the patched copy. It also runs `--only lock` for release 1.4's two
+configurations. It took 11.7 minutes in a clean clone at 3e1b78e with an
 empty HOME (10.5 at cbd02d4, with `make signoff` beside it).
 
 `make` with no target builds release 1.2's GDS. The stages are `synth`,
@@ -251,38 +325,52 @@ hashes, `make eco-views` builds its views and `make eco-checks` runs the own
 checks on its database. In run r20 the ECO stage took 14 minutes (12 for the edit
 session) and its final stage and GDS 4 more.
 
-`make signoff` builds release 1.2's GDS, then runs `make views` and its
-checks, both clock reports (`clock-report` on the tree database with
-placement-estimate parasitics, `clock-report-routed` on the final database
-with extracted parasitics at the slow and fast corners), `fourstate`,
-`latency-table`, `check-floorplan` and `scan-shift` on the final database,
-and `signoff run signoff/carthage_dil.toml`; then `make eco-final`, `make
-eco-checks` (the same own checks, but the tree-database clock report, on
-the ECO's database) and `signoff run signoff/carthage_dil_eco.toml`. Both
-signoff runs take SIGNOFF_ARGS, which is `-j 8 --release` unless given:
-with no arguments `make signoff` gives both release runs. Every step runs
-even when one fails, and the target fails at the end if any did. signoff
-takes `--record` and `--release` only in separate runs, so the records are
-written by runs of their own (`signoff run CONFIG -j 8 --record --only`
-every check but drc: r18 for release 1.2, r19 for 1.3). The release run
-leaves out the kit's extra DRC rules on a block of over 10,000 cells; a
-whole run without `--release` runs them (about 70 minutes of DRC in runs r14
-and r16).
+Release 1.4 (mk/fill.mk): `make fill-route` runs the fill stage on release
+1.3's final database (fill/fill.tcl: decaps, clock keep-out, metal fill and
+the router's checker with the fill), `make fill-final` runs ORFS's final
+stage and GDS and then fill/activ.py, which adds the Activ fill to the GDS,
+in build/fill/flow. `make fill-hashes` lists its database hashes and the
+GDS's, `make fill-views` builds its views, `make fill-timing` times both
+modes at both corners with the fill in the extraction, and `make
+fill-checks` runs the own checks on its database.
+
+`make signoff` first builds the three databases in turn (`final`,
+`eco-final`, `fill-final`). Then four jobs run side by side, each with its
+views, own checks and signoff run: release 1.2 (`make views` and its
+checks, both clock reports, `fourstate`, `latency-table`, `check-floorplan`
+and `scan-shift` on the final database, `signoff run
+signoff/carthage_dil.toml`), release 1.3 (the same on the ECO's database
+but the tree-database clock report, `signoff run
+signoff/carthage_dil_eco.toml`), release 1.4 (the same on the filled
+database with `fill-timing`, `signoff run signoff/carthage_dil_fill.toml`),
+and the density run (`signoff run signoff/carthage_dil_density.toml`). The
+three release runs take SIGNOFF_ARGS, `--release` unless given, and must end
+SIGNOFF PASS; the density run is not a release run, since it keeps the
+chip's TopMetal2 rule open, and must end SIGNOFF OPEN or PASS. Each signoff
+run has SIGNOFF_JOBS = 4. Every step runs even when one fails, and the
+target fails at the end if any did. signoff takes `--record` and
+`--release` only in separate runs, so the records are written by runs of
+their own (`signoff run CONFIG --record --only` the checks that give
+figures: r18 for release 1.2, r19 for 1.3, r21 for 1.4 and its density
+configuration). The release run leaves out the kit's extra DRC rules on a
+block of over 10,000 cells; a drc run without `--release` runs them (about
+70 minutes of DRC in runs r14 and r16).
 
 ### Reproducing the releases
 
-    git clone REPOSITORY carthage_dil && cd carthage_dil && git checkout v1.3
-    make            # release 1.2's GDS, at the fixed thread counts
-    make hashes     # must give runs/r18_release_1_2.rst's hashes
-    make signoff    # both releases: views, own checks and release runs
-    make eco-hashes # must give runs/r20_release_1_3.rst's hashes
+    git clone REPOSITORY carthage_dil && cd carthage_dil && git checkout v1.4
+    make             # release 1.2's GDS, at the fixed thread counts
+    make hashes      # must give runs/r18_release_1_2.rst's hashes
+    make signoff     # all three releases: databases, views, own checks and
+                     # release runs, and the density run
+    make eco-hashes  # must give runs/r20_release_1_3.rst's hashes
+    make fill-hashes # must give runs/r22_release_1_4.rst's hashes
 
-v1.2 builds release 1.2 alone in the same way. In run r20 a clean checkout
-of v1.2 gave r18's hashes at every stage; it was then brought to cbd02d4,
-which changes no input of release 1.2's stages, before `make signoff`.
+v1.2 and v1.3 build their own releases in the same way (without a tag,
+check out the commit that the status table gives).
 
 Other targets: `picture PICTURE_STAGE=6_final` (BUILD=build/eco/llr_range
-for the ECO), `pin-table`, `flow-run SCRIPT=...` (a script of one's own in
+for the ECO, BUILD=build/fill for release 1.4), `pin-table`, `flow-run SCRIPT=...` (a script of one's own in
 ORFS's environment). `python3 model/make_cases.py` regenerates
 `tests/cases/`, and eco/llr_range/make_cases_patch.sh regenerates the
 ECO's cases.patch from the patched model.
@@ -297,10 +385,11 @@ ECO's cases.patch from the patched model.
 | tests/cases/ | generated bench cases and the bad inputs of the own checks |
 | constraints/ | func.sdc and shift.sdc, and flow.sdc for the flow only |
 | flow/ | ORFS configuration, our hooks, clock targets and the pin order |
-| mk/ | make targets of the views, their checks and the ECO |
+| mk/ | make targets of the views, their checks, the ECO and the fill stage |
 | eco/llr_range/ | the LLR range ECO: patches, the ECO stage's scripts, the cases.patch generator |
+| fill/ | the fill stage of release 1.4: decaps and metal fill, the fill rules, Activ fill in the GDS, timing with the fill |
 | scripts/ | own checks, view builders and the layout picture |
-| views/ | committed LEF and Liberty abstracts (release 1.3's in views/llr_range/) |
-| signoff/ | signoff configurations (carthage_dil for release 1.2, carthage_dil_eco for 1.3), the locked limits and the pending list |
+| views/ | committed LEF and Liberty abstracts (release 1.3's in views/llr_range/, release 1.4's in views/fill/) |
+| signoff/ | signoff configurations (carthage_dil for release 1.2, carthage_dil_eco for 1.3, carthage_dil_fill for 1.4 and carthage_dil_density for 1.4's density, both including release_1_4.toml), the locked limits and the pending list |
 | doc/ | plan, interface, integration notes, design review |
 | runs/ | the run table and a record of each run |
