@@ -21,14 +21,14 @@ release 1.3 had its wider fillers (runs/r20_final.png).
 
 | Release | Tag | Commit | What it is | Run | Sign-off |
 |---|---|---|---|---|---|
-| 1.4 | `v1.4` | FILL_COMMIT (built at 65dfb12) | release 1.3's database with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
+| 1.4 | `v1.4` | c1f8166 (built at 65dfb12) | release 1.3's database with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
 | 1.3 | `v1.3` | 95c4e98 (built at cbd02d4) | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml) |
 | 1.2 | `v1.2` | 9e328c1 | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
 | 1.1 | `v1.1` | 667d986 | an earlier layout | r15 | signed off only as r15's database, which its checkout does not rebuild (r16) |
 | 1.0 | `v1.0` | a446f00 | an earlier layout | r13 | not signed off |
 
 Tags do not travel with every copy of the repository: a clone that lacks
-them finds each release at the commit above (`git checkout 9e328c1`).
+them finds each release at the commit above (`git checkout c1f8166` for 1.4).
 
 * **Release 1.2** is run r18's database: two clean checkouts of one commit
   gave the same database at every stage (runs/r18_release_1_2.rst), and
