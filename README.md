@@ -301,7 +301,8 @@ placed database, and the scan shift check; then, for release 1.3, `make
 eco-source`, the patched model's tests and `signoff run
 signoff/carthage_dil_eco.toml --only lock,design,bench,mutants,faults` on
 the patched copy. It also runs `--only lock` for release 1.4's two
-configurations. It took 11.7 minutes in a clean clone at 3e1b78e with an
+configurations. It took 7.2 minutes in a clean clone at 593df7d with an empty HOME
+(run r22's machine, nothing else running); 11.7 minutes at 3e1b78e with an
 empty HOME (10.5 at cbd02d4, with `make signoff` beside it).
 
 `make` with no target builds release 1.2's GDS. The stages are `synth`,
