@@ -120,6 +120,9 @@ ci:
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_eco
 	signoff run $(FILL_SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/ci_fill
 	signoff run $(DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_density
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/ci_spare
+	signoff run $(SPARE_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_spare_density
+	$(MAKE) --no-print-directory spare-tools-test
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
@@ -148,13 +151,14 @@ fourstate:
 	scripts/fourstate.sh --design $(FOURSTATE_DESIGN) --out $(BUILD)/fourstate
 
 # SIGN-OFF
-# First the three databases, one after the other: release 1.2 (the flow above), release 1.3 (the LLR range ECO on
-# it, mk/eco.mk) and release 1.4 (the fill stage on that, mk/fill.mk). Then, side by side, each release's views,
-# own checks and signoff run, and the density run on release 1.4's GDS. A step runs even when another has failed,
-# and the target fails at the end if any did. Each release run must end SIGNOFF PASS, and the density run SIGNOFF
-# OPEN or PASS, since its pending rows are the chip's layers. With no arguments the three release runs take
-# --release; the four runs share the machine at SIGNOFF_JOBS each. The record is written by runs of their own,
-# since signoff takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="--record"
+# First the databases: release 1.2 (the flow above), then release 1.3 (the LLR range ECO on it, mk/eco.mk), then
+# side by side release 1.4 (the fill stage on 1.3, mk/fill.mk, at FLOW_THREADS) and release 1.5 (spares and the
+# same fill on 1.3, mk/spare.mk, at SPARE_THREADS). Then, side by side, each release's views, own checks and signoff
+# run, and the density runs on the GDS of releases 1.4 and 1.5. A step runs even when another has failed, and the
+# target fails at the end if any did. Each release run must end SIGNOFF PASS, and each density run SIGNOFF OPEN or
+# PASS, since its pending rows are the chip's layers. With no arguments the four release runs take --release; the
+# runs share the machine at SIGNOFF_JOBS each, four at a time. The record is written by runs of their own, since
+# signoff takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="--record"
 SIGNOFF_JOBS = 4
 SIGNOFF_ARGS ?= --release
 # The density run has open rows (the chip's TopMetal2), which a release run does not allow.
@@ -162,7 +166,7 @@ DENSITY_ARGS ?=
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 SIGNOFF_STEPS = views clock-report clock-report-routed fourstate latency-table \
 	"check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1" "scan-shift SCAN_ODB=$(RESULTS)/6_final.odb"
-SIGNOFF_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-density
+SIGNOFF_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-density signoff-density-1.5
 
 # $(call signoff_verdict,CONFIG,NAME,ACCEPTED VERDICTS,ARGUMENTS): a signoff run whose verdict is not accepted is a
 # failure
@@ -186,12 +190,17 @@ run_checks = failed=""; $(call signoff_steps,$(1),$(2),$(3)); \
 signoff_status = mkdir -p $(SIGNOFF_STATUS); echo "$$failed" > $(SIGNOFF_STATUS)/$(1); \
 	if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; echo "make $(1): every step passed"
 
-.PHONY: signoff signoff-databases $(SIGNOFF_RELEASES)
+.PHONY: signoff signoff-databases $(SIGNOFF_RELEASES) database-fill-final database-spare-final
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); failed=""; \
-	for step in final eco-final fill-final; do \
+	for step in final eco-final; do \
 		echo "== make $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "== make fill-final spare-final, side by side"; \
+	$(MAKE) --no-print-directory -j 2 -O database-fill-final database-spare-final; \
+	for step in fill-final spare-final; do \
+		[ "$$(cat $(SIGNOFF_STATUS)/database-$$step 2>/dev/null)" = passed ] || failed="$$failed $$step"; \
 	done; \
 	echo "$$failed" > $(SIGNOFF_STATUS)/databases; \
 	$(MAKE) --no-print-directory -k -j 4 -O $(SIGNOFF_RELEASES); \
@@ -223,6 +232,24 @@ signoff-1.4:
 	echo "== signoff run (release 1.4)"; \
 	$(call signoff_verdict,$(FILL_SIGNOFF_CONFIG),carthage_dil_fill,PASS,$(SIGNOFF_ARGS)); \
 	$(call signoff_status,signoff-1.4)
+
+signoff-1.5:
+	@failed=""; \
+	$(call signoff_steps,$(SPARE_MAKE),$(SPARE_CHECK_STEPS), (release 1.5)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(SPARE_OWN_STEPS), (release 1.5)); \
+	echo "== signoff run (release 1.5)"; \
+	$(call signoff_verdict,$(SPARE_SIGNOFF_CONFIG),carthage_dil_spare,PASS,$(SIGNOFF_ARGS)); \
+	$(call signoff_status,signoff-1.5)
+
+signoff-density-1.5:
+	@failed=""; \
+	echo "== signoff run (density of release 1.5)"; \
+	$(call signoff_verdict,$(SPARE_DENSITY_CONFIG),carthage_dil_spare_density,OPEN PASS,$(DENSITY_ARGS)); \
+	$(call signoff_status,signoff-density-1.5)
+
+# A database target of the side-by-side step, with its outcome in the status folder.
+database-%:
+	@$(MAKE) --no-print-directory $* && echo passed > $(SIGNOFF_STATUS)/database-$* || echo failed > $(SIGNOFF_STATUS)/database-$*
 
 signoff-density:
 	@failed=""; \

@@ -896,6 +896,198 @@ nets_rerouted   1      the fill, which [frozen] counts as one rerouted net (the
                        change
 ==============  =====  ==========================================================
 
+Spare cells (release 1.5)
+-------------------------
+
+Release 1.4 holds no spare cell: every free site is a decap or a filler, so
+a logic fix after tape-out would need every mask again. Release 1.5 is
+release 1.3's final database with spare gates and flops in sites that it
+leaves to fillers, then release 1.4's fill stage on top. A later fix can
+then change the metal and via masks alone, with [frozen] keeping
+base_layers. Releases 1.2, 1.3 and 1.4 are built and signed off as before.
+
+Mix
+~~~
+
+A late fix in this block is most likely a gate or two in a clk_core path.
+The LLR range ECO (release 1.3) needed NOR3 and A21O gates. A small state
+fix needs a flop of the design's own kind, sg13g2_sdfrbpq_1, a scan flop
+with reset. The clusters come in two kinds, which alternate over the grid
+like a chessboard's squares, so that every cell has both kinds near it:
+
+=========================  ==================  ==================
+Kind                       Cluster A           Cluster B
+=========================  ==================  ==================
+scan flop with reset       sg13g2_sdfrbpq_1    sg13g2_sdfrbpq_1
+2-to-1 mux                 sg13g2_mux2_2       sg13g2_mux2_2
+NAND2, NOR2                nand2_2, nor2_2     nand2_2, nor2_2
+buffer, inverter           buf_2, inv_2        buf_2, inv_2
+NOR3 / A21O                sg13g2_nor3_2       sg13g2_a21o_2
+AOI / OAI                  sg13g2_a21oi_2      sg13g2_o21ai_1
+XOR2 / XNOR2               sg13g2_xor2_1       sg13g2_xnor2_1
+AND2 / OR2                 sg13g2_and2_2       sg13g2_or2_2
+=========================  ==================  ==================
+
+Each cluster holds ten spares. The gates are two-drive cells wherever the
+kit has one, so that a spare can drive a wire across the cluster's reach
+(next section). The kit has only one-drive O21AI, XOR2 and XNOR2 cells.
+Those have about twice the delay per fF (about 9 to 11 ns/pF at the slow
+corner against 2.2 to 2.3 for the two-drive cells), so they reach about
+half as far.
+
+Reach
+~~~~~
+
+The reach comes from what a fix path can spend in wire at the slow corner
+(1.08 V, 125 C):
+
+* Worst slack: release 1.4's worst func setup slack with the fill is
+  +0.394 ns (run r22, fill-timing).
+* The spare's own delay: a two-drive spare gate at 0.17 ns input slew and a
+  light load takes 0.07 to 0.21 ns in the slow Liberty.
+* So a fix put into the block's worst path can spend about 0.2 ns in wire.
+* Cost of the wire: the flow's estimate is 0.173 fF/um (platform setRC).
+  A one-drive cell of the design (4.5 ns/pF) driving the wire to the spare
+  spends 0.78 ps/um. The two-drive spare (2.3 ns/pF) driving the wire back
+  spends 0.39 ps/um. There and back, that is 1.17 ps/um of reach.
+* The wire's own RC is small: 170 um of wire is 0.35 kohm and 29 fF, so
+  about 5 ps.
+* So 0.2 ns / 1.17 ps/um = 170 um. The reach is 170 um (Manhattan), from a
+  logic cell's centre to the farthest spare of its nearest cluster.
+
+Spread
+~~~~~~
+
+All release 1.3's logic lies in the channel between the macro rows,
+including its west and east ends beside the macros. Only a few cells lie in
+the gap between the first two north macros. The grid splits the channel
+(2,600.64 x 515.64 um) into 3 rows and 19 columns of 136.9 x 171.9 um, with
+a cluster at the middle of each cell. The farthest point of a cell is then
+68.4 + 85.9 = 154.3 um from its centre. The spares lie within 15 um of the
+centre, which makes 169.3 um at most, inside the 170 um reach. Fewer rows
+or columns leave the channel's edges out of reach: two rows alone put the
+edges 129 um away, before any column spacing.
+
+Run r23 (release 1.3's placement) found logic cells in the gap between the
+first two north macro columns (x about 890 to 906 um), up to 625 um north of
+the channel: flops, buffers and ties. Three more clusters cover them, on the
+gap's centre line at y = 1,240, 1,530 and 1,730 um. The gap's rows are
+about 20 um wide, so these clusters may spread 40 um.
+
+That makes 60 clusters and 600 spares, 1.3% of release 1.3's 44,878 logic
+cells (standard cells other than fillers, taps and antenna diodes; run
+r23's count). The specification's range is 500 to 600 spares.
+
+Sites and ties
+~~~~~~~~~~~~~~
+
+Spares use only sites that release 1.3 left as fillers. No cell of release
+1.3 moves, is resized or goes. Each spare takes the free site nearest its
+cluster's centre, under two conditions:
+
+* its Metal1 keeps 0.18 um (M1.b) from every Via1 landing and Metal1 wire,
+  as the fill stage's decaps do;
+* each input, and the tie's output, has a Metal2 track over it that is
+  clear of Metal2 for 0.3 um past the pin, so that its tie can be routed
+  without moving another net.
+
+The fillers of each run of free sites that a spare took are placed again
+around it.
+
+Each input is tied through its own cluster's tie cells. A fix frees an
+input by cutting metal alone. The Liberty's default fanout limit of 8 (as
+in flow/tie_merge.tcl) sets how many ties a cluster needs:
+
+* each cluster has 24 inputs: 8 tied high and 16 tied low;
+* so each cluster has one sg13g2_tiehi and two sg13g2_tielo;
+* each tie holds the eight inputs nearest to it, or fewer;
+* the high inputs are those of NAND2, AND2, A21OI, A21O, XNOR2 and the
+  MUX2's data pins, which puts each cluster at eight high;
+* every other input is tied low, the flop's RESET_B among them, so each
+  spare flop is held in reset with Q at 0.
+
+Outputs stay unconnected. Spares, ties and tie nets are named
+``spare_<cluster>_<kind>``, ``spare_<cluster>_tielo<n>`` (or ``tiehi``) and
+``spare_<cluster>_lo<n>`` (or ``hi``). They are locked and marked
+dont_touch, so that no repair moves or uses them.
+
+Spare flops
+~~~~~~~~~~~
+
+The flops' clock pins are tied low, not put on clk_core's leaves. On the
+tree, each flop would move its leaf's figures, and the leaf nets' wiring
+would change, which the stage must not do. Tied, they leave release 1.3's
+tree untouched, and [frozen] keeps clock_tree with no exception.
+
+A fix that uses one connects its CLK pin to a leaf net by metal. What that
+costs:
+
+* The leaves are sg13g2_buf_16 (1,254 of them) and sg13g2_buf_4 (73), with
+  eight sinks at most.
+* A leaf must therefore have fewer than eight sinks to take the flop within
+  the fanout limit.
+* Added load: 2.7 fF of clock pin and up to 170 um of clock wire at 0.145
+  fF/um, about 27 fF in all.
+* On a buf_16 leaf (0.27 ns/pF at the slow corner) that delays the leaf's
+  sinks by about 7 ps, and the far flop by about 5 ps more through the
+  wire. On a buf_4 leaf (1.1 ns/pF) the delay is about 30 ps.
+* The leaf's slew rises in proportion. Against clk_core's skew of 0.531 ns
+  (target 0.6 ns), a buf_16 leaf has room for it.
+
+The spare flops stay out of the scan chains. Their SE and SI are tied low,
+and the chains and the shift simulation are release 1.3's. A fix that uses
+a spare flop puts an unscanned flop into the design. Its D cone is then not
+observed in scan test and its Q is not controlled. To keep coverage, the
+fix can stitch it in by metal: cut the chain between two scan flops within
+reach, route the first one's Q to the spare's SI and the spare's Q on to the
+second, and connect its SE to scan_en.
+
+Routing the ties alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the ECO's detailed router also rerouted seven neighbours, the
+clock leaf net clknet_5_19_0_clk_regs among them. This stage uses the
+technique of sign-off's closing notes for held nets instead:
+
+* spare/spare.tcl writes the spared database.
+* In memory, it then turns every other net's wires into special wires of
+  the same shapes and vias (spare/held.tcl), with metal fill, where there
+  is any, as a special net of its own. It writes that as a scratch DEF.
+* spare/route.tcl reads the DEF into a fresh session, whose routers treat
+  special wiring as fixed. It routes the tie nets (global route with the
+  flow's layer adjustments, then ten detailed iterations) and must leave no
+  marker.
+* spare/splice.tcl copies each tie net's wiring into the spared database,
+  path by path and via by via, and runs the router's checker on the whole
+  design.
+
+spare/wires.tcl writes every net's wiring, opcode by opcode, for release
+1.3's database and the spliced one. spare/compare_wires.py fails on any net
+of release 1.3 whose wiring changed, on any missing net, and on any new net
+that is not a tie net. The same comparison runs on release 1.5's final
+database.
+
+Targets
+~~~~~~~
+
+signoff/carthage_dil_spare.toml signs off release 1.5 with the same locked
+limits, and signoff/carthage_dil_spare_density.toml runs the same checks
+with the kit's density rules. Both include signoff/release_1_5.toml. Its
+[frozen] table starts from release 1.3's final database and keeps
+placement, clock tree, ports, pins, pin order and outline. The netlist is
+not kept, since the spares are new cells. The goals, stated before the run:
+
+==============  =====  ==========================================================
+Figure          Bound  From
+==============  =====  ==========================================================
+cells_added     780    60 clusters of 10 spares and 3 ties
+cells_removed   0      only fillers, which are not counted, give up sites
+cells_resized   0      no cell changes its master
+cells_moved     0      no cell moves
+nets_rerouted   181    the 180 tie nets, and the fill, which [frozen] counts as
+                       one net; no other net's wires change
+==============  =====  ==========================================================
+
 Verification
 ------------
 

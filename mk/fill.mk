@@ -19,21 +19,24 @@ fill-route: $(FILL_STAMPS)/route.sha
 fill-final: $(FILL_STAMPS)/final.sha
 
 # FILL STAGE
+# $(call fill_route,STAMPS,RESULTS,START,START STAMP,ORFS COMMAND): the fill session on START.odb and START.sdc,
+# copied into RESULTS, whose database goes to RESULTS/5_route.odb. Release 1.5 (mk/spare.mk) calls it too.
 FILL_ROUTE_INPUTS = $(CONFIG) $(FILL_DIR)/fill.tcl $(FILL_DIR)/rules.json
-$(FILL_STAMPS)/route.sha: $(ECO_STAMPS)/final.sha FORCE
-	@$(call stage_at,$(FILL_STAMPS),route,$(ECO_STAMPS)/final.sha $(FILL_ROUTE_INPUTS),\
-		mkdir -p $(FILL_RESULTS) && cp $(ECO_RESULTS)/6_final.odb $(FILL_RESULTS)/fill_start.odb && \
-		cp $(ECO_RESULTS)/6_final.sdc $(FILL_RESULTS)/fill_start.sdc && \
-		$(ORFS_FILL) run RUN_SCRIPT=$(abspath $(FILL_DIR)/fill.tcl) RUN_LOG_NAME_STEM=fill \
+fill_route = $(call stage_at,$(1),route,$(4) $(FILL_ROUTE_INPUTS),\
+		mkdir -p $(2) && cp $(3).odb $(2)/fill_start.odb && cp $(3).sdc $(2)/fill_start.sdc && \
+		$(5) run RUN_SCRIPT=$(abspath $(FILL_DIR)/fill.tcl) RUN_LOG_NAME_STEM=fill \
 			FILL_RULES=$(abspath $(FILL_DIR)/rules.json))
+$(FILL_STAMPS)/route.sha: $(ECO_STAMPS)/final.sha FORCE
+	@$(call fill_route,$(FILL_STAMPS),$(FILL_RESULTS),$(ECO_RESULTS)/6_final,$(ECO_STAMPS)/final.sha,$(ORFS_FILL))
 
 # ORFS's final stage, then the Activ fill on its GDS. ORFS's own stream stays as 6_1_merged.gds.
+# $(call fill_final,STAMPS,RESULTS,ORFS COMMAND)
 FILL_FINAL_INPUTS = $(FINAL_INPUTS) $(FILL_DIR)/activ.py
+fill_final = $(call stage_at,$(1),final,$(1)/route.sha $(FILL_FINAL_INPUTS),\
+		$(3) do-finish do-gds && \
+		$(PYTHON_EXE) $(FILL_DIR)/activ.py --gds $(2)/6_1_merged.gds --top carthage_dil --out $(2)/6_final.gds)
 $(FILL_STAMPS)/final.sha: $(FILL_STAMPS)/route.sha FORCE
-	@$(call stage_at,$(FILL_STAMPS),final,$(FILL_STAMPS)/route.sha $(FILL_FINAL_INPUTS),\
-		$(ORFS_FILL) do-finish do-gds && \
-		$(PYTHON_EXE) $(FILL_DIR)/activ.py --gds $(FILL_RESULTS)/6_1_merged.gds --top carthage_dil \
-			--out $(FILL_RESULTS)/6_final.gds)
+	@$(call fill_final,$(FILL_STAMPS),$(FILL_RESULTS),$(ORFS_FILL))
 
 # VIEWS AND OWN CHECKS ON THE FILLED DATABASE
 # The same as the ECO's, with fill-timing, the worst paths at each corner and mode with the fill in the extraction.
