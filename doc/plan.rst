@@ -952,8 +952,27 @@ The reach comes from what a fix path can spend in wire at the slow corner
   spends 0.39 ps/um. There and back, that is 1.17 ps/um of reach.
 * The wire's own RC is small: 170 um of wire is 0.35 kohm and 29 fF, so
   about 5 ps.
-* So 0.2 ns / 1.17 ps/um = 170 um. The reach is 170 um (Manhattan), from a
-  logic cell's centre to the farthest spare of its nearest cluster.
+* So 0.2 ns / 1.17 ps/um = 170 um. The gate reach is 170 um (Manhattan,
+  between cell centres).
+
+* The flop reach is longer. A spare flop ends one path and starts the next,
+  so each of those paths crosses the distance once, not twice. The path
+  into D spends 0.78 ps/um and the path out of Q (sg13g2_sdfrbpq_1, 4.4
+  ns/pF) 0.76 ps/um, so 0.2 ns reaches about 250 um.
+
+What a fix needs is a spare of the right kind within the reach, from
+whichever cluster. spare/spare.tcl therefore checks every logic cell of
+release 1.3 against each role of the plan:
+
+* each kind that every cluster holds (inverter, buffer, NAND2, NOR2, MUX2)
+  must have a spare within 170 um;
+* each pair that the two cluster kinds share out (NOR3 or A21O, AOI or OAI,
+  XOR2 or XNOR2, AND2 or OR2) must have one of its two kinds within 170 um;
+* a spare flop must lie within 250 um.
+
+The stage fails if any cell misses. It also reports the worst distance to
+each single kind, which is longer for the kinds that only one cluster kind
+holds.
 
 Spread
 ~~~~~~
@@ -962,34 +981,61 @@ All release 1.3's logic lies in the channel between the macro rows,
 including its west and east ends beside the macros. Only a few cells lie in
 the gap between the first two north macros. The grid splits the channel
 (2,600.64 x 515.64 um) into 3 rows and 19 columns of 136.9 x 171.9 um, with
-a cluster at the middle of each cell. The farthest point of a cell is then
-68.4 + 85.9 = 154.3 um from its centre. The spares lie within 15 um of the
-centre, which makes 169.3 um at most, inside the 170 um reach. Fewer rows
-or columns leave the channel's edges out of reach: two rows alone put the
-edges 129 um away, before any column spacing.
+a cluster centre at the middle of each cell. The farthest point of a cell is
+then 68.4 + 85.9 = 154.3 um from its centre. That leaves about 15 um for
+the cluster itself. Fewer rows or columns leave the channel's edges out of
+reach: two rows alone put the edges 129 um away, before any column spacing.
 
-Run r23 (release 1.3's placement) found logic cells in the gap between the
-first two north macro columns (x about 890 to 906 um), up to 625 um north of
-the channel: flops, buffers and ties. Three more clusters cover them, on the
-gap's centre line at y = 1,240, 1,530 and 1,730 um. The gap's rows are
-about 20 um wide, so these clusters may spread 40 um.
+The channel is not evenly full. Counted in the same grid, the free sites of
+release 1.3 cover 9 to 53% of each cell, and a flop needs 35 free sites in
+one row, which some cells lack altogether. The nearest run that long lies up
+to 102 um from a grid centre (at r2c02, run r23). The spares are therefore
+placed in three passes: first every cluster's flop, then every gate, widest
+first, then the ties. Each spare takes the usable site nearest its
+cluster's centre:
 
-That makes 60 clusters and 600 spares, 1.3% of release 1.3's 44,878 logic
-cells (standard cells other than fillers, taps and antenna diodes; run
-r23's count). The specification's range is 500 to 600 spares.
+* gates within 30 um, else within 60 and then 90 um;
+* flops within 30 um, else within 160 um.
+
+The reach check above is then made on the spares' actual places.
+
+Trials on release 1.3's placement (run r23) set the clusters off the grid:
+
+* Three clusters cover the logic in the gap between the first two north
+  macro columns (x about 890 to 906 um, up to 625 um north of the channel:
+  flops, buffers and ties). They stand on the gap's centre line at
+  y = 1,240, 1,530 and 1,730 um, and may spread 40 um, since the gap's
+  rows are about 20 um wide.
+* The grid alone left 80 cells in two dense pockets beyond the reach: the
+  channel's east end (x above 2,550 um, y 800 to 1,000 um) and x 250 to
+  450, y 950 to 1,100 um. Their nearest gates stood 171 to 191 um away,
+  since the grid's clusters there found free sites only far from their
+  centres.
+* Two more clusters, placed before the grid's, stand in those pockets:
+  x0 at (410, 1,040) and x1 at (2,595, 900).
+
+That makes 62 clusters and 620 spares, 1.4% of release 1.3's 44,418 logic
+cells (standard cells other than fillers and antenna diodes; the block has
+no tap cells). The specification asks for about 1.5%.
 
 Sites and ties
 ~~~~~~~~~~~~~~
 
 Spares use only sites that release 1.3 left as fillers. No cell of release
-1.3 moves, is resized or goes. Each spare takes the free site nearest its
-cluster's centre, under two conditions:
+1.3 moves, is resized or goes. A site is usable under two conditions:
 
-* its Metal1 keeps 0.18 um (M1.b) from every Via1 landing and Metal1 wire,
-  as the fill stage's decaps do;
-* each input, and the tie's output, has a Metal2 track over it that is
-  clear of Metal2 for 0.3 um past the pin, so that its tie can be routed
-  without moving another net.
+* the spare's Metal1 keeps 0.18 um (M1.b) from every Via1 landing and
+  Metal1 wire, as the fill stage's decaps do;
+* no Metal2 of another net comes within Metal2's spacing of any tied input
+  or tie output, with the pin grown by half a Metal2 wire sideways and
+  0.3 um along the track, so that the router can reach the pin at any of
+  its access points without touching another net.
+
+A first version asked only for one clear Metal2 track over each pin. The
+scratch route then took other access points and left 71 shorts and spacing
+faults with held nets (run r23). Where no site within a spare's last search
+limit meets the stricter rule, it takes one clear track over each pin (one
+spare, spare_g1_dff, in run r23).
 
 The fillers of each run of free sites that a spare took are placed again
 around it.
@@ -998,7 +1044,7 @@ Each input is tied through its own cluster's tie cells. A fix frees an
 input by cutting metal alone. The Liberty's default fanout limit of 8 (as
 in flow/tie_merge.tcl) sets how many ties a cluster needs:
 
-* each cluster has 24 inputs: 8 tied high and 16 tied low;
+* each cluster has 24 inputs: 8 tied high and 16 tied low (1,488 in all);
 * so each cluster has one sg13g2_tiehi and two sg13g2_tielo;
 * each tie holds the eight inputs nearest to it, or fewer;
 * the high inputs are those of NAND2, AND2, A21OI, A21O, XNOR2 and the
@@ -1080,11 +1126,11 @@ not kept, since the spares are new cells. The goals, stated before the run:
 ==============  =====  ==========================================================
 Figure          Bound  From
 ==============  =====  ==========================================================
-cells_added     780    60 clusters of 10 spares and 3 ties
+cells_added     806    62 clusters of 10 spares and 3 ties
 cells_removed   0      only fillers, which are not counted, give up sites
 cells_resized   0      no cell changes its master
 cells_moved     0      no cell moves
-nets_rerouted   181    the 180 tie nets, and the fill, which [frozen] counts as
+nets_rerouted   187    the 186 tie nets, and the fill, which [frozen] counts as
                        one net; no other net's wires change
 ==============  =====  ==========================================================
 

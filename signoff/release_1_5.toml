@@ -56,12 +56,12 @@ start = "build/eco/llr_range/flow/results/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # SPARE TARGETS
-# From spare/plan.json before the run (doc/plan.rst, Spare cells): 60 clusters of 10 spares and 3 ties each, so
-# 600 spares and 180 ties; no start cell removed, resized or moved; the 180 tie nets and the fill, which [frozen]
+# From spare/plan.json before the run (doc/plan.rst, Spare cells): 62 clusters of 10 spares and 3 ties each, so
+# 620 spares and 186 ties; no start cell removed, resized or moved; the 186 tie nets and the fill, which [frozen]
 # counts as one net (run r21), rerouted, and no other net.
 [[goal]]
 figure = "cells_added"
-max = 780
+max = 806
 
 [[goal]]
 figure = "cells_removed"
@@ -77,7 +77,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 181
+max = 187
 
 # FAULTS
 # The base's saturation at -16, planted in the patched copy, must fail the patched bench, as for release 1.3.

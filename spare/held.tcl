@@ -5,7 +5,7 @@
 # Sourced by spare/spare.tcl and spare/rehearsal.tcl (hold_other_nets) and spare/splice.tcl (copy_wiring).
 
 # Every net that has wiring, but those named, gets its wires as special wires of the same shapes, each via as its
-# boxes; metal
+# boxes and each patch (RECT opcode) as a rectangle; metal
 # fill becomes special wiring of a net of its own. The design is then written to the DEF file. Returns the number
 # of nets held. The block is changed: write the database before calling this.
 proc hold_other_nets {route_nets def_file} {
@@ -43,6 +43,9 @@ proc hold_other_nets {route_nets def_file} {
           odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
       }
+    }
+    foreach patch [wire_patches $wire] {
+      odb::dbSBox_create $swire {*}$patch NONE
     }
     odb::dbWire_destroy $wire
     $net setSpecial
@@ -94,6 +97,37 @@ proc wire_rects {wire} {
     incr index 3
   }
   return $rects
+}
+
+# The patches of a wire (its RECT opcodes) as {layer x0 y0 x1 y1} in the block's coordinates. The wire path
+# iterator, which gives the wire's segments and vias, leaves them out. A patch lies on the decoder's current layer
+# and counts from the last point.
+proc wire_patches {wire} {
+  set rects [wire_rects $wire]
+  if {[llength $rects] == 0} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  set patches {}
+  set index 0
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lassign [lindex $rects $index] dx0 dy0 dx1 dy1
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      incr index
+    }
+  }
+  if {$index != [llength $rects]} {
+    error "wire patches: [llength $rects] rectangles in the data and $index RECT opcodes"
+  }
+  return $patches
 }
 
 # Copies the wiring of each named net from a block of another database into the loaded design, path by path, point

@@ -144,12 +144,13 @@ dict for {y fillers} $fillers_by_row {
 report_line "filler runs: [dict size $runs]"
 
 # SHAPES NEAR A SITE
-# Via1 landings (Metal1) and Metal2 of every routed net, binned in 5 um squares. A spare keeps its Metal1 0.18 um
+# Via1 landings (Metal1) and Metal2 of every routed net, patches included, binned in 5 um squares. A spare keeps its Metal1 0.18 um
 # (M1.b) from a landing, as fill/fill.tcl keeps its decaps, and no Metal2 of another net may come within Metal2's
 # spacing of any of its tied pins, grown by half a Metal2 wire sideways and 0.3 um along the track, so that the
 # router can reach the pin at any of its access points without touching another net. (A first version asked for one
 # clear track over each pin; the router then took other access points and left shorts with held nets, run r23.)
 # Where no site within a cell's last search limit is that clear, one clear track over each pin is taken.
+source $::env(SPARE_DIR)/held.tcl
 set metal1 [$tech findLayer Metal1]
 set metal2 [$tech findLayer Metal2]
 set bin [microns 5]
@@ -197,6 +198,14 @@ foreach net [$block getNets] {
       } elseif {[$shape getTechLayer] eq $metal1} {
         add_shape m1 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }
+    }
+  }
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x0 y0 x1 y1
+    if {$layer eq $metal2} {
+      add_shape m2 $x0 $y0 $x1 $y1
+    } elseif {$layer eq $metal1} {
+      add_shape m1 $x0 $y0 $x1 $y1
     }
   }
 }
@@ -688,6 +697,5 @@ close $channel
 # SCRATCH DESIGN
 # Every routed net but the tie nets is held as special wiring (spare/held.tcl) in spare_scratch.def, from which
 # spare/route.tcl routes the tie nets alone. The database written above is not touched.
-source $::env(SPARE_DIR)/held.tcl
 hold_other_nets $tie_nets $::env(RESULTS_DIR)/spare_scratch.def
 close $report_file
