@@ -9,8 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 set rows {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^spare_(r\d+c\d+)_(.+)$} $name -> cluster kind]} continue
-  regsub {\d+$} $kind {} kind
+  if {![regexp {^spare_(r\d+c\d+|[gx]\d+)_(.+)$} $name -> cluster kind]} continue
+  regsub {^(tie(lo|hi))\d+$} $kind {\1} kind
   set box [$inst getBBox]
   set pins {}
   foreach iterm [$inst getITerms] {
