@@ -49,11 +49,14 @@ reason = "lock-up latches that flow/scan_stitch.tcl puts where a scan chain pass
 # FROZEN
 # Against release 1.3's final database. The spares and ties are new cells in sites that were fillers; the fillers
 # and decaps are class CORE SPACER, which [frozen] does not count, so the placement item needs no exception. The
-# spare flops' clock pins are tied, not on the tree, so the clock tree item keeps release 1.3's tree whole. The
-# netlist item is not kept, since the spares and ties are new cells and nets.
+# spare flops' clock pins are tied, not on the tree, so release 1.3's tree stays whole; the clock tree item still
+# counts each added flop as a change, so the spare flops are listed under except. The netlist item is not kept,
+# since the spares and ties are new cells and nets.
 [frozen]
 start = "build/eco/llr_range/flow/results/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_*_dff"]
+reason = "the 62 spare flops are new cells whose clock pins are tied low, not on the tree; the clock_tree item counts every added flop as a change to the tree all the same (run r23), while the tree's buffers, places, nets and sinks stay release 1.3's"
 
 # SPARE TARGETS
 # From spare/plan.json before the run (doc/plan.rst, Spare cells): 62 clusters of 10 spares and 3 ties each, so
