@@ -50,6 +50,12 @@ if {[llength $candidates] < [llength $inputs]} {
 }
 
 # EDIT
+# The spare and its tie nets are dont_touch, which the database enforces on connections: a fix lifts it from the
+# cells and nets that it edits, and puts it back on the tie nets afterwards.
+$spare setDoNotTouch 0
+foreach iterm $inputs {
+  [$iterm getNet] setDoNotTouch 0
+}
 set route_nets {}
 set freed {}
 foreach iterm $inputs candidate [lrange $candidates 0 [expr {[llength $inputs] - 1}]] {
@@ -70,6 +76,9 @@ foreach name [dict keys $freed] {
     odb::dbWire_destroy [$net getWire]
     puts "rehearsal: tie net $name keeps only its tie, and loses its wiring"
   }
+}
+foreach name [dict keys $freed] {
+  [$block findNet $name] setDoNotTouch 1
 }
 set out_net [odb::dbNet_create $block rehearsal_spare_out]
 $output connect $out_net
