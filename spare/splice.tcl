@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SPARE_DIR)/held.tcl
 set name $::env(HELD_NAME)
+set_thread_count $::env(NUM_CORES)
 load_design $::env(HELD_START).odb $::env(HELD_START).sdc
 set scratch_db [odb::dbDatabase_create]
 odb::read_db $scratch_db $::env(RESULTS_DIR)/${name}_scratch_routed.odb
