@@ -1063,7 +1063,9 @@ Spare flops
 The flops' clock pins are tied low, not put on clk_core's leaves. On the
 tree, each flop would move its leaf's figures, and the leaf nets' wiring
 would change, which the stage must not do. Tied, they leave release 1.3's
-tree untouched, and [frozen] keeps clock_tree with no exception.
+tree untouched. [frozen]'s clock_tree item still counts each added flop as
+a change to the tree (run r23), so release_1_5.toml lists ``spare_*_dff``
+under except, with that reason.
 
 A fix that uses one connects its CLK pin to a leaf net by metal. What that
 costs:
@@ -1120,8 +1122,10 @@ signoff/carthage_dil_spare.toml signs off release 1.5 with the same locked
 limits, and signoff/carthage_dil_spare_density.toml runs the same checks
 with the kit's density rules. Both include signoff/release_1_5.toml. Its
 [frozen] table starts from release 1.3's final database and keeps
-placement, clock tree, ports, pins, pin order and outline. The netlist is
-not kept, since the spares are new cells. The goals, stated before the run:
+placement, clock tree (the spare flops excepted, see Spare flops), ports,
+pins, pin order and outline. The netlist is not kept, since the spares are
+new cells. The goals, stated before the release run (run r23 measured each
+at its bound):
 
 ==============  =====  ==========================================================
 Figure          Bound  From

@@ -45,5 +45,10 @@ while not layer.at_end():
 if found == 0:
     sys.exit(f"no layer of {shown} in {def_file}")
 
-view.zoom_fit()
+# PICTURE_BOX="x0,y0,x1,y1" (um) shows that box alone, such as one spare cluster; the whole design otherwise.
+box = os.environ.get("PICTURE_BOX")
+if box:
+    view.zoom_box(db.DBox(*[float(value) for value in box.split(",")]))
+else:
+    view.zoom_fit()
 view.save_image(png_file, width, height)

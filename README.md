@@ -9,18 +9,21 @@ LDPC/BCH decoder as 100-bit beats of 20 LLRs. It is one flat block in IHP
 SG13G2 at clk_core = 87.5 MHz, with clk_div2 and clk_div4 divided on the
 block and scan_clk for scan shift.
 
-<img src="runs/r22_final.png" width="480" alt="Routed design with fill, run r22">
+<img src="runs/r23_final.png" width="480" alt="Routed design with spares and fill, run r23">
 
-The picture is the routed design of release 1.4 (run r22): two rows of three
+The picture is the routed design of release 1.5 (run r23): two rows of three
 macros facing the west-to-east channel that holds the logic, with the
 Metal5 and TopMetal1 grid over them (cells and grid, not the signal wires).
 The channel's rows are full: the decaps of the fill stage stand where
-release 1.3 had its wider fillers (runs/r20_final.png).
+release 1.3 had its wider fillers (runs/r20_final.png), and 806 spare and
+tie cells stand among them, too small to tell apart at this scale
+(runs/r23_cluster_r1c09.png shows one cluster's surroundings).
 
 ## Status
 
 | Release | Tag | Commit | What it is | Run | Sign-off |
 |---|---|---|---|---|---|
+| 1.5 | `v1.5` | RELEASE15 (built at 8b519c4) | **the one to tape out**: release 1.3's database with 620 spare gates and flops and 186 ties in free sites, then release 1.4's fill | r23, r24 | SIGNOFF15 |
 | 1.4 | `v1.4` | c1f8166 (built at 65dfb12) | release 1.3's database with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
 | 1.3 | `v1.3` | 95c4e98 (built at cbd02d4) | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml) |
 | 1.2 | `v1.2` | 9e328c1 | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
@@ -29,6 +32,8 @@ release 1.3 had its wider fillers (runs/r20_final.png).
 
 Tags do not travel with every copy of the repository: a clone that lacks
 them finds each release at the commit above (`git checkout c1f8166` for 1.4).
+Release 1.5 is the database to tape out; release 1.4, which it replaces,
+has no spare cell.
 
 * **Release 1.2** is run r18's database: two clean checkouts of one commit
   gave the same database at every stage (runs/r18_release_1_2.rst), and
@@ -64,6 +69,18 @@ them finds each release at the commit above (`git checkout c1f8166` for 1.4).
   of the fill stage (r22's builds A and B) gave the same database and GDS
   hashes. The commits after 65dfb12 change no build input: records, README,
   doc/ and the pending row's reason text.
+* **Release 1.5** is release 1.3's database with spare cells (doc/plan.rst,
+  Spare cells (release 1.5)), then release 1.4's fill stage with the same
+  scripts and rules. The spare stage (spare/spare.tcl) puts 62 clusters of
+  ten spares (a scan flop with reset, MUX2, NAND2, NOR2, buffer, inverter,
+  and NOR3, A21OI, XOR2, AND2 or A21O, O21AI, XNOR2, OR2) and three ties
+  each in sites that were fillers. Every logic cell has a spare of each
+  role within 170 um and a spare flop within 250 um. The tie nets are
+  routed alone in a scratch design in which every other net is fixed
+  special wiring (spare/held.tcl, route.tcl, splice.tcl). A comparison of
+  every net's wiring before and after (spare/compare_wires.py) shows no
+  net of release 1.3 changed. spare/inventory.csv lists every spare, and
+  spare/nearest.py names the nearest unused one of a kind. RUNB15
 
 ## Targets and measured figures
 
@@ -157,7 +174,13 @@ release configuration with [frozen] and goals, the density configuration,
 timing and the clock report with the fill in the views' extraction, its
 views (LEF with TopMetal1 obstructed between the straps, Liberty), and
 `make signoff` for all three releases from a clean checkout (run r22).
-signoff/pending holds one row, under the density configuration only:
+Spare cells (release 1.5): the plan, the spare stage with its tie nets
+routed alone and the wiring comparison (seen to fail on a bad input), the
+fill on top, the release configuration with [frozen] and goals at the
+derived counts, the density configuration, the views, the inventory and
+finder, the metal-only rehearsal (run r23: [frozen] base_layers and equiv
+pass), and `make signoff` for all four releases (run r24).
+signoff/pending holds two rows, one under each density configuration:
 TM2.c, TopMetal2's global density, which is the chip's layer.
 
 Open: nothing that an issue of the specification asks for.
@@ -167,7 +190,24 @@ doc/plan.rst:
 
 * Releases 1.2 and 1.3 have no fill and break the kit's density rules
   (release 1.3 in run r22: Activ 32.59%, Metal1 to Metal5 8.84 to 33.11%,
-  TopMetal1 5.84%). Release 1.4 is the one to tape out.
+  TopMetal1 5.84%). Release 1.5 is the one to tape out; release 1.4 has no
+  spare cells.
+* Spare reach (run r23) is met by role: each of the eight kinds that only
+  one cluster kind holds (NOR3, A21O, A21OI, O21AI, XOR2, XNOR2, AND2, OR2)
+  lies up to 227 to 300 um from some logic cells, and only the pair is
+  within 170 um. Margins are thin: NOR2 at 169.14 um, flops at 234 um
+  against 250. The channel is dense in places (9% free), so 100 spares
+  stand beyond their cluster's 30 um spread (gates up to 85 um, flops up
+  to 160 um).
+* The spare flops' clock pins and scan pins are tied. A fix that uses one
+  changes a clock leaf and leaves the flop out of scan test unless it also
+  stitches it in. The cost on the leaf (about 7 ps on an sg13g2_buf_16
+  leaf, 30 ps on an sg13g2_buf_4) is worked out from the Liberty, not
+  measured.
+* One spare, spare_g1_dff, has only one clear Metal2 track over each tied
+  pin rather than clear pins (run r23). Its tie routed without markers.
+* The rehearsal of a metal-only fix (run r23) ran [frozen] and equiv only.
+  It was not taken to a GDS, and its timing was not read.
 * Release 1.4 passes Activ and Metal2 density by 0.6 points (35.62% and
   35.61% against 35%). The block's figures are global over its own die;
   the chip's 800 um windows cross the block's edge and must be checked on
@@ -301,7 +341,10 @@ placed database, and the scan shift check; then, for release 1.3, `make
 eco-source`, the patched model's tests and `signoff run
 signoff/carthage_dil_eco.toml --only lock,design,bench,mutants,faults` on
 the patched copy. It also runs `--only lock` for release 1.4's two
-configurations. It took 7.2 minutes in a clean clone at 593df7d with an empty HOME
+configurations, `--only lock` for release 1.5's two, and `make
+spare-tools-test` (the wiring comparison on the committed cases in
+tests/cases/spare, which must pass one and fail the other, and the spare
+finder on spare/inventory.csv). CITIME It took 7.2 minutes in a clean clone at 593df7d with an empty HOME
 (run r22's machine, nothing else running); 11.7 minutes at 3e1b78e with an
 empty HOME (10.5 at cbd02d4, with `make signoff` beside it).
 
@@ -335,8 +378,23 @@ GDS's, `make fill-views` builds its views, `make fill-timing` times both
 modes at both corners with the fill in the extraction, and `make
 fill-checks` runs the own checks on its database.
 
-`make signoff` first builds the three databases in turn (`final`,
-`eco-final`, `fill-final`). Then four jobs run side by side, each with its
+Release 1.5 (mk/spare.mk): `make spare-route` runs the spare stage on
+release 1.3's final database in build/spare/flow (spare/spare.tcl, then the
+tie nets routed in a scratch design, spliced in, and every net's wiring
+compared), and `make spare-final` runs release 1.4's fill stage on it, then
+ORFS's final stage and the Activ fill, in build/spare_fill/flow, at
+SPARE_THREADS = 4. `make spare-hashes` lists both folders' hashes, `make
+spare-views` builds the views, `make spare-checks` runs the own checks
+(those of release 1.4 and the wiring comparison on the final database, and
+the inventory), `make spare-wires-bad` shows the comparison failing on a
+bad input, `make spare-update-inventory` writes spare/inventory.csv, and
+`make spare-rehearsal` runs the metal-only rehearsal and its trial
+configuration (signoff/carthage_dil_rehearsal.toml, `--only
+frozen,equiv`).
+
+`make signoff` first builds releases 1.2 and 1.3 in turn (`final`,
+`eco-final`), then releases 1.4 and 1.5 side by side (`fill-final` at 8
+threads and `spare-final` at 4). Then four jobs run side by side, each with its
 views, own checks and signoff run: release 1.2 (`make views` and its
 checks, both clock reports, `fourstate`, `latency-table`, `check-floorplan`
 and `scan-shift` on the final database, `signoff run
@@ -344,9 +402,11 @@ signoff/carthage_dil.toml`), release 1.3 (the same on the ECO's database
 but the tree-database clock report, `signoff run
 signoff/carthage_dil_eco.toml`), release 1.4 (the same on the filled
 database with `fill-timing`, `signoff run signoff/carthage_dil_fill.toml`),
-and the density run (`signoff run signoff/carthage_dil_density.toml`). The
-three release runs take SIGNOFF_ARGS, `--release` unless given, and must end
-SIGNOFF PASS; the density run is not a release run, since it keeps the
+release 1.5 (the same as 1.4 with `spare-wires-final` and
+`spare-inventory`, `signoff run signoff/carthage_dil_spare.toml`), and the
+two density runs (signoff/carthage_dil_density.toml and
+carthage_dil_spare_density.toml), four jobs at a time. The four release runs take SIGNOFF_ARGS, `--release` unless given, and must end
+SIGNOFF PASS; the density runs are not release runs, since they keep the
 chip's TopMetal2 rule open, and must end SIGNOFF OPEN or PASS. Each signoff
 run has SIGNOFF_JOBS = 4. Every step runs even when one fails, and the
 target fails at the end if any did. signoff takes `--record` and
@@ -359,19 +419,21 @@ block of over 10,000 cells; a drc run without `--release` runs them (about
 
 ### Reproducing the releases
 
-    git clone REPOSITORY carthage_dil && cd carthage_dil && git checkout v1.4
+    git clone REPOSITORY carthage_dil && cd carthage_dil && git checkout v1.5
     make             # release 1.2's GDS, at the fixed thread counts
     make hashes      # must give runs/r18_release_1_2.rst's hashes
-    make signoff     # all three releases: databases, views, own checks and
-                     # release runs, and the density run
+    make signoff     # all four releases: databases, views, own checks and
+                     # release runs, and both density runs
     make eco-hashes  # must give runs/r20_release_1_3.rst's hashes
     make fill-hashes # must give runs/r22_release_1_4.rst's hashes
+    make spare-hashes  # must give runs/r24_release_1_5.rst's hashes
 
 v1.2 and v1.3 build their own releases in the same way (without a tag,
 check out the commit that the status table gives).
 
 Other targets: `picture PICTURE_STAGE=6_final` (BUILD=build/eco/llr_range
-for the ECO, BUILD=build/fill for release 1.4), `pin-table`, `flow-run SCRIPT=...` (a script of one's own in
+for the ECO, BUILD=build/fill for release 1.4, BUILD=build/spare_fill for
+1.5; PICTURE_BOX=x0,y0,x1,y1 in um shows one box), `pin-table`, `flow-run SCRIPT=...` (a script of one's own in
 ORFS's environment). `python3 model/make_cases.py` regenerates
 `tests/cases/`, and eco/llr_range/make_cases_patch.sh regenerates the
 ECO's cases.patch from the patched model.
@@ -383,14 +445,15 @@ ECO's cases.patch from the patched model.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the top-level testbench and the benches of the own checks |
 | model/ | the Python reference model and the case generator |
-| tests/cases/ | generated bench cases and the bad inputs of the own checks |
+| tests/cases/ | generated bench cases, the bad inputs of the own checks, and the wiring comparison's cases (tests/cases/spare) |
 | constraints/ | func.sdc and shift.sdc, and flow.sdc for the flow only |
 | flow/ | ORFS configuration, our hooks, clock targets and the pin order |
-| mk/ | make targets of the views, their checks, the ECO and the fill stage |
+| mk/ | make targets of the views, their checks, the ECO, the fill stage and the spare stage |
 | eco/llr_range/ | the LLR range ECO: patches, the ECO stage's scripts, the cases.patch generator |
 | fill/ | the fill stage of release 1.4: decaps and metal fill, the fill rules, Activ fill in the GDS, timing with the fill |
+| spare/ | the spare stage of release 1.5: the plan's figures, placement and ties, held-net routing and splice, the wiring comparison, the inventory (generated) and finder, the metal-only rehearsal |
 | scripts/ | own checks, view builders and the layout picture |
-| views/ | committed LEF and Liberty abstracts (release 1.3's in views/llr_range/, release 1.4's in views/fill/) |
-| signoff/ | signoff configurations (carthage_dil for release 1.2, carthage_dil_eco for 1.3, carthage_dil_fill for 1.4 and carthage_dil_density for 1.4's density, both including release_1_4.toml), the locked limits and the pending list |
+| views/ | committed LEF and Liberty abstracts (release 1.3's in views/llr_range/, release 1.4's in views/fill/, release 1.5's in views/spare/) |
+| signoff/ | signoff configurations (carthage_dil for release 1.2, carthage_dil_eco for 1.3, carthage_dil_fill and carthage_dil_density for 1.4, both including release_1_4.toml, carthage_dil_spare and carthage_dil_spare_density for 1.5, both including release_1_5.toml, and the rehearsal's trial configuration), the locked limits and the pending list |
 | doc/ | plan, interface, integration notes, design review |
 | runs/ | the run table and a record of each run |
