@@ -13,8 +13,10 @@ CHECK_THREADS = 8
 RTL_FILES ?= rtl/dil_pkg.sv $(filter-out rtl/dil_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONFIG = flow/config.mk
 
-# $(call orfs_at,WORK FOLDER,RTL FILES): ORFS's make on a work folder of our own
-orfs_at = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# $(call orfs_at,WORK FOLDER,RTL FILES): ORFS's make on a work folder of our own. It runs its targets one after
+# the other (-j 1) even under a parallel make: with make signoff's -j 2, ORFS's GDS merge of release 1.5 started
+# before its final stage had written 6_final.def (run r24).
+orfs_at = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(CONFIG)) \
 	VERILOG_FILES="$(abspath $(2))" \
 	WORK_HOME=$(abspath $(1)) \
