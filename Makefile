@@ -192,7 +192,7 @@ run_checks = failed=""; $(call signoff_steps,$(1),$(2),$(3)); \
 signoff_status = mkdir -p $(SIGNOFF_STATUS); echo "$$failed" > $(SIGNOFF_STATUS)/$(1); \
 	if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; echo "make $(1): every step passed"
 
-.PHONY: signoff signoff-databases $(SIGNOFF_RELEASES) database-fill-final database-spare-final
+.PHONY: signoff signoff-databases $(SIGNOFF_RELEASES) $(DATABASE_STEPS)
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); failed=""; \
 	for step in final eco-final; do \
@@ -249,8 +249,10 @@ signoff-density-1.5:
 	$(call signoff_verdict,$(SPARE_DENSITY_CONFIG),carthage_dil_spare_density,OPEN PASS,$(DENSITY_ARGS)); \
 	$(call signoff_status,signoff-density-1.5)
 
-# A database target of the side-by-side step, with its outcome in the status folder.
-database-%:
+# A database target of the side-by-side step, with its outcome in the status folder. A static pattern rule, since
+# make applies no implicit rule to a phony target (the plain pattern rule did nothing, run r24).
+DATABASE_STEPS = database-fill-final database-spare-final
+$(DATABASE_STEPS): database-%:
 	@$(MAKE) --no-print-directory $* && echo passed > $(SIGNOFF_STATUS)/database-$* || echo failed > $(SIGNOFF_STATUS)/database-$*
 
 signoff-density:
