@@ -194,9 +194,29 @@ proc driver_of {net} {
   return NULL
 }
 
+# A spare flop of release 1.5 (doc/plan.rst, Spare cells) whose clock, scan data and scan enable are still on its
+# cluster's tie nets stays out of the chains by plan; it is counted on its own line. Once a fix connects any of
+# those pins, it counts as any other scan flop.
+proc is_tied_spare {inst} {
+  if {![string match spare_*_dff [$inst getName]]} { return 0 }
+  foreach pin {CLK SCD SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![regexp {^spare_.*_(lo|hi)\d+$} [$net getName]]} { return 0 }
+  }
+  return 1
+}
 set scan_flops {}
+set tied_spares 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend scan_flops $inst }
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[is_tied_spare $inst]} {
+    incr tied_spares
+    continue
+  }
+  lappend scan_flops $inst
+}
+if {$tied_spares > 0} {
+  note spare_flops "$tied_spares spare flops with tied clock, scan data and scan enable, outside the chains by plan"
 }
 set plain_flops 0
 foreach inst [$block getInsts] {

@@ -205,6 +205,7 @@ foreach macro [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x6
   }
 }
 set unclocked 0
+set tied_spares 0
 array set arrival {}
 array set sink_clock {}
 set domain {}
@@ -212,6 +213,13 @@ foreach pin $sinks {
   set name [get_full_name $pin]
   set times [rise_arrivals $pin]
   if {![dict size $times]} {
+    # A spare flop of release 1.5 whose clock pin is still on its cluster's tie net is off the tree by plan
+    # (doc/plan.rst, Spare cells); it is counted on its own line.
+    set net [get_nets -quiet -of_objects $pin]
+    if {[string match spare_*_dff/CLK $name] && $net ne "" && [regexp {^spare_.*_(lo|hi)\d+$} [get_full_name $net]]} {
+      incr tied_spares
+      continue
+    }
     incr unclocked
   }
   dict for {clock_name time} $times {
@@ -220,7 +228,10 @@ foreach pin $sinks {
     dict lappend domain $clock_name $name
   }
 }
-result [expr {$unclocked == 0}] clocked_sinks "[llength $sinks] sinks, $unclocked without a propagated rising clock"
+result [expr {$unclocked == 0}] clocked_sinks "[expr {[llength $sinks] - $tied_spares}] sinks, $unclocked without a propagated rising clock"
+if {$tied_spares > 0} {
+  note spare_flops "$tied_spares spare flops with their clock pin tied, off the tree by plan"
+}
 
 # INSERTION DELAY, SKEW AND WINDOWS
 set macro_times {}

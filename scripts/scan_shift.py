@@ -27,12 +27,24 @@ proc driver_of {net} {
 }
 
 set flops 0
+# Spare flops of release 1.5 whose clock, scan data and scan enable are still on their cluster's tie nets stay out
+# of the chains by plan (doc/plan.rst, Spare cells); they are counted apart.
+set spares 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  set tied [string match spare_*_dff [$inst getName]]
+  foreach pin {CLK SCD SCE} {
+    set pin_net [[$inst findITerm $pin] getNet]
+    if {$pin_net eq "NULL" || ![regexp {^spare_.*_(lo|hi)\d+$} [$pin_net getName]]} { set tied 0 }
+  }
+  if {$tied} {
+    incr spares
+  } else {
     incr flops
   }
 }
 puts $report [list flops $flops]
+puts $report [list spares $spares]
 
 set chained {}
 for {set index 0} {$index < %(chains)d} {incr index} {
@@ -113,6 +125,10 @@ def read_chains(path):
             words = line.split(maxsplit=4)
             if words[0] == "flops":
                 flops = int(words[1])
+            elif words[0] == "spares":
+                if int(words[1]):
+                    print(f"scan shift: {words[1]} spare flops with tied clock, scan data and scan enable,"
+                          " outside the chains by plan (doc/plan.rst, Spare cells)")
             elif words[0] == "chain":
                 start = words[4].strip().strip("{}") if len(words) > 4 else ""
                 chains[int(words[1])] = (int(words[2]), int(words[3]), start)
