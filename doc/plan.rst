@@ -1018,6 +1018,19 @@ That makes 62 clusters and 620 spares, 1.4% of release 1.3's 44,418 logic
 cells (standard cells other than fillers and antenna diodes; the block has
 no tap cells). The specification asks for about 1.5%.
 
+Area
+~~~~
+
+The spares and ties add 12,156 um2 of cells (62 clusters of 192 to 200
+um2). Release 1.4's cells cover 852,059 um2, 51.61% of the core less the
+macros. Release 1.5's cover 864,215 um2, 52.35%, against the specification's
+52% (Targets: "Utilization 52% ... fixed at RTL freeze for die cost"). The
+outline is fixed, so about 1.5% of the logic in spares cannot fit under
+52%. Only 6,400 um2 of spares would fit, about half the clusters, and with
+half the clusters the grid's reach could not be met. The own floorplan
+check fails release 1.5 on this item (run r24). It stays open, and the
+README lists it.
+
 Sites and ties
 ~~~~~~~~~~~~~~
 

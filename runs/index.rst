@@ -239,3 +239,23 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass in all three release runs; density only TM2.c (the chip's); extra rules pass on release 1.4's GDS; 0 router markers
      - 852,059 (51.6%; decaps not counted, as fillers)
      - :doc:`r22_release_1_4`
+   * - r23
+     - 4da9702 to 76b428a (spare stage, its fixes, views, inventory, record), development checkout
+     - releases 1.2 to 1.4 rebuilt (the same hashes), spare stage trials, release 1.5's first build, early sign-off checks, the drc run with extra rules, the recorded runs, the metal-only rehearsal
+     - +0.4405 (sign-off, record run); +0.3943 with the fill in the views' extraction
+     - 0.00 (sign-off)
+     - +0.0342 (sign-off, record run)
+     - 0
+     - spare stage: 0 markers in the scratch route and on the spliced design, every net of release 1.3 unchanged; extra rules pass on release 1.5's GDS; rehearsal passes frozen (base_layers) and equiv
+     - 864,215 (52.35%, over the 52% target)
+     - :doc:`r23_spare_trials`
+   * - r24
+     - b29b18f to 76b428a (clean clone), ``make signoff`` at 76b428a
+     - all four releases from an empty build folder (the same hashes as build A at every stage), all four release runs and both density runs; release 1.5
+     - +0.4405 (sign-off); +0.3943 with the fill and spares in the views' extraction
+     - 0.00 (sign-off)
+     - +0.0342 (sign-off); +0.0322 with the fill and spares
+     - 0
+     - pass in all four release runs; density only TM2.c in both; own checks on release 1.5 failed (clock report and scan shift on the planned spare flops, since fixed; utilization 52.35% against 52%, open)
+     - 864,215 (52.35%)
+     - :doc:`r24_release_1_5`

@@ -23,7 +23,7 @@ tie cells stand among them, too small to tell apart at this scale
 
 | Release | Tag | Commit | What it is | Run | Sign-off |
 |---|---|---|---|---|---|
-| 1.5 | `v1.5` | RELEASE15 (built at 8b519c4) | **the one to tape out**: release 1.3's database with 620 spare gates and flops and 186 ties in free sites, then release 1.4's fill | r23, r24 | SIGNOFF15 |
+| 1.5 | `v1.5` | RELEASE15 (built at 8b519c4; make signoff at 76b428a) | **the one to tape out**: release 1.3's database with 620 spare gates and flops and 186 ties in free sites, then release 1.4's fill | r23, r24 | SIGNOFF PASS (signoff/carthage_dil_spare.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_spare_density.toml); own floorplan check fails on utilization (52.35% against 52%) |
 | 1.4 | `v1.4` | c1f8166 (built at 65dfb12) | release 1.3's database with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
 | 1.3 | `v1.3` | 95c4e98 (built at cbd02d4) | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml) |
 | 1.2 | `v1.2` | 9e328c1 | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
@@ -80,7 +80,18 @@ has no spare cell.
   special wiring (spare/held.tcl, route.tcl, splice.tcl). A comparison of
   every net's wiring before and after (spare/compare_wires.py) shows no
   net of release 1.3 changed. spare/inventory.csv lists every spare, and
-  spare/nearest.py names the nearest unused one of a kind. RUNB15
+  spare/nearest.py names the nearest unused one of a kind. Run r24: a
+  clean clone built all four releases from an empty build folder. Builds A
+  and B gave the same hashes at every stage. `make signoff` (76b428a) ended
+  with SIGNOFF PASS for all four release runs, SIGNOFF OPEN on TM2.c alone
+  for both density runs, and every own step passing on releases 1.2 to 1.4.
+  On release 1.5 three own steps failed. Two, the clock report and scan
+  shift, failed on the spare flops, which are off the tree and outside the
+  chains by plan; the checks now count them apart and pass (run r24). The
+  floorplan check still fails on utilization, 52.35% against the
+  specification's 52%, and that stays open. The databases were built in
+  three invocations, with Makefile fixes between them, not in one `make
+  signoff` (runs/r24_release_1_5.rst).
 
 ## Targets and measured figures
 
@@ -147,6 +158,40 @@ have):
 | DRC time, release run (590 rules) | 1,027 s | 1,224 s | sign-off (drc) |
 | DRC with the kit's extra rules (862 rules) | 77 min in r19, on a loaded machine | 1,689 s, 0 markers | own drc run |
 
+Release 1.5 against release 1.4 (run r24's `make signoff` in the clean
+clone, build B; sign-off's figures from its release runs, the density from
+the two density runs, and the spare stage's own reports from run r23 on the
+same database, whose hash build B repeats):
+
+| Figure | Release 1.4 | Release 1.5 | Source |
+|---|---|---|---|
+| Setup, func slow (sign-off) | +0.4406 ns | +0.4405 ns | sign-off (slack) |
+| Hold, fast (sign-off) | +0.0345 ns | +0.0342 ns | sign-off (slack) |
+| Setup, func slow, fill in the extraction | +0.3943 ns | +0.3943 ns | make fill-timing |
+| Setup, shift slow, fill in the extraction | +7.4968 ns | +7.4974 ns | make fill-timing |
+| Hold, fast, fill in the extraction | +0.0327 ns | +0.0322 ns | make fill-timing |
+| Insertion delay, slow: clk_core, clk_div2, clk_div4 | 2.730, 3.184, 3.228 ns | 2.729, 3.184, 3.232 ns | own clock report |
+| Skew clk_core, slow / fast | 0.531 / 0.214 ns | 0.531 / 0.214 ns | own clock report |
+| Skew clk_div2, clk_div4, slow | 0.129, 0.068 ns | 0.128, 0.072 ns | own clock report |
+| Crossing skew, slow | -0.317, +0.353 ns | -0.317, +0.357 ns | own clock report |
+| Crossing skew, fast | -0.145, +0.126 ns | -0.145, +0.127 ns | own clock report |
+| Power (typical, workload) | 43.771 mW | 43.776 mW | sign-off (power) |
+| Cell area | 852,059 um2 | 864,220 um2 (spares and ties 12,161 um2) | sign-off (placement) |
+| Wire length (signal) | 3,203,981 um | 3,214,100 um (tie nets 10,072 um) | sign-off (routing), spare route |
+| Density Activ, GatPoly, Metal1 | 35.62, 20.84, 37.46% | 35.63, 20.78, 37.44% | kit's density deck |
+| Density Metal2 to Metal5 | 35.61, 37.70, 43.16, 40.77% | 35.57, 37.70, 43.16, 40.77% | kit's density deck |
+| Density TopMetal1, TopMetal2 | 43.13, 0.00% | 43.13, 0.00% (the chip's) | kit's density deck |
+| Leakage (typical) | 54.6 uW | 54.1 uW (spares 0.18 uW; 1,781 fewer decaps) | sign-off (power) |
+| IR drop VDD, VSS | 0.0824, 0.0718% | 0.0824, 0.0708% | sign-off (ir) |
+| Utilization (cells over core less macros), specification 52% | 51.61% | **52.35%, over** | own floorplan check |
+| Decap slots | 82,543 | 80,762 | fill/fill.tcl |
+| DRC with the kit's extra rules (862 rules) | 1,689 s, 0 markers (r22) | 1,847 s, 0 markers (r23, build A) | own drc run |
+| Spare stage: placement, scratch route, splice | | 2 min 5 s, 2 min 36 s, 1 min 10 s (4 threads) | r24 build B |
+| Fill session | 3 min 15 s (8 threads) | 5 min 25 s (4 threads) | r24 build B |
+| ORFS final stage, GDS, Activ fill | 4 min 34 s | 4 min 34 s | r24 build B |
+| DRC time, release run (590 rules) | 1,356 s | 1,369 s | sign-off (drc) |
+| LVS time | 1,064 s | 1,447 s | sign-off (lvs) |
+
 Release 1.4's goals (signoff/release_1_4.toml): cells_added, cells_removed,
 cells_resized and cells_moved 0 (bound 0); nets_rerouted 1 (bound 1: the
 fill, counted as one net). [frozen] against release 1.3's final database:
@@ -179,11 +224,25 @@ routed alone and the wiring comparison (seen to fail on a bad input), the
 fill on top, the release configuration with [frozen] and goals at the
 derived counts, the density configuration, the views, the inventory and
 finder, the metal-only rehearsal (run r23: [frozen] base_layers and equiv
-pass), and `make signoff` for all four releases (run r24).
+pass), and all four release runs ending SIGNOFF PASS in a clean clone's
+`make signoff` (run r24). Not closed for release 1.5: utilization, and a
+single `make signoff` from a clean checkout with every own step passing
+(see Open).
 signoff/pending holds two rows, one under each density configuration:
 TM2.c, TopMetal2's global density, which is the chip's layer.
 
-Open: nothing that an issue of the specification asks for.
+Open:
+
+* Release 1.5's utilization: 864,215 um2 of cells over the core less the
+  macros is 52.35%, against the specification's 52% (own floorplan check,
+  run r24). With the outline fixed at RTL freeze, spares at about 1.5% of
+  the logic do not fit under 52% (doc/plan.rst, Spare cells, Area).
+* `make signoff` in one run from a clean checkout, with every own step
+  passing on all four databases, has not been shown. Run r24's clean clone
+  built the databases in three invocations, and its `make signoff` failed
+  release 1.5's clock report, floorplan check and scan shift. The changed
+  checks were run on build A's identical database, not in a new `make
+  signoff`.
 
 Known weaknesses and what was not done, each in the run record or
 doc/plan.rst:
@@ -253,7 +312,14 @@ doc/plan.rst:
   The margin (80% of each limit) is the flow's own choice, not the
   specification's.
 
-Sign-off: in run r22, at 65dfb12 in a clean clone, `make signoff` gave
+Sign-off: in run r24, at 76b428a in a clean clone, `make signoff` gave
+SIGNOFF PASS for carthage_dil (31 passed), carthage_dil_eco (33),
+carthage_dil_fill (33) and carthage_dil_spare (33), with the lock check
+passing in each, and SIGNOFF OPEN for both density configurations (drc open
+on TM2.c alone). A drc run of its own with the kit's extra rules on release
+1.5's GDS passed (862 rules, 0 markers, run r23). The metal-only rehearsal's
+trial configuration passed frozen (base_layers) and equiv (run r23).
+Earlier, in run r22, at 65dfb12 in a clean clone, `make signoff` gave
 SIGNOFF PASS for carthage_dil (30 passed), carthage_dil_eco (32 passed) and
 carthage_dil_fill (32 passed), and SIGNOFF OPEN for carthage_dil_density
 (30 passed, drc open on TM2.c alone, which signoff/pending lists); the lock
@@ -344,7 +410,8 @@ the patched copy. It also runs `--only lock` for release 1.4's two
 configurations, `--only lock` for release 1.5's two, and `make
 spare-tools-test` (the wiring comparison on the committed cases in
 tests/cases/spare, which must pass one and fail the other, and the spare
-finder on spare/inventory.csv). CITIME It took 7.2 minutes in a clean clone at 593df7d with an empty HOME
+finder on spare/inventory.csv). It took 8.4 minutes in a clean clone at 76b428a with an empty HOME (run
+r24, at nice 19 beside a `make signoff`); 7.2 minutes in a clean clone at 593df7d with an empty HOME
 (run r22's machine, nothing else running); 11.7 minutes at 3e1b78e with an
 empty HOME (10.5 at cbd02d4, with `make signoff` beside it).
 
