@@ -106,7 +106,7 @@ The scan and clock faults are the plan's own choices (doc/plan.rst, Spare
 flops), which the checks did not know. The three scripts now count a spare
 flop apart, on a line of its own, while its clock (and for the scan checks
 its scan data and enable) is still on its cluster's tie nets. Any other
-unclocked or unchained flop still fails (commit after 76b428a).
+unclocked or unchained flop still fails (commit 6694c96).
 
 On build A's release 1.5 database, whose hash build B repeats, the changed
 checks gave:

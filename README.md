@@ -23,7 +23,7 @@ tie cells stand among them, too small to tell apart at this scale
 
 | Release | Tag | Commit | What it is | Run | Sign-off |
 |---|---|---|---|---|---|
-| 1.5 | `v1.5` | RELEASE15 (built at 8b519c4; make signoff at 76b428a) | **the one to tape out**: release 1.3's database with 620 spare gates and flops and 186 ties in free sites, then release 1.4's fill | r23, r24 | SIGNOFF PASS (signoff/carthage_dil_spare.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_spare_density.toml); own floorplan check fails on utilization (52.35% against 52%) |
+| 1.5 | `v1.5` | efc3d17 (built at 8b519c4; make signoff at 76b428a) | **the one to tape out**: release 1.3's database with 620 spare gates and flops and 186 ties in free sites, then release 1.4's fill | r23, r24 | SIGNOFF PASS (signoff/carthage_dil_spare.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_spare_density.toml); own floorplan check fails on utilization (52.35% against 52%) |
 | 1.4 | `v1.4` | c1f8166 (built at 65dfb12) | release 1.3's database with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
 | 1.3 | `v1.3` | 95c4e98 (built at cbd02d4) | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml) |
 | 1.2 | `v1.2` | 9e328c1 | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
