@@ -410,8 +410,9 @@ the patched copy. It also runs `--only lock` for release 1.4's two
 configurations, `--only lock` for release 1.5's two, and `make
 spare-tools-test` (the wiring comparison on the committed cases in
 tests/cases/spare, which must pass one and fail the other, and the spare
-finder on spare/inventory.csv). It took 8.4 minutes in a clean clone at 76b428a with an empty HOME (run
-r24, at nice 19 beside a `make signoff`); 7.2 minutes in a clean clone at 593df7d with an empty HOME
+finder on spare/inventory.csv). It took 7.4 minutes in a clean clone at a53e356 with an empty HOME
+(nothing else running), and 8.4 minutes at 76b428a at nice 19 beside run
+r24's `make signoff`; 7.2 minutes in a clean clone at 593df7d with an empty HOME
 (run r22's machine, nothing else running); 11.7 minutes at 3e1b78e with an
 empty HOME (10.5 at cbd02d4, with `make signoff` beside it).
 
