@@ -21,17 +21,17 @@ runs/). The README gives the sign-off verdict and what is open.
 Release 1.5
 -----------
 
-Release 1.5 is release 1.3's database with 620 spare gates and flops and
-their 186 tie cells in sites that release 1.3 left to fillers, with release
+Release 1.5 is release 1.3's database with 310 spare gates and flops and
+their 126 tie cells in sites that release 1.3 left to fillers, with release
 1.4's fill on top. It replaces release 1.4 as the database to tape out.
 Nothing at the pins changes (see Spare cells).
 
 * The outline, pins and pin order, supply straps, clock tree and the place
   of every cell of release 1.3 are kept. The wiring of every net of release
   1.3 is unchanged, net by net (spare/compare_wires.py). The spares add
-  cells and the 186 tie nets, and the decaps and fill stand where release
+  cells and the 126 tie nets, and the decaps and fill stand where release
   1.4 has them but for the spares' sites.
-* The LEF equals release 1.4's byte for byte (run r23). The Liberty files
+* The LEF equals release 1.4's byte for byte (run r25). The Liberty files
   and SPEF are new files of the same names, built by ``make spare-views``
   into build/spare_fill/views and committed in views/spare. The netlist
   holds the spares, with tied inputs and unconnected outputs.
@@ -620,22 +620,30 @@ the metal and via masks. The plan, with each figure derived, is in
 
 * 62 clusters: 57 on a grid of 3 rows and 19 columns over the channel,
   three in the gap between the first two north macro columns, and two in
-  dense pockets at x 410 and 2,595 um. Each holds ten spares and three ties.
-* Every cluster has an sg13g2_sdfrbpq_1 (the design's scan flop with
-  reset), sg13g2_mux2_2, nand2_2, nor2_2, buf_2 and inv_2.
-* The two cluster kinds alternate like a chessboard's squares. Kind A adds
-  nor3_2, a21oi_2, xor2_1 and and2_2. Kind B adds a21o_2, o21ai_1,
-  xnor2_1 and or2_2.
-* Reach (run r23): every logic cell has a spare of each kind that every
-  cluster holds, and one of each A/B pair, within 170 um (Manhattan).
-  Every logic cell has a spare flop within 250 um. These are the distances
-  that a fix path can spend in wire at the slow corner (doc/plan.rst,
-  Reach).
+  dense pockets at x 410 and 2,595 um.
+* Every cluster has an sg13g2_inv_2, nand2_2 and nor2_2, and one tiehi and
+  one tielo.
+* The grid's clusters alternate like a chessboard's squares. Kind A adds
+  an sg13g2_sdfrbpq_1 (the design's scan flop with reset). Kind B adds
+  sg13g2_mux2_2, nor3_2 and a21o_2. The gap's end clusters hold both
+  (and a second tielo), its middle one is B, and the two pocket clusters
+  hold only the three common kinds.
+* In all 310 spares and 126 ties, 6,258 um2, which keeps the block at
+  51.99% against the specification's 52% (doc/plan.rst, Area). No buffer,
+  AND2, OR2, AOI, OAI, XOR2 or XNOR2 stands as such: each is one or two
+  spares of one cluster (doc/plan.rst, Mix).
+* Reach (run r25): every logic cell has an inverter, a NAND2 and a NOR2
+  within 170 um (Manhattan), which even the block's worst path can spend
+  in wire at the slow corner. Every logic cell has a MUX2, a NOR3, an A21O
+  and a spare flop within 300 um, which serves every path with 0.56 ns of
+  slack or more: all but 18 of release 1.3's 42,264 timed logic cells (an
+  estimate from the flow's extraction; doc/plan.rst, Reach).
 * Inputs are tied through the cluster's own tie cells, eight at most on a
-  tie: NAND2, AND2, A21OI and A21O data pins, XNOR2 and the MUX2's data
-  pins high, all others low. Each spare flop is held in reset, with its
-  clock, D, SI and SE low. A fix frees an input by cutting its branch of
-  the tie net.
+  tie: the NAND2's inputs, the A21O's A1 and A2 and the MUX2's data pins
+  high, all others low, so that an unused input of a NAND2 or NOR2 is
+  already at its non-controlling value. Each spare flop is held in reset,
+  with its clock, D, SI and SE low. A fix frees an input by cutting its
+  branch of the tie net.
 * Outputs are unconnected. Spares are named ``spare_<cluster>_<kind>``,
   ties ``spare_<cluster>_tielo<n>`` and ``tiehi<n>``, and tie nets
   ``spare_<cluster>_lo<n>`` and ``hi<n>``. Each spare, tie and tie net is
@@ -656,9 +664,9 @@ place (in um), with the tie nets to cut. Give it ``--inventory`` with an
 inventory written from a later database to see the spares that earlier
 fixes used.
 
-Run r23 rehearsed such a fix on a scratch copy of release 1.5:
+Run r25 rehearsed such a fix on a scratch copy of release 1.5:
 
-* spare_r1c09_nand2 took two signals of the demapper on its inputs and
+* spare_r1c09_nand2 took two signals on its inputs and
   drove a new net that nothing reads;
 * the three changed nets were routed alone, as the tie nets were;
 * [frozen] kept base_layers (with ports, pins, pin order and outline), and

@@ -906,34 +906,79 @@ leaves to fillers, then release 1.4's fill stage on top. A later fix can
 then change the metal and via masks alone, with [frozen] keeping
 base_layers. Releases 1.2, 1.3 and 1.4 are built and signed off as before.
 
+Area
+~~~~
+
+The specification fixes the outline at RTL freeze for die cost, at a
+utilization of 52% (Targets: "Utilization 52% ... fixed at RTL freeze for
+die cost"), counted as standard-cell area over the core less the macros.
+Fillers and decaps hold free sites and do not count. The spares do:
+
+* the core less the macros is 1,650,834 um2, so 52% is 858,434 um2 of
+  cells;
+* release 1.4's cells (release 1.3's, since the fill adds only fillers and
+  decaps) cover 852,059 um2, 51.61%;
+* so the spares and their ties may add 6,375 um2 at most.
+
+The first version of the stage (runs r23 and r24) put 10 spares and 3 ties
+in each of 62 clusters, 620 spares and 186 ties, 1.4% of the logic cells as
+asked for release 1.5. They added 12,156 um2 and took release 1.5 to
+52.35%, and the own floorplan check failed it. About 1.5% of the logic in
+spares does not fit in this outline at 52%, and the specification rules. The
+stage was therefore cut down to the budget above, and the mix, count and
+reach below are derived from it. The set now in place adds 6,257.9 um2
+(run r25), 51.99%.
+
 Mix
 ~~~
 
 A late fix in this block is most likely a gate or two in a clk_core path.
 The LLR range ECO (release 1.3) needed NOR3 and A21O gates. A small state
 fix needs a flop of the design's own kind, sg13g2_sdfrbpq_1, a scan flop
-with reset. The clusters come in two kinds, which alternate over the grid
-like a chessboard's squares, so that every cell has both kinds near it:
+with reset (63.5 um2, the largest spare by far).
 
-=========================  ==================  ==================
-Kind                       Cluster A           Cluster B
-=========================  ==================  ==================
-scan flop with reset       sg13g2_sdfrbpq_1    sg13g2_sdfrbpq_1
-2-to-1 mux                 sg13g2_mux2_2       sg13g2_mux2_2
-NAND2, NOR2                nand2_2, nor2_2     nand2_2, nor2_2
-buffer, inverter           buf_2, inv_2        buf_2, inv_2
-NOR3 / A21O                sg13g2_nor3_2       sg13g2_a21o_2
-AOI / OAI                  sg13g2_a21oi_2      sg13g2_o21ai_1
-XOR2 / XNOR2               sg13g2_xor2_1       sg13g2_xnor2_1
-AND2 / OR2                 sg13g2_and2_2       sg13g2_or2_2
-=========================  ==================  ==================
+Every cluster holds the three kinds from which any function can be built,
+an inverter, a NAND2 and a NOR2 (29.0 um2). The rest is shared out between
+two cluster kinds, which alternate over the grid like a chessboard's
+squares, so that every cell has both kinds near it:
 
-Each cluster holds ten spares. The gates are two-drive cells wherever the
-kit has one, so that a spare can drive a wire across the cluster's reach
-(next section). The kit has only one-drive O21AI, XOR2 and XNOR2 cells.
-Those have about twice the delay per fF (about 9 to 11 ns/pF at the slow
-corner against 2.2 to 2.3 for the two-drive cells), so they reach about
-half as far.
+=========================  ===========  ===========  ===========  ========
+Kind                       Cluster A    Cluster B    Cluster AB   Cluster C
+=========================  ===========  ===========  ===========  ========
+inverter                   inv_2        inv_2        inv_2        inv_2
+NAND2, NOR2                nand2_2,     nand2_2,     nand2_2,     nand2_2,
+                           nor2_2       nor2_2       nor2_2       nor2_2
+scan flop with reset       sdfrbpq_1                 sdfrbpq_1
+2-to-1 mux                              mux2_2       mux2_2
+NOR3, A21O                              nor3_2,      nor3_2,
+                                        a21o_2       a21o_2
+ties (tiehi, tielo)        1, 1         1, 1         1, 2         1, 1
+area (um2)                 107.0        94.3         165.1        43.5
+=========================  ===========  ===========  ===========  ========
+
+The grid's 57 clusters alternate A and B (29 A, 28 B). The clusters off
+the grid (Spread, below) are: in the gap between the north macros, AB at
+both ends and B in the middle, since those three stand 200 to 290 um apart
+in a line and a single kind would be far from half the gap; in the two
+dense pockets, C, since they were added for the near reach alone.
+
+In all, 62 clusters with 310 spares (31 flops, 31 each of MUX2, NOR3 and
+A21O, 62 each of inverter, NAND2 and NOR2) and 126 ties: 6,257.9 um2, 0.7%
+of release 1.3's 44,418 logic cells (standard cells other than fillers and
+antenna diodes; the block has no tap cells).
+
+The kinds that the budget leaves out are each one or two spares of a
+single cluster away:
+
+* a buffer is two inverters, or a NAND2 with one input left high;
+* AND2 and OR2 are an A21O with one input pair left as tied (A1 high for
+  OR2, B1 low for AND2), or a MUX2 with a data pin tied;
+* AOI21 and OAI21 are an A21O and an inverter, or NAND2 and NOR2 pairs;
+* XOR2 and XNOR2 are a MUX2 and an inverter (S on one signal, the other on
+  A0 and, inverted, on A1).
+
+The gates are two-drive cells, so that a spare can drive a wire across its
+reach (next section).
 
 Reach
 ~~~~~
@@ -952,27 +997,39 @@ The reach comes from what a fix path can spend in wire at the slow corner
   spends 0.39 ps/um. There and back, that is 1.17 ps/um of reach.
 * The wire's own RC is small: 170 um of wire is 0.35 kohm and 29 fF, so
   about 5 ps.
-* So 0.2 ns / 1.17 ps/um = 170 um. The gate reach is 170 um (Manhattan,
+* So 0.2 ns / 1.17 ps/um = 170 um. The near reach is 170 um (Manhattan,
   between cell centres).
 
-* The flop reach is longer. A spare flop ends one path and starts the next,
-  so each of those paths crosses the distance once, not twice. The path
-  into D spends 0.78 ps/um and the path out of Q (sg13g2_sdfrbpq_1, 4.4
-  ns/pF) 0.76 ps/um, so 0.2 ns reaches about 250 um.
+Most of the block has far more slack than its worst path. Release 1.3's
+routed database, timed at the slow corner with the flow's extraction (an
+estimate, run r25), has 42,264 logic cells with a timed output. Their worst
+setup slack is 0.41 ns, and only 18 of them (0.04%, the SRAM read path) have
+less than 0.8 ns; 44 have less than 1.0 ns.
 
-What a fix needs is a spare of the right kind within the reach, from
-whichever cluster. spare/spare.tcl therefore checks every logic cell of
-release 1.3 against each role of the plan:
+* The kinds that every cluster holds must lie within the near reach of
+  every logic cell, so that even the worst path has an inverter, a NAND2
+  and a NOR2 to hand.
+* The kinds that one cluster kind holds (MUX2, NOR3, A21O) must lie within
+  the far reach of 300 um. There and back that spends 0.35 ns in wire,
+  with the gate 0.56 ns: every logic cell but those 18 has that slack.
+* A spare flop ends one path and starts the next, so each of those paths
+  crosses the distance once. The path into D spends 0.78 ps/um and the
+  path out of Q (sg13g2_sdfrbpq_1, 4.4 ns/pF) 0.76 ps/um: at 300 um, about
+  0.23 ns each. The flop reach is 300 um too.
 
-* each kind that every cluster holds (inverter, buffer, NAND2, NOR2, MUX2)
-  must have a spare within 170 um;
-* each pair that the two cluster kinds share out (NOR3 or A21O, AOI or OAI,
-  XOR2 or XNOR2, AND2 or OR2) must have one of its two kinds within 170 um;
-* a spare flop must lie within 250 um.
+The far reach follows from the chessboard: every point of the channel lies
+within 154 um of the centres of both cluster kinds (68.4 + 85.9 um from
+the corner of a grid cell), and a spare may stand up to 90 um (gates) or
+160 um (flops) from its centre (Spread, below). That bounds the distance
+at 245 um for gates and 315 um for flops. Flops find sites near their
+centres in most clusters, so 300 um was set for both before the run; run
+r25 measured 281.5 um at worst.
 
-The stage fails if any cell misses. It also reports the worst distance to
-each single kind, which is longer for the kinds that only one cluster kind
-holds.
+spare/spare.tcl checks every logic cell of release 1.3 against each role of
+the plan, on the spares' actual places, and fails if any cell misses. It
+also reports the worst distance to each kind. Run r25: inverter 157.0,
+NAND2 168.7, NOR2 161.9 um (near reach 170); MUX2 251.4, NOR3 265.7, A21O
+246.8, flop 281.5 um (far reach 300); no logic cell beyond a reach.
 
 Spread
 ~~~~~~
@@ -990,8 +1047,8 @@ The channel is not evenly full. Counted in the same grid, the free sites of
 release 1.3 cover 9 to 53% of each cell, and a flop needs 35 free sites in
 one row, which some cells lack altogether. The nearest run that long lies up
 to 102 um from a grid centre (at r2c02, run r23). The spares are therefore
-placed in three passes: first every cluster's flop, then every gate, widest
-first, then the ties. Each spare takes the usable site nearest its
+placed in three passes: first every flop (in the clusters that hold one),
+then every gate, widest first, then the ties. Each spare takes the usable site nearest its
 cluster's centre:
 
 * gates within 30 um, else within 60 and then 90 um;
@@ -1014,22 +1071,8 @@ Trials on release 1.3's placement (run r23) set the clusters off the grid:
 * Two more clusters, placed before the grid's, stand in those pockets:
   x0 at (410, 1,040) and x1 at (2,595, 900).
 
-That makes 62 clusters and 620 spares, 1.4% of release 1.3's 44,418 logic
-cells (standard cells other than fillers and antenna diodes; the block has
-no tap cells). The specification asks for about 1.5%.
-
-Area
-~~~~
-
-The spares and ties add 12,156 um2 of cells (62 clusters of 192 to 200
-um2). Release 1.4's cells cover 852,059 um2, 51.61% of the core less the
-macros. Release 1.5's cover 864,215 um2, 52.35%, against the specification's
-52% (Targets: "Utilization 52% ... fixed at RTL freeze for die cost"). The
-outline is fixed, so about 1.5% of the logic in spares cannot fit under
-52%. Only 6,400 um2 of spares would fit, about half the clusters, and with
-half the clusters the grid's reach could not be met. The own floorplan
-check fails release 1.5 on this item (run r24). It stays open, and the
-README lists it.
+Run r23 set these five clusters with the first version's mix, in which
+every cluster held every role; Mix (above) gives their kinds now.
 
 Sites and ties
 ~~~~~~~~~~~~~~
@@ -1048,7 +1091,8 @@ A first version asked only for one clear Metal2 track over each pin. The
 scratch route then took other access points and left 71 shorts and spacing
 faults with held nets (run r23). Where no site within a spare's last search
 limit meets the stricter rule, it takes one clear track over each pin (one
-spare, spare_g1_dff, in run r23).
+spare, spare_g1_dff, in run r23; none in run r25, where the gap's middle
+cluster holds no flop).
 
 The fillers of each run of free sites that a spare took are placed again
 around it.
@@ -1057,13 +1101,17 @@ Each input is tied through its own cluster's tie cells. A fix frees an
 input by cutting metal alone. The Liberty's default fanout limit of 8 (as
 in flow/tie_merge.tcl) sets how many ties a cluster needs:
 
-* each cluster has 24 inputs: 8 tied high and 16 tied low (1,488 in all);
-* so each cluster has one sg13g2_tiehi and two sg13g2_tielo;
-* each tie holds the eight inputs nearest to it, or fewer;
-* the high inputs are those of NAND2, AND2, A21OI, A21O, XNOR2 and the
-  MUX2's data pins, which puts each cluster at eight high;
-* every other input is tied low, the flop's RESET_B among them, so each
-  spare flop is held in reset with Q at 0.
+* the high inputs are the NAND2's, the A21O's A1 and A2 and the MUX2's
+  data pins, so that a fix that takes one input of a NAND2 finds the other
+  already at its non-controlling value;
+* every other input is tied low, the NOR2's and NOR3's among them (low is
+  their non-controlling value) and the flop's RESET_B, so each spare flop
+  is held in reset with Q at 0;
+* so a cluster A has 8 inputs low and 2 high, B 8 and 6, AB 13 and 6, C 3
+  and 2 (744 inputs in all);
+* each cluster has one sg13g2_tiehi and one sg13g2_tielo, and AB a second
+  tielo (126 ties);
+* each tie holds the eight inputs nearest to it, or fewer.
 
 Outputs stay unconnected. Spares, ties and tie nets are named
 ``spare_<cluster>_<kind>``, ``spare_<cluster>_tielo<n>`` (or ``tiehi``) and
@@ -1077,7 +1125,8 @@ The flops' clock pins are tied low, not put on clk_core's leaves. On the
 tree, each flop would move its leaf's figures, and the leaf nets' wiring
 would change, which the stage must not do. Tied, they leave release 1.3's
 tree untouched. [frozen]'s clock_tree item still counts each added flop as
-a change to the tree (run r23), so release_1_5.toml lists ``spare_*_dff``
+a change to the tree (run r23), so release_1_5.toml lists the 31
+``spare_*_dff``
 under except, with that reason.
 
 A fix that uses one connects its CLK pin to a leaf net by metal. What that
@@ -1137,17 +1186,17 @@ with the kit's density rules. Both include signoff/release_1_5.toml. Its
 [frozen] table starts from release 1.3's final database and keeps
 placement, clock tree (the spare flops excepted, see Spare flops), ports,
 pins, pin order and outline. The netlist is not kept, since the spares are
-new cells. The goals, stated before the release run (run r23 measured each
-at its bound):
+new cells. The goals, stated in signoff/release_1_5.toml before run r25
+built the present set:
 
 ==============  =====  ==========================================================
 Figure          Bound  From
 ==============  =====  ==========================================================
-cells_added     806    62 clusters of 10 spares and 3 ties
+cells_added     436    310 spares and 126 ties (Mix)
 cells_removed   0      only fillers, which are not counted, give up sites
 cells_resized   0      no cell changes its master
 cells_moved     0      no cell moves
-nets_rerouted   187    the 186 tie nets, and the fill, which [frozen] counts as
+nets_rerouted   127    the 126 tie nets, and the fill, which [frozen] counts as
                        one net; no other net's wires change
 ==============  =====  ==========================================================
 

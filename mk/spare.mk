@@ -76,7 +76,7 @@ spare-wires-bad:
 
 # The comparison and the finder on committed inputs, for CI: the comparison must pass tests/cases/spare/after.txt
 # and fail after_neighbour_moved.txt; the finder must name a spare from spare/inventory.csv and refuse a kind that
-# has none.
+# has none; free_nets.py must free the neighbour of markers_neighbour.rpt and fail on markers_fill_only.rpt.
 CASES_SPARE = tests/cases/spare
 spare-tools-test:
 	python3 $(SPARE_DIR)/compare_wires.py --before $(CASES_SPARE)/before.txt --after $(CASES_SPARE)/after.txt \
@@ -85,6 +85,13 @@ spare-tools-test:
 		--after $(CASES_SPARE)/after_neighbour_moved.txt --new $(CASES_SPARE)/new_nets.txt; then \
 		echo "spare-tools-test: the comparison passed a moved neighbour"; exit 1; fi
 	python3 $(SPARE_DIR)/nearest.py nand2 1300 900 --count 2
+	mkdir -p $(BUILD); rm -f $(BUILD)/free_nets_test.txt
+	python3 $(SPARE_DIR)/free_nets.py --markers $(CASES_SPARE)/markers_neighbour.rpt \
+		--routed $(CASES_SPARE)/markers_routed.txt --free $(BUILD)/free_nets_test.txt
+	grep -qxF 'u_demapper/half_minimum\[47\]' $(BUILD)/free_nets_test.txt
+	if python3 $(SPARE_DIR)/free_nets.py --markers $(CASES_SPARE)/markers_fill_only.rpt \
+		--routed $(CASES_SPARE)/markers_routed.txt --free $(BUILD)/free_nets_test.txt; then \
+		echo "spare-tools-test: free_nets.py freed the metal fill"; exit 1; fi
 	if python3 $(SPARE_DIR)/nearest.py nand5 1300 900; then echo "spare-tools-test: the finder named a kind that has no spare"; exit 1; fi
 	@echo "spare-tools-test: passed"
 
@@ -123,7 +130,8 @@ spare-views: spare-final
 spare-update-views: spare-final
 	$(SPARE_MAKE) update-views VIEWS_COMMITTED=$(SPARE_VIEWS)
 
-SPARE_OWN_STEPS = spare-wires-final spare-inventory
+# The metal-only rehearsal runs among them, so that make signoff shows it too.
+SPARE_OWN_STEPS = spare-wires-final spare-inventory spare-rehearsal
 spare-checks: spare-final
 	@failed=""; \
 	$(call signoff_steps,$(SPARE_MAKE),$(SPARE_CHECK_STEPS), (spare)); \
@@ -152,13 +160,38 @@ REHEARSAL_SPARE = spare_r1c09_nand2
 REHEARSAL_REACH_UM = 40
 ORFS_REHEARSAL = $(call orfs_at,$(REHEARSAL_FLOW),$(addprefix $(ECO_SRC)/,$(RTL_FILES))) NUM_CORES=$(SPARE_THREADS)
 .PHONY: spare-rehearsal
+# Routing runs in up to REHEARSAL_ROUNDS rounds: where the detailed router leaves markers with held neighbours, the
+# next round edits the start copy again and routes those neighbours too (spare/free_nets.py names them; it stops the
+# loop when a marker names no net that can be freed).
+REHEARSAL_ROUNDS = 3
+# Metal fill within this distance of the box around each routed net's pins is removed before routing (spare/
+# rehearsal.tcl): about two of the global router's cells.
+REHEARSAL_CLEAR_UM = 15
+REHEARSAL_FREE = $(abspath $(REHEARSAL_RESULTS))/rehearsal_free.txt
 spare-rehearsal: spare-final
 	mkdir -p $(REHEARSAL_RESULTS)
 	cp $(SPFILL_RESULTS)/6_final.odb $(REHEARSAL_RESULTS)/rehearsal_start.odb
 	cp $(SPFILL_RESULTS)/6_final.sdc $(REHEARSAL_RESULTS)/rehearsal_start.sdc
-	$(ORFS_REHEARSAL) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/rehearsal.tcl) RUN_LOG_NAME_STEM=rehearsal \
-		SPARE_DIR=$(abspath $(SPARE_DIR)) REHEARSAL_SPARE=$(REHEARSAL_SPARE) REHEARSAL_REACH_UM=$(REHEARSAL_REACH_UM)
-	$(ORFS_REHEARSAL) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/route.tcl) RUN_LOG_NAME_STEM=rehearsal_route HELD_NAME=rehearsal
+	rm -f $(REHEARSAL_FREE); touch $(REHEARSAL_FREE)
+	routed=0; for round in $$(seq 1 $(REHEARSAL_ROUNDS)); do \
+		echo "spare-rehearsal: round $$round"; \
+		$(ORFS_REHEARSAL) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/rehearsal.tcl) RUN_LOG_NAME_STEM=rehearsal \
+			SPARE_DIR=$(abspath $(SPARE_DIR)) REHEARSAL_SPARE=$(REHEARSAL_SPARE) \
+			REHEARSAL_REACH_UM=$(REHEARSAL_REACH_UM) REHEARSAL_FREE_FILE=$(REHEARSAL_FREE) \
+			REHEARSAL_CLEAR_UM=$(REHEARSAL_CLEAR_UM) || exit 1; \
+		rm -f $(REHEARSAL_FLOW)/reports/rehearsal_route_drc.rpt; \
+		if $(ORFS_REHEARSAL) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/route.tcl) RUN_LOG_NAME_STEM=rehearsal_route \
+			HELD_NAME=rehearsal; then routed=1; break; fi; \
+		test -f $(REHEARSAL_FLOW)/reports/rehearsal_route_drc.rpt || exit 1; \
+		cp $(REHEARSAL_FLOW)/reports/rehearsal_route_drc.rpt $(REHEARSAL_FLOW)/reports/rehearsal_route_drc_round$$round.rpt; \
+		python3 $(SPARE_DIR)/free_nets.py --markers $(REHEARSAL_FLOW)/reports/rehearsal_route_drc.rpt \
+			--routed $(REHEARSAL_RESULTS)/rehearsal_nets.txt --free $(REHEARSAL_FREE) || exit 1; \
+	done; \
+	if [ $$routed != 1 ]; then echo "spare-rehearsal: markers left after $(REHEARSAL_ROUNDS) rounds"; exit 1; fi
 	$(ORFS_REHEARSAL) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/splice.tcl) RUN_LOG_NAME_STEM=rehearsal_splice \
 		HELD_NAME=rehearsal HELD_START=rehearsal_edited HELD_OUT=rehearsal SPARE_DIR=$(abspath $(SPARE_DIR))
 	signoff run signoff/carthage_dil_rehearsal.toml --only frozen,equiv -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rehearsal
+	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+		states = {name: checks.get(name, {}).get("status", "missing") for name in ("frozen", "equiv")}; \
+		print("spare-rehearsal:", ", ".join(f"{name} {state}" for name, state in states.items())); \
+		sys.exit(0 if set(states.values()) == {"pass"} else 1)' $(BUILD)/signoff/rehearsal/report.json

@@ -56,15 +56,16 @@ reason = "lock-up latches that flow/scan_stitch.tcl puts where a scan chain pass
 start = "build/eco/llr_range/flow/results/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["spare_*_dff"]
-reason = "the 62 spare flops are new cells whose clock pins are tied low, not on the tree; the clock_tree item counts every added flop as a change to the tree all the same (run r23), while the tree's buffers, places, nets and sinks stay release 1.3's"
+reason = "the 31 spare flops are new cells whose clock pins are tied low, not on the tree; the clock_tree item counts every added flop as a change to the tree all the same (run r23), while the tree's buffers, places, nets and sinks stay release 1.3's"
 
 # SPARE TARGETS
-# From spare/plan.json before the run (doc/plan.rst, Spare cells): 62 clusters of 10 spares and 3 ties each, so
-# 620 spares and 186 ties; no start cell removed, resized or moved; the 186 tie nets and the fill, which [frozen]
-# counts as one net (run r21), rerouted, and no other net.
+# From spare/plan.json before the run (doc/plan.rst, Spare cells): 29 clusters of kind A (4 spares, 2 ties), 29 of
+# kind B (6 spares, 2 ties), 2 of kind AB (7 spares, 3 ties) and 2 of kind C (3 spares, 2 ties), so 310 spares and
+# 126 ties; no start cell removed, resized or moved; the 126 tie nets and the fill, which [frozen] counts as one net
+# (run r21), rerouted, and no other net.
 [[goal]]
 figure = "cells_added"
-max = 806
+max = 436
 
 [[goal]]
 figure = "cells_removed"
@@ -80,7 +81,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 187
+max = 127
 
 # FAULTS
 # The base's saturation at -16, planted in the patched copy, must fail the patched bench, as for release 1.3.

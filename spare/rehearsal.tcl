@@ -4,7 +4,9 @@
 # by metal and via changes alone. One spare gate (REHEARSAL_SPARE, named by spare/nearest.py) takes two existing
 # signals within its cluster's reach on its inputs, in place of its ties, and drives a new net that nothing reads,
 # so that the function is unchanged. The two signal nets and the tie nets that lose a pin are then routed alone
-# (spare/held.tcl, spare/route.tcl, spare/splice.tcl) with every other net, the fill and every cell held.
+# (spare/held.tcl, spare/route.tcl, spare/splice.tcl) with every other net, the fill and every cell held. Where the
+# router leaves markers with a held neighbour, the next round also frees that neighbour (REHEARSAL_FREE_FILE). The
+# metal fill near the routed nets is removed first (REHEARSAL_CLEAR_UM).
 # Writes rehearsal_edited.odb (connections changed, those nets not yet rerouted), rehearsal_nets.txt and
 # rehearsal_scratch.def.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -83,7 +85,55 @@ foreach name [dict keys $freed] {
 set out_net [odb::dbNet_create $block rehearsal_spare_out]
 $output connect $out_net
 puts "rehearsal: [$spare getName]/[[$output getMTerm] getName] drives rehearsal_spare_out, which nothing reads"
+
+# NEIGHBOURS FREED
+# From the second round on (mk/spare.mk), the held nets that the detailed router's markers named in the round before
+# (spare/free_nets.py) are routed again too: a metal-only fix may change their metal, and [frozen] base_layers still
+# holds every cell.
+if {[info exists ::env(REHEARSAL_FREE_FILE)]} {
+  set channel [open $::env(REHEARSAL_FREE_FILE)]
+  set free_names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $free_names {
+    if {$name eq "" || $name in $route_nets} continue
+    if {[$block findNet $name] eq "NULL"} {
+      error "rehearsal: no net $name to free"
+    }
+    lappend route_nets $name
+    puts "rehearsal: $name freed, since a marker of the round before named it"
+  }
+}
 puts "rehearsal: nets to route: $route_nets"
+
+# METAL FILL CLEARED AROUND THE ROUTED NETS
+# Release 1.5's metal fill stands in nearly every free track beside the wiring it was fitted to, so a net routed
+# anew finds almost no room (run r25: markers with the fill and with held neighbours). As a metal-only fix does, the
+# fill shapes within REHEARSAL_CLEAR_UM of the box around each routed net's pins are removed. Filling that window
+# again is the fix's fill step, which the rehearsal does not take.
+set clear [expr {round($::env(REHEARSAL_CLEAR_UM) * $dbu)}]
+set windows {}
+foreach name $route_nets {
+  set net [$block findNet $name]
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend windows [list [expr {$x0 - $clear}] [expr {$y0 - $clear}] [expr {$x1 + $clear}] [expr {$y1 + $clear}]]
+}
+set cleared 0
+foreach fill [$block getFills] {
+  set box [$fill getRect]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbFill_destroy $fill
+      incr cleared
+      break
+    }
+  }
+}
+puts "rehearsal: $cleared metal fill shapes removed within $::env(REHEARSAL_CLEAR_UM) um of the routed nets"
 
 orfs_write_db $::env(RESULTS_DIR)/rehearsal_edited.odb
 file copy -force $::env(RESULTS_DIR)/rehearsal_start.sdc $::env(RESULTS_DIR)/rehearsal_edited.sdc

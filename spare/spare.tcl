@@ -33,6 +33,7 @@ set plan_file [open $::env(SPARE_PLAN)]
 set plan [json::json2dict [read $plan_file]]
 close $plan_file
 set reach [microns [dict get $plan reach_um]]
+set far_reach [microns [dict get $plan far_reach_um]]
 set spread [microns [dict get $plan spread_um]]
 set flop_reach [microns [dict get $plan flop_reach_um]]
 set flop_spread [microns [dict get $plan flop_spread_um]]
@@ -456,12 +457,13 @@ proc place_spare {cluster kind first_limit limits} {
   }
 }
 
-# Flops: within the cluster's spread if it can, else within the flop spread, which the densest parts of the channel
-# need. Gates, widest first: within the spread, else within two and then three times it. The reach below is
-# measured on the spares' actual places.
+# Flops, in the clusters whose kind holds one: within the cluster's spread if it can, else within the flop spread,
+# which the densest parts of the channel need. Gates, widest first: within the spread, else within two and then three
+# times it. The reach below is measured on the spares' actual places.
 set loads {}
 dict for {cluster centre} $clusters {
   lassign $centre cx cy type cluster_spread
+  if {$flop_kind ni [dict get $plan clusters $type]} continue
   place_spare $cluster $flop_kind $cluster_spread [list $cluster_spread $flop_spread]
 }
 # the clusters off the grid first, since they stand where the grid's clusters left logic out of reach
@@ -518,6 +520,12 @@ dict for {cluster centre} $clusters {
 }
 report_line "spares placed: [llength $spares], ties placed: [llength $ties], tie nets: [llength $tie_nets],\
   inputs tied: $inputs_tied"
+set added_area 0.0
+foreach cell [concat $spares $ties] {
+  set master [[lindex $cell 2] getMaster]
+  set added_area [expr {$added_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+report_line [format "area of the spares and ties: %.1f um2" $added_area]
 set by_master {}
 foreach spare $spares {
   dict incr by_master [[[lindex $spare 2] getMaster] getName]
@@ -566,12 +574,12 @@ check_placement -verbose
 
 # REACH
 # What a fix needs is a spare of the right kind within the reach, from whichever cluster. Every logic cell of release
-# 1.3 must therefore have, within the reach (Manhattan, between cell centres), a spare of each role of the plan: each
-# kind that every cluster holds, and one of each pair that the two cluster kinds share out (NOR3 or A21O, AOI or
-# OAI, XOR2 or XNOR2, AND2 or OR2). A spare flop must lie within the flop reach: it ends one path and starts the
-# next, so each of those crosses the distance once, where a gate's path crosses it twice (doc/plan.rst, Spare
-# cells). The ties are not counted, since a fix uses no tie. The worst distance to each single kind is reported too.
-# The spares are binned in 50 um squares, and a cell looks in the squares within the reach only.
+# 1.3 must therefore have, within the reach (Manhattan, between cell centres), a spare of each role of the plan: the
+# kinds that every cluster holds (inverter, NAND2, NOR2), which serve a fix in the block's worst path. The kinds
+# that one cluster kind holds (MUX2, NOR3, A21O) must lie within the far reach, and a spare flop within the flop
+# reach; those serve paths with the slack that doc/plan.rst (Spare cells, Reach) derives. The ties are not counted,
+# since a fix uses no tie. The worst distance to each single kind is reported too.
+# The spares are binned in 50 um squares, and a cell looks in the squares within the search limit only.
 set reach_bin [microns 50]
 set by_kind {}
 set farthest_gate {}
@@ -624,13 +632,16 @@ proc nearest_of {kind x y limit} {
   }
   return $nearest
 }
-set roles [dict get $plan roles]
+set near_roles [dict get $plan roles]
+set far_roles [dict get $plan far_roles]
+set roles [concat $near_roles $far_roles]
+set role_reach [concat [lrepeat [llength $near_roles] $reach] [lrepeat [llength $far_roles] $far_reach]]
 set worst_role [lrepeat [llength $roles] 0]
 set worst_kind {}
 set beyond 0
 set beyond_flop 0
 set worst_flop_reach 0
-set search [expr {2 * $flop_reach}]
+set search [expr {2 * max($flop_reach, $far_reach)}]
 foreach cell $logic_cells {
   lassign $cell x y
   set nearest_kind {}
@@ -642,10 +653,10 @@ foreach cell $logic_cells {
     }
   }
   set short {}
-  foreach role $roles index [lsearch -all $roles *] {
+  foreach role $roles index [lsearch -all $roles *] role_limit $role_reach {
     set distance [tcl::mathfunc::min {*}[lmap kind $role {dict get $nearest_kind $kind}]]
     lset worst_role $index [expr {max([lindex $worst_role $index], $distance)}]
-    if {$distance > $reach} {
+    if {$distance > $role_limit} {
       lappend short "[join $role /] [um $distance] um"
     }
   }
@@ -659,9 +670,9 @@ foreach cell $logic_cells {
     incr beyond_flop
   }
 }
-report_line "reach: worst distance from a logic cell to the nearest spare of each role, against [um $reach] um:\
-  [join [lmap role $roles distance $worst_role {string cat [join $role /] " " [um $distance]}] {, }];\
-  logic cells beyond it: $beyond"
+report_line "reach: worst distance from a logic cell to the nearest spare of each role:\
+  [join [lmap role $roles distance $worst_role limit $role_reach {string cat [join $role /] " " [um $distance] \
+    " (reach " [um $limit] ")"}] {, }]; logic cells beyond a reach: $beyond"
 report_line "reach: worst to each kind: [join [lmap {kind distance} $worst_kind {string cat $kind " " [um $distance]}] {, }]"
 report_line "reach: worst to a spare flop [um $worst_flop_reach] um against [um $flop_reach] um, logic cells beyond it:\
   $beyond_flop; farthest gate from its cluster's centre: [um [tcl::mathfunc::max {*}[dict values $farthest_gate]]] um"
