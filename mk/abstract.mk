@@ -29,8 +29,10 @@ OPENROAD_ONE = openroad -exit -no_init -no_splash -threads 1
 views-spef: $(VIEW_SPEFS)
 
 # EXTRACTION
-# One openroad run per corner.
-$(VIEWS)/spef/carthage_dil_%.spef: $(VIEWS_AFTER) scripts/abstract/extract.tcl
+# One openroad run per corner. The database file is a prerequisite, as for the other views, so that with VIEWS_AFTER=
+# the SPEF and the Liberty abstracts are built again when the database has been (run r26: release 1.5's abstracts
+# had been copied from views of the database before).
+$(VIEWS)/spef/carthage_dil_%.spef: $(VIEWS_AFTER) $(VIEWS_ODB) scripts/abstract/extract.tcl
 	mkdir -p $(@D)
 	VIEW_ODB=$(VIEWS_ODB) VIEW_CORNER=$* VIEW_RULES=$(RCX_RULES_FILE) VIEW_CAP_SCALE=$(CAP_SCALE_$*) \
 	VIEW_SPEF=$@.part $(OPENROAD_ONE) scripts/abstract/extract.tcl > $@.log 2>&1 || (tail -n 20 $@.log; exit 1)
