@@ -664,16 +664,24 @@ place (in um), with the tie nets to cut. Give it ``--inventory`` with an
 inventory written from a later database to see the spares that earlier
 fixes used.
 
-Run r25 rehearsed such a fix on a scratch copy of release 1.5:
+Run r25 rehearsed such a fix on a scratch copy of release 1.5
+(``make spare-rehearsal``, one of ``make signoff``'s steps):
 
-* spare_r1c09_nand2 took two signals on its inputs and
-  drove a new net that nothing reads;
-* the three changed nets were routed alone, as the tie nets were;
+* spare_r1c09_nand2 took two signals on its inputs and drove a new net
+  that nothing reads;
+* the metal fill within 15 um of the nets to route was removed, since the
+  fill leaves almost no free track beside the wiring it was fitted to;
+  filling that window again is the fix's own step, which was not
+  rehearsed;
+* the changed nets were routed alone, as the tie nets were. The first
+  round left one Metal2 spacing marker with a held neighbour, so a second
+  round rerouted that neighbour too (spare/free_nets.py names it from the
+  router's markers) and left none;
 * [frozen] kept base_layers (with ports, pins, pin order and outline), and
   equiv proved the function unchanged.
 
 The scripts (spare/rehearsal.tcl, spare/held.tcl, spare/route.tcl,
-spare/splice.tcl) are the start of the metal-only fix tooling.
+spare/splice.tcl, spare/free_nets.py) are the start of the metal-only fix tooling.
 
 Density and fill
 ----------------

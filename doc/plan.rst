@@ -921,8 +921,8 @@ Fillers and decaps hold free sites and do not count. The spares do:
 * so the spares and their ties may add 6,375 um2 at most.
 
 The first version of the stage (runs r23 and r24) put 10 spares and 3 ties
-in each of 62 clusters, 620 spares and 186 ties, 1.4% of the logic cells as
-asked for release 1.5. They added 12,156 um2 and took release 1.5 to
+in each of 62 clusters, 620 spares and 186 ties, 1.4% of the logic cells,
+near the 1.5% first planned. They added 12,156 um2 and took release 1.5 to
 52.35%, and the own floorplan check failed it. About 1.5% of the logic in
 spares does not fit in this outline at 52%, and the specification rules. The
 stage was therefore cut down to the budget above, and the mix, count and

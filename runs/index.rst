@@ -259,3 +259,23 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - pass in all four release runs; density only TM2.c in both; own checks on release 1.5 failed (clock report and scan shift on the planned spare flops, since fixed; utilization 52.35% against 52%, open)
      - 864,215 (52.35%)
      - :doc:`r24_release_1_5`
+   * - r25
+     - 8e22b53 (build A)
+     - release 1.5's spare stage with 310 spares and 126 ties, fill, final stage, views, record run; metal-only rehearsal in two routing rounds
+     - +0.4404 (sign-off, record run)
+     - 0.00 (sign-off)
+     - +0.0347 (sign-off, record run)
+     - 0
+     - spare stage: 0 markers in the scratch route and on the spliced design, every net of release 1.3 unchanged; release run drc 0 markers; rehearsal passes frozen (base_layers) and equiv after a second round
+     - 858,316 (51.99%)
+     - :doc:`r25_spares_within_utilization`
+   * - r26
+     - 8e22b53 (clean clone, build C), ``make signoff``
+     - all four releases from an empty build folder in one run (the same hashes as build A at every stage), all release and density runs, every own step
+     - +0.4404 (sign-off)
+     - 0.00 (sign-off)
+     - +0.0347 (sign-off)
+     - 0
+     - release runs 1.2 to 1.4 pass; 1.5 fails rebuilt (stale committed Liberty abstracts, fixed in 71b4184); density only TM2.c in both; every own step passes on all four databases
+     - 858,316 (51.99%)
+     - :doc:`r26_release_1_5_clean_signoff`

@@ -61,31 +61,31 @@ carthage_dil_fill,timed_endpoints,41477
 carthage_dil_fill,wire_length_um,3.20398e+06
 carthage_dil_spare,bench_latency_cycles,26
 carthage_dil_spare,bench_msym_per_s,87.5
-carthage_dil_spare,cell_area_um2,864215
+carthage_dil_spare,cell_area_um2,858316
 carthage_dil_spare,core_area_um2,4.60064e+06
 carthage_dil_spare,die_area_um2,4.69574e+06
 carthage_dil_spare,excepted_endpoints,13454
 carthage_dil_spare,exceptions,8
-carthage_dil_spare,hold_slack_ns,0.034206
+carthage_dil_spare,hold_slack_ns,0.034708
 carthage_dil_spare,max_delays_ns,19.4
 carthage_dil_spare,period_ns,11.428
-carthage_dil_spare,power_mw,43.7758
-carthage_dil_spare,setup_slack_ns,0.440484
+carthage_dil_spare,power_mw,43.7732
+carthage_dil_spare,setup_slack_ns,0.440435
 carthage_dil_spare,synth_cells,36449
 carthage_dil_spare,timed_endpoints,41477
-carthage_dil_spare,wire_length_um,3.21409e+06
+carthage_dil_spare,wire_length_um,3.20835e+06
 carthage_dil_spare_density,bench_latency_cycles,26
 carthage_dil_spare_density,bench_msym_per_s,87.5
-carthage_dil_spare_density,cell_area_um2,864215
+carthage_dil_spare_density,cell_area_um2,858316
 carthage_dil_spare_density,core_area_um2,4.60064e+06
 carthage_dil_spare_density,die_area_um2,4.69574e+06
 carthage_dil_spare_density,excepted_endpoints,13454
 carthage_dil_spare_density,exceptions,8
-carthage_dil_spare_density,hold_slack_ns,0.034206
+carthage_dil_spare_density,hold_slack_ns,0.034708
 carthage_dil_spare_density,max_delays_ns,19.4
 carthage_dil_spare_density,period_ns,11.428
-carthage_dil_spare_density,power_mw,43.7758
-carthage_dil_spare_density,setup_slack_ns,0.440484
+carthage_dil_spare_density,power_mw,43.7732
+carthage_dil_spare_density,setup_slack_ns,0.440435
 carthage_dil_spare_density,synth_cells,36449
 carthage_dil_spare_density,timed_endpoints,41477
-carthage_dil_spare_density,wire_length_um,3.21409e+06
+carthage_dil_spare_density,wire_length_um,3.20835e+06
