@@ -279,3 +279,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - release runs 1.2 to 1.4 pass; 1.5 fails rebuilt (stale committed Liberty abstracts, fixed in 71b4184); density only TM2.c in both; every own step passes on all four databases
      - 858,316 (51.99%)
      - :doc:`r26_release_1_5_clean_signoff`
+   * - r27
+     - 71b4184 (clean clone, build D), ``make signoff``
+     - all four releases from an empty build folder in one run, all release and density runs, every own step, the rehearsal
+     - +0.4404 (sign-off)
+     - 0.00 (sign-off)
+     - +0.0347 (sign-off)
+     - 0
+     - SIGNOFF PASS for all four releases; every own step passes on all four databases
+     - 858,316 (51.99%)
+     - :doc:`r27_release_1_5_signoff`

@@ -9,21 +9,21 @@ LDPC/BCH decoder as 100-bit beats of 20 LLRs. It is one flat block in IHP
 SG13G2 at clk_core = 87.5 MHz, with clk_div2 and clk_div4 divided on the
 block and scan_clk for scan shift.
 
-<img src="runs/r23_final.png" width="480" alt="Routed design with spares and fill, run r23">
+<img src="runs/r25_final.png" width="480" alt="Routed design with spares and fill, run r25">
 
-The picture is the routed design of release 1.5 (run r23): two rows of three
+The picture is the routed design of release 1.5 (run r25): two rows of three
 macros facing the west-to-east channel that holds the logic, with the
 Metal5 and TopMetal1 grid over them (cells and grid, not the signal wires).
 The channel's rows are full: the decaps of the fill stage stand where
-release 1.3 had its wider fillers (runs/r20_final.png), and 806 spare and
+release 1.3 had its wider fillers (runs/r20_final.png), and 436 spare and
 tie cells stand among them, too small to tell apart at this scale
-(runs/r23_cluster_r1c09.png shows one cluster's surroundings).
+(runs/r25_cluster_r1c09.png shows one cluster's surroundings).
 
 ## Status
 
 | Release | Tag | Commit | What it is | Run | Sign-off |
 |---|---|---|---|---|---|
-| 1.5 | `v1.5` | efc3d17 (built at 8b519c4; make signoff at 76b428a) | **the one to tape out**: release 1.3's database with 620 spare gates and flops and 186 ties in free sites, then release 1.4's fill | r23, r24 | SIGNOFF PASS (signoff/carthage_dil_spare.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_spare_density.toml); own floorplan check fails on utilization (52.35% against 52%) |
+| 1.5 | `v1.5` | 71b4184 (make signoff in run r27) | **the one to tape out**: release 1.3's database with 310 spare gates and flops and 126 ties in free sites, then release 1.4's fill | r25, r26, r27 | SIGNOFF PASS (signoff/carthage_dil_spare.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_spare_density.toml); every own check passes |
 | 1.4 | `v1.4` | c1f8166 (built at 65dfb12) | release 1.3's database with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
 | 1.3 | `v1.3` | 95c4e98 (built at cbd02d4) | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml) |
 | 1.2 | `v1.2` | 9e328c1 | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
@@ -33,7 +33,9 @@ tie cells stand among them, too small to tell apart at this scale
 Tags do not travel with every copy of the repository: a clone that lacks
 them finds each release at the commit above (`git checkout c1f8166` for 1.4).
 Release 1.5 is the database to tape out; release 1.4, which it replaces,
-has no spare cell.
+has no spare cell. The tag v1.5 first stood at efc3d17, on the first spare
+set (620 spares, 52.35% utilization), which was never signed off with every
+own check passing; it now names the cut set.
 
 * **Release 1.2** is run r18's database: two clean checkouts of one commit
   gave the same database at every stage (runs/r18_release_1_2.rst), and
@@ -71,27 +73,29 @@ has no spare cell.
   doc/ and the pending row's reason text.
 * **Release 1.5** is release 1.3's database with spare cells (doc/plan.rst,
   Spare cells (release 1.5)), then release 1.4's fill stage with the same
-  scripts and rules. The spare stage (spare/spare.tcl) puts 62 clusters of
-  ten spares (a scan flop with reset, MUX2, NAND2, NOR2, buffer, inverter,
-  and NOR3, A21OI, XOR2, AND2 or A21O, O21AI, XNOR2, OR2) and three ties
-  each in sites that were fillers. Every logic cell has a spare of each
-  role within 170 um and a spare flop within 250 um. The tie nets are
-  routed alone in a scratch design in which every other net is fixed
-  special wiring (spare/held.tcl, route.tcl, splice.tcl). A comparison of
-  every net's wiring before and after (spare/compare_wires.py) shows no
-  net of release 1.3 changed. spare/inventory.csv lists every spare, and
-  spare/nearest.py names the nearest unused one of a kind. Run r24: a
-  clean clone built all four releases from an empty build folder. Builds A
-  and B gave the same hashes at every stage. `make signoff` (76b428a) ended
-  with SIGNOFF PASS for all four release runs, SIGNOFF OPEN on TM2.c alone
-  for both density runs, and every own step passing on releases 1.2 to 1.4.
-  On release 1.5 three own steps failed. Two, the clock report and scan
-  shift, failed on the spare flops, which are off the tree and outside the
-  chains by plan; the checks now count them apart and pass (run r24). The
-  floorplan check still fails on utilization, 52.35% against the
-  specification's 52%, and that stays open. The databases were built in
-  three invocations, with Makefile fixes between them, not in one `make
-  signoff` (runs/r24_release_1_5.rst).
+  scripts and rules. The spare stage (spare/spare.tcl) puts 62 clusters in
+  sites that were fillers: every cluster has an inverter, a NAND2 and a
+  NOR2; kind A adds a scan flop with reset and kind B a MUX2, a NOR3 and an
+  A21O; 310 spares and 126 ties in all, 6,258 um2, which keeps the block at
+  51.99% utilization against the specification's 52%. Every logic cell has
+  an inverter, a NAND2 and a NOR2 within 170 um, and a MUX2, NOR3, A21O
+  and spare flop within 300 um. The tie nets are routed alone in a scratch
+  design in which every other net is fixed special wiring (spare/held.tcl,
+  route.tcl, splice.tcl). A comparison of every net's wiring before and
+  after (spare/compare_wires.py) shows no net of release 1.3 changed.
+  spare/inventory.csv lists every spare, and spare/nearest.py names the
+  nearest unused one of a kind. The first version (runs r23 and r24) had
+  620 spares and 186 ties and took the block to 52.35%, which the own
+  floorplan check failed; run r25 built the present set. Run r26: a clean
+  clone's `make signoff` (8e22b53) built all four releases in one run with
+  build A's hashes at every stage, passed every own step on all four
+  databases and signed off releases 1.2 to 1.4, but failed release 1.5's
+  rebuilt check: its committed Liberty abstracts were stale copies from
+  the first set's database (fixed in 71b4184). Run r27: a clean clone of 71b4184 ran `make signoff` once, with no
+  arguments, from an empty build folder: SIGNOFF PASS for all four release
+  runs, both density runs SIGNOFF OPEN on TM2.c alone, and every own step
+  passing on all four databases, the rehearsal among them
+  (runs/r27_release_1_5_signoff.rst).
 
 ## Targets and measured figures
 
@@ -158,40 +162,40 @@ have):
 | DRC time, release run (590 rules) | 1,027 s | 1,224 s | sign-off (drc) |
 | DRC with the kit's extra rules (862 rules) | 77 min in r19, on a loaded machine | 1,689 s, 0 markers | own drc run |
 
-Release 1.5 against release 1.4 (run r24's `make signoff` in the clean
-clone, build B; sign-off's figures from its release runs, the density from
-the two density runs, and the spare stage's own reports from run r23 on the
-same database, whose hash build B repeats):
+Release 1.5 against release 1.4 (run r26's `make signoff` in a clean
+clone, build C: the release runs, `make fill-timing` and the own clock
+report with the fill and spares in the views' extraction; the density from
+run r25's density record run on the same database; the spare stage's own
+reports from run r25, whose hashes build C repeats):
 
 | Figure | Release 1.4 | Release 1.5 | Source |
 |---|---|---|---|
-| Setup, func slow (sign-off) | +0.4406 ns | +0.4405 ns | sign-off (slack) |
-| Hold, fast (sign-off) | +0.0345 ns | +0.0342 ns | sign-off (slack) |
-| Setup, func slow, fill in the extraction | +0.3943 ns | +0.3943 ns | make fill-timing |
-| Setup, shift slow, fill in the extraction | +7.4968 ns | +7.4974 ns | make fill-timing |
-| Hold, fast, fill in the extraction | +0.0327 ns | +0.0322 ns | make fill-timing |
-| Insertion delay, slow: clk_core, clk_div2, clk_div4 | 2.730, 3.184, 3.228 ns | 2.729, 3.184, 3.232 ns | own clock report |
+| Setup, func slow (sign-off) | +0.4406 ns | +0.4404 ns | sign-off (slack) |
+| Hold, fast (sign-off) | +0.0345 ns | +0.0347 ns | sign-off (slack) |
+| Setup, func slow, fill in the extraction | +0.3943 ns | +0.3942 ns | make fill-timing |
+| Setup, shift slow, fill in the extraction | +7.4968 ns | +7.4968 ns | make fill-timing |
+| Hold, fast, fill in the extraction | +0.0327 ns | +0.0325 ns | make fill-timing |
+| Insertion delay, slow: clk_core, clk_div2, clk_div4 | 2.730, 3.184, 3.228 ns | 2.729, 3.183, 3.228 ns | own clock report |
 | Skew clk_core, slow / fast | 0.531 / 0.214 ns | 0.531 / 0.214 ns | own clock report |
-| Skew clk_div2, clk_div4, slow | 0.129, 0.068 ns | 0.128, 0.072 ns | own clock report |
-| Crossing skew, slow | -0.317, +0.353 ns | -0.317, +0.357 ns | own clock report |
-| Crossing skew, fast | -0.145, +0.126 ns | -0.145, +0.127 ns | own clock report |
-| Power (typical, workload) | 43.771 mW | 43.776 mW | sign-off (power) |
-| Cell area | 852,059 um2 | 864,220 um2 (spares and ties 12,161 um2) | sign-off (placement) |
-| Wire length (signal) | 3,203,981 um | 3,214,100 um (tie nets 10,072 um) | sign-off (routing), spare route |
-| Density Activ, GatPoly, Metal1 | 35.62, 20.84, 37.46% | 35.63, 20.78, 37.44% | kit's density deck |
-| Density Metal2 to Metal5 | 35.61, 37.70, 43.16, 40.77% | 35.57, 37.70, 43.16, 40.77% | kit's density deck |
+| Skew clk_div2, clk_div4, slow | 0.129, 0.068 ns | 0.129, 0.068 ns | own clock report |
+| Crossing skew, slow | -0.317, +0.353 ns | -0.317, +0.352 ns | own clock report |
+| Crossing skew, fast | -0.145, +0.126 ns | -0.145, +0.126 ns | own clock report |
+| Power (typical, workload) | 43.771 mW | 43.773 mW | sign-off (power) |
+| Leakage (typical) | 54.6 uW | 54.4 uW (934 fewer decaps) | sign-off (power) |
+| Cell area | 852,059 um2 | 858,316 um2 (spares and ties 6,258 um2) | sign-off (placement), spare stage |
+| Utilization (cells over core less macros), specification 52% | 51.61% | 51.99% | own floorplan check |
+| Wire length (signal) | 3,203,981 um | 3,208,353 um (tie nets 4,374 um) | sign-off (routing), spare route |
+| Density Activ, GatPoly, Metal1 | 35.62, 20.84, 37.46% | 35.63, 20.81, 37.45% | kit's density deck |
+| Density Metal2 to Metal5 | 35.61, 37.70, 43.16, 40.77% | 35.59, 37.70, 43.16, 40.77% | kit's density deck |
 | Density TopMetal1, TopMetal2 | 43.13, 0.00% | 43.13, 0.00% (the chip's) | kit's density deck |
-| Leakage (typical) | 54.6 uW | 54.1 uW (spares 0.18 uW; 1,781 fewer decaps) | sign-off (power) |
 | IR drop VDD, VSS | 0.0824, 0.0718% | 0.0824, 0.0708% | sign-off (ir) |
-| Utilization (cells over core less macros), specification 52% | 51.61% | **52.35%, over** | own floorplan check |
-| Decap slots | 82,543 | 80,762 | fill/fill.tcl |
-| DRC with the kit's extra rules (862 rules) | 1,689 s, 0 markers (r22) | 1,847 s, 0 markers (r23, build A) | own drc run |
-| Spare stage: placement, scratch route, splice | | 2 min 5 s, 2 min 36 s, 1 min 10 s (4 threads) | r24 build B |
-| Fill session | 3 min 15 s (8 threads) | 5 min 25 s (4 threads) | r24 build B |
-| ORFS final stage, GDS, Activ fill | 4 min 34 s | 4 min 34 s | r24 build B |
-| DRC time, release run (590 rules) | 1,356 s | 1,369 s | sign-off (drc) |
-| LVS time | 1,064 s | 1,447 s | sign-off (lvs) |
+| Decap slots | 82,543 | 81,609 | fill/fill.tcl |
+| DRC with the kit's extra rules (862 rules) | 1,689 s, 0 markers (r22) | 2,366 s, 0 markers (r25 record run, shared machine) | sign-off (drc) |
 
+Release runs' drc and lvs times in run r26 (seconds): 1.4 1,039 and 922;
+1.5 1,296 and 1,027, with the machine shared. The spare stage took about 7
+minutes at 4 threads, the fill session about 4 and ORFS's final stage with
+the GDS about 6 (run r25).
 Release 1.4's goals (signoff/release_1_4.toml): cells_added, cells_removed,
 cells_resized and cells_moved 0 (bound 0); nets_rerouted 1 (bound 1: the
 fill, counted as one net). [frozen] against release 1.3's final database:
@@ -221,28 +225,21 @@ views (LEF with TopMetal1 obstructed between the straps, Liberty), and
 `make signoff` for all three releases from a clean checkout (run r22).
 Spare cells (release 1.5): the plan, the spare stage with its tie nets
 routed alone and the wiring comparison (seen to fail on a bad input), the
+spare set cut to the specification's utilization (51.99%, run r25), the
 fill on top, the release configuration with [frozen] and goals at the
 derived counts, the density configuration, the views, the inventory and
-finder, the metal-only rehearsal (run r23: [frozen] base_layers and equiv
-pass), and all four release runs ending SIGNOFF PASS in a clean clone's
-`make signoff` (run r24). Not closed for release 1.5: utilization, and a
-single `make signoff` from a clean checkout with every own step passing
-(see Open).
+finder, the metal-only rehearsal (run r25: [frozen] base_layers and equiv
+pass) as a step of `make signoff`, and a clean checkout's single `make signoff` with SIGNOFF PASS for all four
+releases and every own step passing on all four databases (run r27, at
+71b4184).
 signoff/pending holds two rows, one under each density configuration:
 TM2.c, TopMetal2's global density, which is the chip's layer.
 
 Open:
 
-* Release 1.5's utilization: 864,215 um2 of cells over the core less the
-  macros is 52.35%, against the specification's 52% (own floorplan check,
-  run r24). With the outline fixed at RTL freeze, spares at about 1.5% of
-  the logic do not fit under 52% (doc/plan.rst, Spare cells, Area).
-* `make signoff` in one run from a clean checkout, with every own step
-  passing on all four databases, has not been shown. Run r24's clean clone
-  built the databases in three invocations, and its `make signoff` failed
-  release 1.5's clock report, floorplan check and scan shift. The changed
-  checks were run on build A's identical database, not in a new `make
-  signoff`.
+* Nothing of release 1.5's targets. Its spare count (0.7% of the logic) is
+  half the 1.5% first planned, since more does not fit under the
+  specification's 52% (see the weaknesses below).
 
 Known weaknesses and what was not done, each in the run record or
 doc/plan.rst:
@@ -251,22 +248,31 @@ doc/plan.rst:
   (release 1.3 in run r22: Activ 32.59%, Metal1 to Metal5 8.84 to 33.11%,
   TopMetal1 5.84%). Release 1.5 is the one to tape out; release 1.4 has no
   spare cells.
-* Spare reach (run r23) is met by role: each of the eight kinds that only
-  one cluster kind holds (NOR3, A21O, A21OI, O21AI, XOR2, XNOR2, AND2, OR2)
-  lies up to 227 to 300 um from some logic cells, and only the pair is
-  within 170 um. Margins are thin: NOR2 at 169.14 um, flops at 234 um
-  against 250. The channel is dense in places (9% free), so 100 spares
-  stand beyond their cluster's 30 um spread (gates up to 85 um, flops up
-  to 160 um).
+* Release 1.5 holds 310 spares, 0.7% of the logic cells, about half the
+  1.5% first planned: more does not fit under the specification's 52% utilization
+  (doc/plan.rst, Spare cells, Area). No buffer, AND2, OR2, AOI, OAI, XOR2
+  or XNOR2 stands as such; a fix builds each from one or two spares of one
+  cluster (doc/plan.rst, Mix).
+* Only the inverter, NAND2 and NOR2 lie within the 170 um that a fix in
+  the block's worst path can spend (NAND2 at 168.72 um, a thin margin). The
+  MUX2, NOR3, A21O and spare flop lie up to 246.8 to 281.5 um away (run
+  r25), within the 300 um that serves paths with 0.56 ns of slack or more.
+  The 18 cells with less (0.41 ns, the SRAM read path) have only the three
+  common kinds in reach. The slack figures come from one STA session with
+  the flow's extraction (an estimate), not from a committed script. The
+  channel is dense in places, so 39 spares stand beyond their cluster's
+  30 um spread (gates up to 90 um, flops up to 160 um).
 * The spare flops' clock pins and scan pins are tied. A fix that uses one
   changes a clock leaf and leaves the flop out of scan test unless it also
   stitches it in. The cost on the leaf (about 7 ps on an sg13g2_buf_16
   leaf, 30 ps on an sg13g2_buf_4) is worked out from the Liberty, not
   measured.
-* One spare, spare_g1_dff, has only one clear Metal2 track over each tied
-  pin rather than clear pins (run r23). Its tie routed without markers.
-* The rehearsal of a metal-only fix (run r23) ran [frozen] and equiv only.
-  It was not taken to a GDS, and its timing was not read.
+* The rehearsal of a metal-only fix (run r25) needed two routing rounds:
+  the first left a Metal2 spacing marker with a held neighbour, which the
+  second round rerouted too, and the metal fill within 15 um of the routed
+  nets was removed. That window was not filled again, and the rehearsal
+  ran [frozen] and equiv only: it was not taken to a GDS or drc, and its
+  timing was not read.
 * Release 1.4 passes Activ and Metal2 density by 0.6 points (35.62% and
   35.61% against 35%). The block's figures are global over its own die;
   the chip's 800 um windows cross the block's edge and must be checked on
@@ -312,13 +318,19 @@ doc/plan.rst:
   The margin (80% of each limit) is the flow's own choice, not the
   specification's.
 
-Sign-off: in run r24, at 76b428a in a clean clone, `make signoff` gave
+Sign-off: in run r27, at 71b4184 in a clean clone, `make signoff` gave
 SIGNOFF PASS for carthage_dil (31 passed), carthage_dil_eco (33),
 carthage_dil_fill (33) and carthage_dil_spare (33), with the lock check
-passing in each, and SIGNOFF OPEN for both density configurations (drc open
-on TM2.c alone). A drc run of its own with the kit's extra rules on release
-1.5's GDS passed (862 rules, 0 markers, run r23). The metal-only rehearsal's
-trial configuration passed frozen (base_layers) and equiv (run r23).
+passing in each, SIGNOFF OPEN for both density configurations (drc open on
+TM2.c alone, the row that signoff/pending lists for each), and every own
+step passing on all four databases ("make signoff: every step passed"). A drc run with the kit's extra rules on
+release 1.5's GDS passed (862 rules, 0 markers, run r25's record run).
+The metal-only rehearsal's trial configuration passed frozen (base_layers)
+and equiv (runs r25, r26 and r27). Run r26, at 8e22b53 in a clean clone,
+gave the same verdicts but for carthage_dil_spare, which failed rebuilt on
+stale committed abstracts. Earlier, in run r24, at 76b428a, `make signoff`
+gave SIGNOFF PASS for all four release runs with the first spare set, whose
+utilization (52.35%) the own floorplan check failed.
 Earlier, in run r22, at 65dfb12 in a clean clone, `make signoff` gave
 SIGNOFF PASS for carthage_dil (30 passed), carthage_dil_eco (32 passed) and
 carthage_dil_fill (32 passed), and SIGNOFF OPEN for carthage_dil_density
