@@ -327,11 +327,24 @@ Bits        Field            Meaning
 ==========  ===============  ================================================
 0           answer           this beat is an answer
 1           first            first beat of a frame
-2           reserved         0
+2           gap              first beat of the first frame after an overlap drop (release 1.6 on; 0 before)
 23:3        descriptor       west bits 23:3 of the frame-start beat, reserved bits included; 0 on answers
 ==========  ===============  ================================================
 
 m_axis_tlast is set on the last beat of every frame and on every answer.
+
+From release 1.6, ``gap`` tells the decoder that it has missed a frame. It
+is 1 on the first beat of a frame when at least one frame has been dropped
+by the overlap rule (counter 2) since the first beat of the previous frame
+was launched, or since the clk_core reset. It is 0 on every other beat, on
+answers, and after drops of any other kind. Counted in clk_core edges, an
+overlap drop is decided in the cycle that begins at edge ``C + 17`` of the
+dropped frame (``C`` as in Latency), and a first beat launched at edge ``L``
+is committed in the cycle that begins at edge ``L - 2``. A drop decided in
+the same cycle as a first beat is committed counts toward the following
+frame. A first beat that is committed and then lost to a clk_div4 reset at
+its launch edge clears the flag all the same. Releases 1.2 to 1.5 keep bit
+2 at 0.
 The decoder must discard an unfinished frame when it sees a beat with
 ``first`` set. This is how an abandoned frame (see Drops and Resets) is
 recognised without its TLAST.
