@@ -124,6 +124,11 @@ ci:
 	signoff run $(DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_density
 	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/ci_spare
 	signoff run $(SPARE_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_spare_density
+	$(MAKE) --no-print-directory gap-source
+	python3 -m pytest -q -p no:cacheprovider $(GAP_SRC)/model/test_model.py
+	signoff run $(GAP_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_gap
+	signoff run $(GAP_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_gap_density
+	$(MAKE) --no-print-directory gap-tools-test
 	$(MAKE) --no-print-directory spare-tools-test
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory flow-ci
@@ -168,7 +173,8 @@ DENSITY_ARGS ?=
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 SIGNOFF_STEPS = views clock-report clock-report-routed fourstate latency-table \
 	"check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1" "scan-shift SCAN_ODB=$(RESULTS)/6_final.odb"
-SIGNOFF_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-density signoff-density-1.5
+SIGNOFF_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-density signoff-density-1.5 \
+	signoff-density-1.6
 
 # $(call signoff_verdict,CONFIG,NAME,ACCEPTED VERDICTS,ARGUMENTS): a signoff run whose verdict is not accepted is a
 # failure
@@ -192,16 +198,16 @@ run_checks = failed=""; $(call signoff_steps,$(1),$(2),$(3)); \
 signoff_status = mkdir -p $(SIGNOFF_STATUS); echo "$$failed" > $(SIGNOFF_STATUS)/$(1); \
 	if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; echo "make $(1): every step passed"
 
-.PHONY: signoff signoff-databases $(SIGNOFF_RELEASES) $(DATABASE_STEPS)
+.PHONY: signoff signoff-databases $(SIGNOFF_RELEASES) $(DATABASE_STEPS) database-gap-final
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); failed=""; \
 	for step in final eco-final; do \
 		echo "== make $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "== make fill-final spare-final, side by side"; \
-	$(MAKE) --no-print-directory -j 2 -O database-fill-final database-spare-final; \
-	for step in fill-final spare-final; do \
+	echo "== make fill-final, and spare-final then gap-final, side by side"; \
+	$(MAKE) --no-print-directory -j 2 -O database-fill-final database-gap-final; \
+	for step in fill-final spare-final gap-final; do \
 		[ "$$(cat $(SIGNOFF_STATUS)/database-$$step 2>/dev/null)" = passed ] || failed="$$failed $$step"; \
 	done; \
 	echo "$$failed" > $(SIGNOFF_STATUS)/databases; \
@@ -210,6 +216,13 @@ signoff:
 	for name in databases $(SIGNOFF_RELEASES); do \
 		[ -f $(SIGNOFF_STATUS)/$$name ] || failed="$$failed $$name(no status)"; \
 		for step in $$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null); do failed="$$failed $$step"; done; \
+	done; \
+	for name in carthage_dil_density carthage_dil_spare_density carthage_dil_gap_density; do \
+		echo "make signoff: density $$name: $$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+			print(report["verdict"] + ", failing:", " ".join(sorted(check + ":" + item["name"] \
+				for check, result in report["checks"].items() for item in result.get("items", []) \
+				if item.get("status") == "fail")) or "nothing")' \
+			$(BUILD)/signoff/$$name/report.json 2>/dev/null || echo no verdict)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -243,6 +256,20 @@ signoff-1.5:
 	$(call signoff_verdict,$(SPARE_SIGNOFF_CONFIG),carthage_dil_spare,PASS,$(SIGNOFF_ARGS)); \
 	$(call signoff_status,signoff-1.5)
 
+signoff-1.6:
+	@failed=""; \
+	$(call signoff_steps,$(GAP_MAKE),$(GAP_CHECK_STEPS), (release 1.6)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(GAP_OWN_STEPS), (release 1.6)); \
+	echo "== signoff run (release 1.6)"; \
+	$(call signoff_verdict,$(GAP_CONFIG),carthage_dil_gap,PASS,$(SIGNOFF_ARGS)); \
+	$(call signoff_status,signoff-1.6)
+
+signoff-density-1.6:
+	@failed=""; \
+	echo "== signoff run (density of release 1.6)"; \
+	$(call signoff_verdict,$(GAP_DENSITY_CONFIG),carthage_dil_gap_density,OPEN PASS,$(DENSITY_ARGS)); \
+	$(call signoff_status,signoff-density-1.6)
+
 signoff-density-1.5:
 	@failed=""; \
 	echo "== signoff run (density of release 1.5)"; \
@@ -250,10 +277,15 @@ signoff-density-1.5:
 	$(call signoff_status,signoff-density-1.5)
 
 # A database target of the side-by-side step, with its outcome in the status folder. A static pattern rule, since
-# make applies no implicit rule to a phony target (the plain pattern rule did nothing, run r24).
+# make applies no implicit rule to a phony target (the plain pattern rule did nothing, run r24). Release 1.6 starts
+# from release 1.5, so the two are built one after the other in one step.
 DATABASE_STEPS = database-fill-final database-spare-final
 $(DATABASE_STEPS): database-%:
 	@$(MAKE) --no-print-directory $* && echo passed > $(SIGNOFF_STATUS)/database-$* || echo failed > $(SIGNOFF_STATUS)/database-$*
+
+database-gap-final: database-spare-final
+	@$(MAKE) --no-print-directory gap-final && echo passed > $(SIGNOFF_STATUS)/database-gap-final || \
+		echo failed > $(SIGNOFF_STATUS)/database-gap-final
 
 signoff-density:
 	@failed=""; \

@@ -13,10 +13,41 @@ derived in :doc:`plan`.
 Release 1.2 is run r18, built twice by ``make`` from clean checkouts of one
 commit with the same database at every stage; release 1.1 was run r15's and
 release 1.0 run r13's. Release 1.3 is release 1.2's database with the LLR
-range ECO, release 1.4 is release 1.3's database with fill, and release
-1.5 is release 1.3's database with spare cells and the same fill (see
-below). Each figure below names its run and source (the records are in
+range ECO, release 1.4 is release 1.3's database with fill, release 1.5 is
+release 1.3's database with spare cells and the same fill, and release 1.6
+is release 1.5's database with the gap ECO in spare cells (see below). Each figure below names its run and source (the records are in
 runs/). The README gives the sign-off verdict and what is open.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's database with the gap ECO: east TUSER bit 2
+(``gap``) is 1 on the first beat of the first frame after an overlap drop
+(:doc:`interface`, East TUSER). The decoder can then tell that it missed a
+frame without reading counter 2. Bit 2 was 0 in releases 1.2 to 1.5, so a
+decoder that ignores it sees no change. Nothing else at the ports changes:
+latency, counters, answers, ``first``, TLAST, descriptor bits and the west
+port are release 1.5's.
+
+* The change is made of release 1.5's spare cells by metal and via changes
+  alone (:doc:`plan`, ECO: gap flag (release 1.6)): two spare flops, four
+  spare gates, and one pin of the east port's existing gate for bit 2 moved
+  from its tie to the new staging bit. No cell is added, removed, moved or
+  resized, and the decaps and fillers stay.
+* Release 1.6's base layers are release 1.5's: an XOR of the two GDS files
+  finds differences only on metal and via layers (``make gds-xor``). A chip
+  that has masks of release 1.5 needs new masks only for Metal1 to Metal5,
+  TopMetal1, Via1 to Via4 and TopVia1.
+* The LEF equals release 1.5's byte for byte. The Liberty files are new
+  files of the same names (views/gap), with m_axis_tuser[2]'s
+  clock-to-output arc within 0.1 ps of release 1.5's. The port flop of bit
+  2 has been in the netlist since release 1.2, with its data tied low, so
+  the arc is not new.
+* The clock leaves clknet_leaf_168_clk_regs and u_packer/late_tap_net7720
+  each gained a sink (measured cost below, Spare cells). Two scan chains
+  grew by one flop each (see Scan).
+* A chip that takes release 1.6 takes its GDS, netlist, SPEF, LEF and
+  Liberty together.
 
 Release 1.5
 -----------

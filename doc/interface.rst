@@ -332,6 +332,9 @@ Bits        Field            Meaning
 ==========  ===============  ================================================
 
 m_axis_tlast is set on the last beat of every frame and on every answer.
+The decoder must discard an unfinished frame when it sees a beat with
+``first`` set. This is how an abandoned frame (see Drops and Resets) is
+recognised without its TLAST.
 
 From release 1.6, ``gap`` tells the decoder that it has missed a frame. It
 is 1 on the first beat of a frame when at least one frame has been dropped
@@ -342,12 +345,10 @@ overlap drop is decided in the cycle that begins at edge ``C + 17`` of the
 dropped frame (``C`` as in Latency), and a first beat launched at edge ``L``
 is committed in the cycle that begins at edge ``L - 2``. A drop decided in
 the same cycle as a first beat is committed counts toward the following
-frame. A first beat that is committed and then lost to a clk_div4 reset at
-its launch edge clears the flag all the same. Releases 1.2 to 1.5 keep bit
-2 at 0.
-The decoder must discard an unfinished frame when it sees a beat with
-``first`` set. This is how an abandoned frame (see Drops and Resets) is
-recognised without its TLAST.
+frame (with ``C`` on a clk_div2 edge the two cycles never coincide, so the
+rule only fixes the order). A frame that is dropped whole because of a clk_div4 reset (counter
+4) sends no first beat, so it leaves the flag as it is, and the next frame
+that leaves carries it. Releases 1.2 to 1.5 keep bit 2 at 0.
 
 Latency
 ~~~~~~~

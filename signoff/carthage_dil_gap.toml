@@ -24,6 +24,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# 27 nets whose pins change (7 new, 12 existing, 6 spare tie nets, and 2 ties left with one pin, whose wires go),
+# the fill, which [frozen] counts as one net, and at most one freed neighbour for each changed net.
+[[goal]]
+figure = "nets_rerouted"
+max = 55
+
 # FAULTS
 # The gap flag stuck at 0, as in release 1.5, and a gap flag that is never cleared, planted in the patched copy,
 # must each fail the patched bench.

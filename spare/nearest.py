@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Name the nearest unused spare of a kind to a location.
 
-Reads an inventory written by spare/inventory.tcl (spare/inventory.csv is release 1.5's; write one from a later
-database to see the spares that earlier fixes used). A spare is unused when none of its outputs is connected and each
+Reads an inventory written by spare/inventory.tcl: spare/inventory_1_6.csv, release 1.6's, by default, in which
+the gap ECO's spares are used; spare/inventory.csv is release 1.5's. A spare is unused when none of its outputs is connected and each
 of its inputs is still on one of its cluster's tie nets. Distance is Manhattan, from the location to the spare's
 centre, in um. Prints the nearest (or --count nearest) with the tie nets that a fix cuts to free its inputs.
 
@@ -42,7 +42,7 @@ def main():
     parser.add_argument("kind", help="spare kind, as in spare/plan.json (inv, nand2, dff, ...)")
     parser.add_argument("x", type=float, help="x of the location, um")
     parser.add_argument("y", type=float, help="y of the location, um")
-    parser.add_argument("--inventory", default="spare/inventory.csv")
+    parser.add_argument("--inventory", default="spare/inventory_1_6.csv")
     parser.add_argument("--count", type=int, default=1, help="how many to list, nearest first")
     args = parser.parse_args()
 
