@@ -302,10 +302,11 @@ clock-report:
 
 # STAGE HASHES
 # build/flow/hashes.txt: each stage's database hash with its thread count, for the run record
-# (scripts/stage_hashes.sh).
+# (scripts/stage_hashes.sh), then those of releases 1.3 to 1.6 in their own folders.
 .PHONY: hashes
 hashes:
 	scripts/stage_hashes.sh $(RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/hashes.txt
+	$(MAKE) --no-print-directory eco-hashes fill-hashes spare-hashes gap-hashes
 
 # A script of one's own in ORFS's environment, for a look at a stage's database: make flow-run SCRIPT=path.tcl
 .PHONY: flow-run

@@ -714,6 +714,29 @@ Run r25 rehearsed such a fix on a scratch copy of release 1.5
 The scripts (spare/rehearsal.tcl, spare/held.tcl, spare/route.tcl,
 spare/splice.tcl, spare/free_nets.py) are the start of the metal-only fix tooling.
 
+Release 1.6 made the first real fix with them, the gap ECO (:doc:`plan`,
+ECO: gap flag (release 1.6)). It used seven spares: spare_r2c16_dff and
+spare_r2c18_dff, spare_r2c15_a21o, spare_r2c17_mux2, spare_r2c17_a21o,
+spare_r2c18_inv and spare_r2c18_nor2. Both flops went onto clock leaves
+with four sinks, and each leaf's cost was measured with the views' SPEF
+(run r28):
+
+============================  ======  ===================  ===================
+Leaf                          Cell    Slow: old sinks      Fast: old sinks
+============================  ======  ===================  ===================
+clknet_leaf_168_clk_regs      buf_16  +0.7 to +1.3 ps      -0.1 to +0.4 ps
+u_packer/late_tap_net7720     buf_4   +9.1 to +9.4 ps      +4.0 to +4.3 ps
+============================  ======  ===================  ===================
+
+The derivation above gave about 7 ps for a buf_16 leaf and 30 ps for a
+buf_4 leaf with 170 um of new clock wire; these flops stand within 15 um of
+their leaves' sinks, so the measured costs are lower. spare/inventory_1_6.csv
+is the inventory of release 1.6's final database (``make
+gap-update-inventory``, held equal to a built one by ``make gap-inventory``).
+It shows the used spares on their nets, and spare/nearest.py reads it by
+default, so that it no longer offers them: 303 spares are left, 29 of them
+flops.
+
 Density and fill
 ----------------
 

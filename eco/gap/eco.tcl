@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SPARE_DIR)/held.tcl
 package require json
+set_thread_count $::env(NUM_CORES)
 load_design gap_start.odb gap_start.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
