@@ -848,7 +848,14 @@ Chain  Flops   Lock-up latches
 all    6,768   193
 =====  ======  ===============
 
-A chain shifts in 846 scan_clk cycles. The latches add no cycle. Our own
+In release 1.6 the gap ECO's two spare flops join chains 6 and 7 by metal,
+each between two flops on its own clock leaf, so no lock-up latch is added:
+chains 6 and 7 hold 847 flops, the others 846, 6,770 in all, with the same
+193 latches (own floorplan check on run r28's database). The other 29 spare
+flops stay outside the chains.
+
+A chain shifts in 846 scan_clk cycles (847 for chains 6 and 7 from release
+1.6). The latches add no cycle. Our own
 scan shift simulation (``make scan-shift`` on r18's ``6_final.odb``) shifted
 1,756 cycles through all eight chains and compared 910 bits on each, with
 no mismatch.

@@ -1303,7 +1303,8 @@ Paths
   clocks arrive later. This bit is launched from the late tap as they are,
   and its hold slack is read from the ECO stage's fast-corner timing before
   anything else is changed. A miss is mended with spare inverter pairs on the
-  path.
+  path. Run r28 read +0.128 ns there at the fast corner, so no delay was
+  added.
 
 Clock cost
 ~~~~~~~~~~
@@ -1311,8 +1312,10 @@ Clock cost
 Each used flop adds about 2.7 fF of clock pin and up to 40 um of wire, since
 both flops stand within 15 um of a sink of their leaf. On the buf_16 leaf
 clknet_leaf_168_clk_regs that is about 3 ps at the slow corner, and on the
-buf_4 late tap about 10 ps (Spare flops gives the method). The own clock
-report measures both.
+buf_4 late tap about 10 ps (Spare flops gives the method). ``make
+gap-leaf-cost`` measures both against release 1.5 with the views' SPEF: the
+old sinks moved by +0.7 to +1.3 ps and +9.1 to +9.4 ps at the slow corner
+(run r28).
 
 ECO stage
 ~~~~~~~~~
@@ -1392,7 +1395,9 @@ check, the flow through global placement with the floorplan check,
 ``signoff run --early`` on the placed database, and the scan shift check.
 For release 1.3 it also applies the ECO's patches, runs the patched model's
 tests and ``signoff run signoff/carthage_dil_eco.toml --only
-lock,design,bench,mutants,faults`` on the patched copy.
+lock,design,bench,mutants,faults`` on the patched copy. For release 1.6 it
+does the same with eco/gap's patches and signoff/carthage_dil_gap.toml, and
+runs the tests of the gap ECO's own scripts (``make gap-tools-test``).
 
 At commit 59fddf4 all twelve runs pass, coverage is 99.2% of lines and
 98.4% of branches, and 26 of 30 mutants over all modules and 18 of 20 in

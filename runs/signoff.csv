@@ -59,6 +59,36 @@ carthage_dil_fill,setup_slack_ns,0.440613
 carthage_dil_fill,synth_cells,36449
 carthage_dil_fill,timed_endpoints,41477
 carthage_dil_fill,wire_length_um,3.20398e+06
+carthage_dil_gap,bench_latency_cycles,26
+carthage_dil_gap,bench_msym_per_s,87.5
+carthage_dil_gap,cell_area_um2,858316
+carthage_dil_gap,core_area_um2,4.60064e+06
+carthage_dil_gap,die_area_um2,4.69574e+06
+carthage_dil_gap,excepted_endpoints,13458
+carthage_dil_gap,exceptions,8
+carthage_dil_gap,hold_slack_ns,0.034708
+carthage_dil_gap,max_delays_ns,19.4
+carthage_dil_gap,period_ns,11.428
+carthage_dil_gap,power_mw,43.7837
+carthage_dil_gap,setup_slack_ns,0.440435
+carthage_dil_gap,synth_cells,36496
+carthage_dil_gap,timed_endpoints,41488
+carthage_dil_gap,wire_length_um,3.20983e+06
+carthage_dil_gap_density,bench_latency_cycles,26
+carthage_dil_gap_density,bench_msym_per_s,87.5
+carthage_dil_gap_density,cell_area_um2,858316
+carthage_dil_gap_density,core_area_um2,4.60064e+06
+carthage_dil_gap_density,die_area_um2,4.69574e+06
+carthage_dil_gap_density,excepted_endpoints,13458
+carthage_dil_gap_density,exceptions,8
+carthage_dil_gap_density,hold_slack_ns,0.034708
+carthage_dil_gap_density,max_delays_ns,19.4
+carthage_dil_gap_density,period_ns,11.428
+carthage_dil_gap_density,power_mw,43.7837
+carthage_dil_gap_density,setup_slack_ns,0.440435
+carthage_dil_gap_density,synth_cells,36496
+carthage_dil_gap_density,timed_endpoints,41488
+carthage_dil_gap_density,wire_length_um,3.20983e+06
 carthage_dil_spare,bench_latency_cycles,26
 carthage_dil_spare,bench_msym_per_s,87.5
 carthage_dil_spare,cell_area_um2,858316
