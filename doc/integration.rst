@@ -719,13 +719,13 @@ ECO: gap flag (release 1.6)). It used seven spares: spare_r2c16_dff and
 spare_r2c18_dff, spare_r2c15_a21o, spare_r2c17_mux2, spare_r2c17_a21o,
 spare_r2c18_inv and spare_r2c18_nor2. Both flops went onto clock leaves
 with four sinks, and each leaf's cost was measured with the views' SPEF
-(run r28):
+(run r29):
 
 ============================  ======  ===================  ===================
 Leaf                          Cell    Slow: old sinks      Fast: old sinks
 ============================  ======  ===================  ===================
-clknet_leaf_168_clk_regs      buf_16  +0.7 to +1.3 ps      -0.1 to +0.4 ps
-u_packer/late_tap_net7720     buf_4   +9.1 to +9.4 ps      +4.0 to +4.3 ps
+clknet_leaf_168_clk_regs      buf_16  +1.0 to +1.6 ps      +0.0 to +0.5 ps
+u_packer/late_tap_net7720     buf_4   +13.2 to +13.5 ps    +5.2 to +5.5 ps
 ============================  ======  ===================  ===================
 
 The derivation above gave about 7 ps for a buf_16 leaf and 30 ps for a

@@ -1314,8 +1314,8 @@ both flops stand within 15 um of a sink of their leaf. On the buf_16 leaf
 clknet_leaf_168_clk_regs that is about 3 ps at the slow corner, and on the
 buf_4 late tap about 10 ps (Spare flops gives the method). ``make
 gap-leaf-cost`` measures both against release 1.5 with the views' SPEF: the
-old sinks moved by +0.7 to +1.3 ps and +9.1 to +9.4 ps at the slow corner
-(run r28).
+old sinks moved by +1.0 to +1.6 ps and +13.2 to +13.5 ps at the slow corner
+(run r29). The late tap's cost is a third above the estimate.
 
 ECO stage
 ~~~~~~~~~
@@ -1360,6 +1360,10 @@ nets_rerouted   55     27 nets whose pins change (7 new, 12 existing that gain
                        [frozen] counts as one net, and at most one neighbour
                        for each changed net that a router marker frees
 ==============  =====  ==========================================================
+
+Run r28 met every goal: no cell added, removed, resized or moved, and 28
+nets rerouted, the 27 changed nets and the fill, since the first routing
+round left no marker and freed no neighbour.
 
 Verification
 ------------

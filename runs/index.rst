@@ -289,3 +289,23 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - SIGNOFF PASS for all four releases; every own step passes on all four databases
      - 858,316 (51.99%)
      - :doc:`r27_release_1_5_signoff`
+   * - r28
+     - 6880090 to a6a406e (build A)
+     - release 1.6: the gap ECO in spare cells on release 1.5's database, built twice with the same hashes; own checks, signoff without the release bars, record runs
+     - +0.4404 (sign-off)
+     - 0.00 (sign-off)
+     - +0.0347 (sign-off)
+     - 0
+     - 862 rules with the kit's extra rules, 0 markers; every check but the bench's (first cases), rebuilt and record passed
+     - 858,316 (51.99%)
+     - :doc:`r28_release_1_6_gap_eco`
+   * - r29
+     - a6a406e (clean clone, build D, pulled from 71b4184), ``make signoff``
+     - all five releases (release 1.6 built, the others up to date), all release and density runs, every own step
+     - +0.4404 (sign-off)
+     - 0.00 (sign-off)
+     - +0.0347 (sign-off)
+     - 0
+     - SIGNOFF PASS for all five releases; density only TM2.c in all three; every own step passes on all five databases
+     - 858,316 (51.99%)
+     - :doc:`r29_release_1_6_signoff`

@@ -86,7 +86,13 @@ fill as grounded metal)::
     leaf cost: fast u_packer/late_tap_net7720: 4 sinks, arrival change +4.0 to +4.3 ps, slew change +4.4 to +4.4 ps; ...
 
 doc/plan.rst derived about 3 ps for the buf_16 leaf and 10 ps for the buf_4
-late tap at the slow corner; the measured costs are 1.3 and 9.4 ps.
+late tap at the slow corner. These readings are void: build A's release
+1.5 views' SPEF (written on 22 December) predates its release 1.5 database
+(rebuilt on 23 December), so the baseline was extracted from an older
+database. Run r29, with both views built from the current databases in a
+clean clone, read +1.0 to +1.6 ps and +13.2 to +13.5 ps at the slow corner
+(+0.0 to +0.5 and +5.2 to +5.5 ps at the fast corner); release 1.6's side
+is the same in both runs (new sinks at 2.8629 and 3.1498 ns).
 
 Own checks
 ----------
@@ -126,6 +132,50 @@ nets_rerouted 28 against the bound of 55 (27 changed nets and the fill).
 It failed bench, coverage, mutants and gatesim on the reset_div4 beat above
 (fixed in the patched copy since), rebuilt (views not yet committed) and
 record (no row yet).
+
+Repeat and hashes
+-----------------
+
+The edit session then pinned its thread count (915f3ce), which changed the
+stage's inputs, so ``make gap-final`` rebuilt the ECO stage and the final
+stage in the same build folder. Every database came out as in the first
+build (``make gap-hashes``)::
+
+    7fc212a4d74a194fd423 1_synth 4
+    fcd37e873d71952dd99e gap_start 4
+    9c0b476749469799652f gap_edited 4
+    22f42321200c4460fefc gap_scratch_routed 4
+    28720432f5c3422132db gap_routed 4
+    b32912d1bb810a58beb4 5_route 4
+    b32912d1bb810a58beb4 6_1_fill 4
+    b32912d1bb810a58beb4 6_final 4
+    d385db852f8810022206 6_final.gds
+
+gap_start is release 1.5's final database (fcd37e873d71952dd99e). ORFS's
+final stage leaves the database as the ECO stage wrote it. In the rebuild
+the ECO stage took about 16 minutes at 4 threads, from the session logs'
+times: the edit about 2, the scratch routing 2, the splice with the
+router's check 5 and the fill with its check 7. ORFS's final stage, the GDS
+and the Activ fill took about 5 more.
+
+Latency and records
+-------------------
+
+``make latency-table`` on release 1.6's final netlist with the patched
+bench: 24 cycles for every acceptance frame on the RTL and on the netlist
+(24 or 26 from the capture edge), and the four-state check passed. The
+record rows of carthage_dil_gap and carthage_dil_gap_density came from
+``signoff run --record --only
+bench,size,placement,exceptions,constrained,power,slack,routing`` on the
+rebuilt database: setup +0.440435 ns, hold +0.034708 ns, power 43.7837 mW,
+wire length 3,209,833 um, 36,496 synthesized cells, 41,488 timed endpoints.
+
+CI
+--
+
+.ci/run in a clean clone of 915f3ce with an empty HOME, at nice 10 beside
+the ECO stage's rebuild: passed in 624 s, the patched copy's pytest (42
+tests), bench, mutants and faults among its steps.
 
 What was not done
 -----------------

@@ -11,7 +11,8 @@ block and scan_clk for scan shift.
 
 <img src="runs/r25_final.png" width="480" alt="Routed design with spares and fill, run r25">
 
-The picture is the routed design of release 1.5 (run r25): two rows of three
+The picture is the routed design of release 1.5 (run r25), whose cells
+release 1.6 keeps: two rows of three
 macros facing the west-to-east channel that holds the logic, with the
 Metal5 and TopMetal1 grid over them (cells and grid, not the signal wires).
 The channel's rows are full: the decaps of the fill stage stand where
@@ -23,7 +24,8 @@ tie cells stand among them, too small to tell apart at this scale
 
 | Release | Tag | Commit | What it is | Run | Sign-off |
 |---|---|---|---|---|---|
-| 1.5 | `v1.5` | 71b4184 (make signoff in run r27) | **the one to tape out**: release 1.3's database with 310 spare gates and flops and 126 ties in free sites, then release 1.4's fill | r25, r26, r27 | SIGNOFF PASS (signoff/carthage_dil_spare.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_spare_density.toml); every own check passes |
+| 1.6 | `v1.6` | a6a406e (make signoff in run r29) | **the one to tape out**: release 1.5's database with the gap flag (east TUSER bit 2) made of seven spare cells by metal and via changes alone; its base masks are release 1.5's (layer XOR) | r28, r29 | SIGNOFF PASS (signoff/carthage_dil_gap.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_gap_density.toml); every own check passes, the GDS layer XOR against release 1.5 among them |
+| 1.5 | `v1.5` | 71b4184 (make signoff in run r27) | release 1.3's database with 310 spare gates and flops and 126 ties in free sites, then release 1.4's fill | r25, r26, r27 | SIGNOFF PASS (signoff/carthage_dil_spare.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_spare_density.toml); every own check passes |
 | 1.4 | `v1.4` | c1f8166 (built at 65dfb12) | release 1.3's database with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
 | 1.3 | `v1.3` | 95c4e98 (built at cbd02d4) | release 1.2's database with the LLR range ECO: every LLR within -15 to 15 | r20 | SIGNOFF PASS (signoff/carthage_dil_eco.toml) |
 | 1.2 | `v1.2` | 9e328c1 | the repeatable build | r18, rebuilt in r20 | SIGNOFF PASS (signoff/carthage_dil.toml) |
@@ -32,8 +34,11 @@ tie cells stand among them, too small to tell apart at this scale
 
 Tags do not travel with every copy of the repository: a clone that lacks
 them finds each release at the commit above (`git checkout c1f8166` for 1.4).
-Release 1.5 is the database to tape out; release 1.4, which it replaces,
-has no spare cell. The tag v1.5 first stood at efc3d17, on the first spare
+Release 1.6 is the database to tape out. Its base masks are release 1.5's,
+since the XOR of the two GDS files finds differences only on metal and via
+layers; a chip that already holds release 1.5's base masks needs new masks
+for Metal1 to Metal5, TopMetal1 and Via1 to TopVia1 alone. Release 1.5 has
+no gap flag, and release 1.4 no spare cell. The tag v1.5 first stood at efc3d17, on the first spare
 set (620 spares, 52.35% utilization), which was never signed off with every
 own check passing; it now names the cut set.
 
@@ -97,33 +102,58 @@ own check passing; it now names the cut set.
   passing on all four databases, the rehearsal among them
   (runs/r27_release_1_5_signoff.rst).
 
+* **Release 1.6** is release 1.5's database with the gap ECO
+  (doc/plan.rst, ECO: gap flag (release 1.6)): east TUSER bit 2 is 1 on
+  the first beat of the first frame after an overlap drop
+  (doc/interface.rst, East TUSER). The RTL, model, bench and cases change
+  by the patches in eco/gap, applied on top of release 1.3's to a copy in
+  build/eco/gap/src. The change is made of seven of release 1.5's spares
+  (two flops, on clock leaves and in scan chains, and five gates) and one
+  moved pin of the east port's existing gate for bit 2, by metal and via
+  changes alone: the changed nets are routed with every other net held, as
+  the spare stage's tie nets were, and the metal fill cleared around them is
+  fitted again (eco/gap/eco.tcl, refill.tcl). No cell is added, removed,
+  moved or resized. An XOR of the two GDS files finds differences only on
+  metal and via layers (`make gds-xor`), so release 1.6's base masks are
+  release 1.5's. Run r28 built it in the development checkout (twice, with
+  the same hashes) and ran the checks; run r29, build D (run
+  r27's clean clone) brought to a6a406e with `git pull`, ran `make
+  signoff` once with no arguments: it built release 1.6 with build A's
+  hashes at every stage, and ended with SIGNOFF PASS for all five release
+  runs, the three density runs SIGNOFF OPEN on TM2.c alone, and every own
+  step passing on all five databases, in 99 minutes
+  (runs/r29_release_1_6_signoff.rst).
+  runs/r28_eco_nets.png shows the changed nets over the cell outlines.
+
 ## Targets and measured figures
 
 Release 1.2's figures come from run r18 (build A's record run and views,
 build B's `make signoff`); release 1.3's from run r20's `make signoff` and,
-where the row says so, r19's record run on the same database.
+where the row says so, r19's record run on the same database; release 1.6's
+from run r28's runs on build A, whose databases run r29's clean build
+repeats (the same hashes at every stage, GDS d385db852f8810022206), and r29's release runs where the row says so.
 
-| Target (specification) | Release 1.2 (r18) | Release 1.3 (r20) | Check |
-|---|---|---|---|
-| clk_core 87.5 MHz, setup at the slow corner with 5% OCV, both modes | +0.441 ns; shift +7.896 ns | +0.441 ns; shift +7.896 ns | sign-off (slack) |
-| Hold at every corner, both modes | +0.035 ns | +0.035 ns | sign-off (slack) |
-| Slew, capacitance and fanout within Liberty's limits | no pin over | no pin over | sign-off (electrical) |
-| Clock slew at register clock pins, 150 ps at the typical corner | worst 127.1 ps | worst 127.1 ps | sign-off (clocks) |
-| Antennas | no net over | no net over; no changed net above 80% of its limit in the ECO stage | sign-off (antenna), ECO stage |
-| Port budgets (input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4, 5.7/1.0 ns on clk_core) | all port paths met | all port paths met | sign-off (sdc, slack) |
-| Latency at most 28 cycles, the same for every frame | 24 cycles from the aligned clk_div4 edge on every frame, RTL and netlist | 24 cycles, RTL and netlist | bench, latency table |
-| Throughput up to 80 Msym/s | 87.5 Msym/s | 87.5 Msym/s | bench (workload run) |
-| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided), slow corner | clk_core 2.719 ns, clk_div2 3.176 ns, clk_div4 3.214 ns | the same to the picosecond | own clock report |
-| Skew 0.6 ns in a domain, macro clock pins included | clk_core 0.529 ns (slow), 0.215 ns (fast); divided 0.129 and 0.063 ns | the same | own clock report |
-| Skew 0.5 ns between crossing registers | -0.319 and +0.351 ns (slow); -0.145 and +0.126 ns (fast) | the same | own clock report |
-| Utilization 52% (cells over core less macros), about 1.5:1 | 51.61% (851,950 um2), core 1.47:1 | 51.61% (852,059 um2) | own floorplan check |
-| Die area fixed at RTL freeze, at most 4,696,000 um2 | 4,695,740 um2 | 4,695,740 um2 | sign-off (goals) |
-| Static IR drop within 2% per rail | 0.080% VDD, 0.070% VSS at 43.73 mW (estimate) | 0.080% VDD, 0.070% VSS at 43.74 mW (estimate) | sign-off (ir, power) |
-| DRC and LVS clean, no waiver | 0 markers over 590 rules (release run) and 862 with extra rules (own run); density fails the kit's deck (below); LVS 10 of 10 | 0 markers over 590 rules (release run) and 862 with extra rules (own run on r19's GDS, 77 minutes); density not run; LVS 10 of 10 | sign-off (drc, lvs) |
-| Pins west, east and north; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held | held; LEF equal to release 1.2's | floorplan check, check-lef, routing |
-| Scan: every flop in eight chains, shift at 25 MHz | 8 chains of 846 flops, shift simulation passes | the same | scan-shift |
-| Timing abstract within 2% of the period (or 20 ps) of the block's port slack | every group passes; worst scan_in setup +0.085 ns against 0.229 | every group passes; worst scan_in setup +0.085 ns against 0.229 | check-abstract |
-| About 31,000 cells | 36,360 synthesized | 36,449 in the resynthesis of the patched RTL (sign-off's reference only; the database keeps release 1.2's cells and ten more) | sign-off (size) |
+| Target (specification) | Release 1.2 (r18) | Release 1.3 (r20) | Release 1.6 (r28, r29) | Check |
+|---|---|---|---|---|
+| clk_core 87.5 MHz, setup at the slow corner with 5% OCV, both modes | +0.441 ns; shift +7.896 ns | +0.441 ns; shift +7.896 ns | +0.440 ns; shift +7.888 ns | sign-off (slack) |
+| Hold at every corner, both modes | +0.035 ns | +0.035 ns | +0.035 ns | sign-off (slack) |
+| Slew, capacitance and fanout within Liberty's limits | no pin over | no pin over | no pin over | sign-off (electrical) |
+| Clock slew at register clock pins, 150 ps at the typical corner | worst 127.1 ps | worst 127.1 ps | worst 127.1 ps | sign-off (clocks) |
+| Antennas | no net over | no net over; no changed net above 80% of its limit in the ECO stage | no net over | sign-off (antenna), ECO stage |
+| Port budgets (input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4, 5.7/1.0 ns on clk_core) | all port paths met | all port paths met | all port paths met | sign-off (sdc, slack) |
+| Latency at most 28 cycles, the same for every frame | 24 cycles from the aligned clk_div4 edge on every frame, RTL and netlist | 24 cycles, RTL and netlist | 24 cycles, RTL and ECO netlist | bench, latency table |
+| Throughput up to 80 Msym/s | 87.5 Msym/s | 87.5 Msym/s | 87.5 Msym/s | bench (workload run) |
+| Insertion delay 2.7 ns (clk_core), 3.2 ns (divided), slow corner | clk_core 2.719 ns, clk_div2 3.176 ns, clk_div4 3.214 ns | the same to the picosecond | clk_core 2.729 ns, clk_div2 3.183 ns, clk_div4 3.227 ns (with the fill in the extraction) | own clock report |
+| Skew 0.6 ns in a domain, macro clock pins included | clk_core 0.529 ns (slow), 0.215 ns (fast); divided 0.129 and 0.063 ns | the same | clk_core 0.531 ns (slow), 0.214 ns (fast); divided 0.129 and 0.068 ns | own clock report |
+| Skew 0.5 ns between crossing registers | -0.319 and +0.351 ns (slow); -0.145 and +0.126 ns (fast) | the same | -0.317 and +0.352 ns (slow); -0.145 and +0.126 ns (fast) | own clock report |
+| Utilization 52% (cells over core less macros), about 1.5:1 | 51.61% (851,950 um2), core 1.47:1 | 51.61% (852,059 um2) | 51.99% (858,316 um2) | own floorplan check |
+| Die area fixed at RTL freeze, at most 4,696,000 um2 | 4,695,740 um2 | 4,695,740 um2 | 4,695,740 um2 | sign-off (goals) |
+| Static IR drop within 2% per rail | 0.080% VDD, 0.070% VSS at 43.73 mW (estimate) | 0.080% VDD, 0.070% VSS at 43.74 mW (estimate) | 0.082% VDD, 0.071% VSS at 43.78 mW (estimate) | sign-off (ir, power) |
+| DRC and LVS clean, no waiver | 0 markers over 590 rules (release run) and 862 with extra rules (own run); density fails the kit's deck (below); LVS 10 of 10 | 0 markers over 590 rules (release run) and 862 with extra rules (own run on r19's GDS, 77 minutes); density not run; LVS 10 of 10 | 0 markers over 590 rules (release run, r29) and 862 with extra rules (r28); the density deck passes every rule but TopMetal2's TM2.c (r29); LVS 10 of 10 | sign-off (drc, lvs) |
+| Pins west, east and north; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | held | held; LEF equal to release 1.2's | held; LEF equal to release 1.5's | floorplan check, check-lef, routing |
+| Scan: every flop in eight chains, shift at 25 MHz | 8 chains of 846 flops, shift simulation passes | the same | 8 chains, 846 flops but chains 6 and 7 with 847 (the two used spare flops); shift simulation passes | scan-shift |
+| Timing abstract within 2% of the period (or 20 ps) of the block's port slack | every group passes; worst scan_in setup +0.085 ns against 0.229 | every group passes; worst scan_in setup +0.085 ns against 0.229 | every group passes; worst scan_in setup +0.087 ns against 0.229 | check-abstract |
+| About 31,000 cells | 36,360 synthesized | 36,449 in the resynthesis of the patched RTL (sign-off's reference only; the database keeps release 1.2's cells and ten more) | 36,496 in the resynthesis of the patched RTL (sign-off's reference only; the database keeps release 1.5's cells) | sign-off (size) |
 
 The ECO's own targets (doc/plan.rst), from the patch's size, held as goals
 by signoff/carthage_dil_eco.toml, with r19's and r20's figures:
@@ -202,6 +232,40 @@ fill, counted as one net). [frozen] against release 1.3's final database:
 0 changes to netlist, placement, clock tree, ports, pins, pin order and
 outline.
 
+Release 1.6 against release 1.5 (run r28 on build A: the ECO stage's
+timing sessions for the new paths, `make fill-timing`, the own clock report
+and `make gap-leaf-cost` with the views' extraction, and the signoff run
+without the release bars; release 1.5's figures from runs r25 to r29 on its
+one database; sign-off's figures of both repeated by run r29's release
+runs, and the density from r29's density runs of both):
+
+| Figure | Release 1.5 | Release 1.6 | Source |
+|---|---|---|---|
+| Setup, func slow (sign-off) | +0.4404 ns | +0.4404 ns | sign-off (slack) |
+| Hold, fast (sign-off) | +0.0347 ns | +0.0347 ns | sign-off (slack) |
+| Setup, func slow, fill in the extraction | +0.3942 ns | +0.3942 ns | make fill-timing |
+| Setup, shift slow, fill in the extraction | +7.4968 ns | +7.4782 ns | make fill-timing |
+| Hold, fast, fill in the extraction (func, shift) | +0.0325 ns | +0.0325, +0.0326 ns | make fill-timing |
+| New paths, setup slow: gap_pending, stage_user[2], m_axis_tuser[2] | (none) | +7.274, +6.164, +9.927 ns | eco/gap/timing.tcl |
+| New paths, hold fast: the same three | (none) | +0.379, +0.326, +0.128 ns (the last the clk_core to clk_div4 crossing) | eco/gap/timing.tcl |
+| Insertion delay, slow: clk_core, clk_div2, clk_div4 | 2.729, 3.183, 3.228 ns | 2.729, 3.183, 3.227 ns | own clock report |
+| Skew clk_core, slow / fast | 0.531 / 0.214 ns | 0.531 / 0.214 ns | own clock report |
+| Crossing skew, slow / fast | -0.317, +0.352 / -0.145, +0.126 ns | -0.317, +0.352 / -0.145, +0.126 ns | own clock report |
+| Leaves that gained a sink, slow: old sinks' arrival | | +1.0 to +1.6 ps (buf_16), +13.2 to +13.5 ps (buf_4 late tap); derived 3 and 10 ps (r29) | make gap-leaf-cost |
+| Power (typical, workload) | 43.773 mW | 43.784 mW | sign-off (power) |
+| Leakage (typical) | 54.4 uW | 54.4 uW | sign-off (power) |
+| IR drop VDD, VSS | 0.0824, 0.0708% | 0.0824, 0.0708% | sign-off (ir) |
+| Wire length (signal) | 3,208,353 um | 3,209,833 um | sign-off (routing) |
+| Density Activ, GatPoly, Metal1 | 35.63, 20.81, 37.45% | 35.63, 20.81, 37.45% | kit's density deck |
+| Density Metal2 to Metal5, TopMetal1 | 35.59, 37.70, 43.16, 40.77, 43.13% | 35.56, 37.69, 43.13, 40.78, 43.04% | kit's density deck |
+| Base layers against release 1.5 | | identical; 14 of 40 layers differ, all metal or via | make gds-xor |
+| Nets rerouted (goal 55) | | 28: 27 whose pins changed and the fill | sign-off (goals) |
+| Scan chains | 8 of 846 flops | 6 of 846, 2 of 847 | scan-shift, floorplan check |
+| Spares left | 310 (31 flops) | 303 (29 flops) | spare/inventory_1_6.csv |
+| DRC with the kit's extra rules (862 rules) | 2,366 s, 0 markers (r25) | 2,544 s, 0 markers (r28, shared machine) | sign-off (drc) |
+| Stage time | spare stage 7 min, fill 4, final 6 (r25) | ECO stage 16 min at 4 threads (edit 2, routing 2, splice 5, fill 7), final 5 (r28) | session logs |
+| Release runs' drc, lvs | 1,296, 1,027 s (r26); 1,333, 998 s (r29) | 1,224, 1,170 s (r29) | sign-off (drc, lvs) |
+
 ## Closed and open
 
 Closed: the specification and interface (doc/), the reference model and its
@@ -231,18 +295,53 @@ derived counts, the density configuration, the views, the inventory and
 finder, the metal-only rehearsal (run r25: [frozen] base_layers and equiv
 pass) as a step of `make signoff`, and a clean checkout's single `make signoff` with SIGNOFF PASS for all four
 releases and every own step passing on all four databases (run r27, at
-71b4184).
-signoff/pending holds two rows, one under each density configuration:
+71b4184). The gap ECO (release 1.6): east TUSER bit 2 in the interface,
+its patches (RTL, model with its cases, bench with cover points, cases),
+the two faults, the spare mapping written before the layout run, the
+metal-only ECO stage on release 1.5's database with held-net routing and
+the fill fitted again, the new paths' timing at each corner, the wiring
+comparison, the GDS layer XOR with its failing case, the leaf cost
+measured, the inventory after it, its views with the LEF equal to release
+1.5's, its release and density configurations with [frozen] base_layers
+and goals, record rows, CI, and `make signoff` for all five releases from
+a clean checkout with SIGNOFF PASS for each and every own step passing on
+all five databases (run r29, at a6a406e).
+signoff/pending holds three rows, one under each density configuration:
 TM2.c, TopMetal2's global density, which is the chip's layer.
 
 Open:
 
-* Nothing of release 1.5's targets. Its spare count (0.7% of the logic) is
-  half the 1.5% first planned, since more does not fit under the
-  specification's 52% (see the weaknesses below).
+* Nothing of release 1.6's targets.
+* Release 1.5's spare count (0.7% of the logic) is half the 1.5% first
+  planned, since more does not fit under the specification's 52% (see the
+  weaknesses below). Release 1.6 used seven of them; 303 are left.
 
 Known weaknesses and what was not done, each in the run record or
 doc/plan.rst:
+
+* The gap flag's same-cycle rule (an overlap drop in the cycle of a
+  first beat's commit counts toward the following frame) cannot occur at
+  the ports, since ``C + 17`` and ``L - 2`` differ in parity. The model
+  tests it with made-up times only, and an RTL fault that breaks it would
+  survive the bench. A phase drop with the flag set is tested in the model
+  only (run r28).
+* The first version of the gap specification said that a first beat
+  committed and then lost to a clk_div4 reset clears the flag. No such beat
+  exists, and the bench, written from that text, failed one beat of
+  reset_div4 against the RTL. The text was corrected (an east drop leaves
+  the flag as it is) and the model and cases followed; the RTL did not
+  change (run r28).
+* m_axis_tuser[2]'s clock-to-output arc in the Liberty is not new in
+  release 1.6: the port flop has stood in the netlist since release 1.2 with
+  its data tied low, so release 1.5's views have the arc too, within 0.1 ps
+  of release 1.6's.
+* eco/gap/eco.tcl repeats the rehearsal's fill clearing, and
+  eco/gap/refill.tcl the fill stage's clock keep-out, rather than sharing
+  them: fill/fill.tcl and spare/held.tcl are inputs of releases 1.4 and
+  1.5's stages, and moving code out of them would rebuild those stages.
+* The GDS XOR compares merged geometry of the flattened top cell, so shapes
+  cut anew over the same area are not seen, and texts are compared by
+  string and place only. It takes about 7 minutes a comparison.
 
 * Releases 1.2 and 1.3 have no fill and break the kit's density rules
   (release 1.3 in run r22: Activ 32.59%, Metal1 to Metal5 8.84 to 33.11%,
@@ -265,14 +364,21 @@ doc/plan.rst:
 * The spare flops' clock pins and scan pins are tied. A fix that uses one
   changes a clock leaf and leaves the flop out of scan test unless it also
   stitches it in. The cost on the leaf (about 7 ps on an sg13g2_buf_16
-  leaf, 30 ps on an sg13g2_buf_4) is worked out from the Liberty, not
-  measured.
+  leaf, 30 ps on an sg13g2_buf_4, with 170 um of new clock wire) is worked
+  out from the Liberty. Release 1.6 measured it on its two leaves, with the
+  flops within 15 um of their leaves' sinks: up to +1.6 ps (buf_16) and
+  +13.5 ps (buf_4, a third above the 10 ps that doc/plan.rst derived for
+  it) at the slow corner (run r29). Run r28's first reading in build A
+  (+9.4 ps) was taken against release 1.5 views' SPEF that build A had
+  extracted from an older database, and is void.
 * The rehearsal of a metal-only fix (run r25) needed two routing rounds:
   the first left a Metal2 spacing marker with a held neighbour, which the
   second round rerouted too, and the metal fill within 15 um of the routed
   nets was removed. That window was not filled again, and the rehearsal
   ran [frozen] and equiv only: it was not taken to a GDS or drc, and its
-  timing was not read.
+  timing was not read. Release 1.6's ECO did all of that (run r28): its
+  first routing round left no marker, the cleared windows were filled
+  again by the fill stage's rules, and it was signed off.
 * Release 1.4 passes Activ and Metal2 density by 0.6 points (35.62% and
   35.61% against 35%). The block's figures are global over its own die;
   the chip's 800 um windows cross the block's edge and must be checked on
@@ -318,7 +424,17 @@ doc/plan.rst:
   The margin (80% of each limit) is the flow's own choice, not the
   specification's.
 
-Sign-off: in run r27, at 71b4184 in a clean clone, `make signoff` gave
+Sign-off: in run r29, at a6a406e in run r27's clean clone brought forward
+with `git pull`, `make signoff` gave SIGNOFF PASS for carthage_dil (31
+passed), carthage_dil_eco (33), carthage_dil_fill (33), carthage_dil_spare
+(33) and carthage_dil_gap (33), with the lock check passing in each,
+SIGNOFF OPEN for all three density configurations (drc open on TM2.c alone,
+the row that signoff/pending lists for each), and every own step passing on
+all five databases ("make signoff: every step passed"). A drc run with the
+kit's extra rules on release 1.6's GDS passed (862 rules, 0 markers, run
+r28's run without the release bars). The GDS layer XOR found release 1.6's
+base layers equal to release 1.5's (runs r28 and r29).
+Earlier, in run r27, at 71b4184 in a clean clone, `make signoff` gave
 SIGNOFF PASS for carthage_dil (31 passed), carthage_dil_eco (33),
 carthage_dil_fill (33) and carthage_dil_spare (33), with the lock check
 passing in each, SIGNOFF OPEN for both density configurations (drc open on
@@ -351,15 +467,16 @@ the RTL and on the final netlist (Verilator, zero delay, func mode) and
 tabulates the latency of each frame, counted in clk_core cycles from the
 aligned clk_div4 edge. Release 1.2 from run r18's netlist (build B's `make
 signoff`), release 1.3 from run r20's ECO netlist with the patched RTL and
-bench (`make eco-checks`):
+bench (`make eco-checks`), release 1.6 from run r28's ECO netlist with its
+patched RTL and bench:
 
-| Frame type | Bench run | 1.2 RTL | 1.2 netlist | 1.3 RTL | 1.3 netlist |
-|---|---|---|---|---|---|
-| short QPSK | short_frames, frame 1 (1.3: and frame 5, the clamp frame) | 24 | 24 | 24 | 24 |
-| short 8PSK (pilots) | short_frames, frame 2 | 24 | 24 | 24 | 24 |
-| short 16APSK | short_frames, frame 3 | 24 | 24 | 24 | 24 |
-| short 32APSK | short_frames, frame 4 | 24 | 24 | 24 | 24 |
-| normal 32APSK | long_frames, frame 0 | 24 | 24 | 24 | 24 |
+| Frame type | Bench run | 1.2 RTL | 1.2 netlist | 1.3 RTL | 1.3 netlist | 1.6 RTL | 1.6 netlist |
+|---|---|---|---|---|---|---|---|
+| short QPSK | short_frames, frame 1 (1.3 and 1.6: and frame 5, the clamp frame) | 24 | 24 | 24 | 24 | 24 | 24 |
+| short 8PSK (pilots) | short_frames, frame 2 | 24 | 24 | 24 | 24 | 24 | 24 |
+| short 16APSK | short_frames, frame 3 | 24 | 24 | 24 | 24 | 24 | 24 |
+| short 32APSK | short_frames, frame 4 | 24 | 24 | 24 | 24 | 24 | 24 |
+| normal 32APSK | long_frames, frame 0 | 24 | 24 | 24 | 24 | 24 | 24 |
 
 Counted from the capture edge of the frame's last beat, the frames take 24
 to 26 cycles, the same on the RTL and on the netlist.
@@ -385,7 +502,9 @@ sign-off's rebuilt check holds the committed copies equal to the built ones.
 For release 1.3, `make eco-views` builds the same views from the ECO's
 database into build/eco/llr_range/views/, and `make eco-update-views`
 copies its LEF and Liberty into views/llr_range/, which the ECO's
-configuration holds. Its LEF equals release 1.2's.
+configuration holds. Its LEF equals release 1.2's. For release 1.6, `make
+gap-views` and `make gap-update-views` do the same with build/eco/gap/views
+and views/gap; its LEF equals release 1.5's (`make gap-lef`).
 The checks of the views are `make check-lef` (pins against the pin order
 file and the floorplan's sides) and `make check-abstract` (port slacks
 through the Liberty abstract against the block's own).
@@ -422,7 +541,13 @@ the patched copy. It also runs `--only lock` for release 1.4's two
 configurations, `--only lock` for release 1.5's two, and `make
 spare-tools-test` (the wiring comparison on the committed cases in
 tests/cases/spare, which must pass one and fail the other, and the spare
-finder on spare/inventory.csv). It took 7.4 minutes in a clean clone at a53e356 with an empty HOME
+finder on spare/inventory.csv). For release 1.6 it runs `make gap-source`,
+the patched model's tests, `signoff run signoff/carthage_dil_gap.toml
+--only lock,design,bench,mutants,faults`, `--only lock` for its density
+configuration, and `make gap-tools-test` (the wiring comparison with listed
+nets and the leaf cost on tests/cases/gap, each passing one case and
+failing another). It took 10.4 minutes in a clean clone at 915f3ce with an
+empty HOME, at nice 10 beside a rebuild of release 1.6's ECO stage. It took 7.4 minutes in a clean clone at a53e356 with an empty HOME
 (nothing else running), and 8.4 minutes at 76b428a at nice 19 beside run
 r24's `make signoff`; 7.2 minutes in a clean clone at 593df7d with an empty HOME
 (run r22's machine, nothing else running); 11.7 minutes at 3e1b78e with an
@@ -472,9 +597,25 @@ bad input, `make spare-update-inventory` writes spare/inventory.csv, and
 configuration (signoff/carthage_dil_rehearsal.toml, `--only
 frozen,equiv`).
 
+Release 1.6 (mk/spare_gap.mk): `make gap-source` applies release 1.3's and
+then eco/gap's patches to a copy in build/eco/gap/src, `make gap-synth`
+synthesizes it, `make gap-route` runs the ECO stage on release 1.5's final
+database (eco/gap/eco.tcl with eco/gap/mapping.json, the held-net routing
+of release 1.5's spare stage in up to three rounds, eco/gap/refill.tcl),
+and `make gap-final` runs ORFS's final stage, the GDS and the Activ fill,
+in build/eco/gap/flow, at GAP_THREADS = 4. `make gap-timing` reads the new
+paths at each corner, `make gap-wires` compares every net's wiring with
+release 1.5's, `make gds-xor` XORs the GDS with release 1.5's layer by
+layer (scripts/gds_xor.py, mk/xor.mk) and `make gds-xor-bad` shows it
+failing on release 1.5 against 1.4, `make gap-leaf-cost` measures the
+leaves that gained a flop, `make gap-inventory` checks
+spare/inventory_1_6.csv, `make gap-hashes` lists the hashes, `make
+gap-views` builds the views, `make gap-checks` runs every own check on
+release 1.6, and `make gap-picture` draws the changed nets.
+
 `make signoff` first builds releases 1.2 and 1.3 in turn (`final`,
-`eco-final`), then releases 1.4 and 1.5 side by side (`fill-final` at 8
-threads and `spare-final` at 4). Then four jobs run side by side, each with its
+`eco-final`), then release 1.4 beside releases 1.5 and 1.6 (`fill-final`
+at 8 threads, and `spare-final` then `gap-final` at 4). Then four jobs run side by side, each with its
 views, own checks and signoff run: release 1.2 (`make views` and its
 checks, both clock reports, `fourstate`, `latency-table`, `check-floorplan`
 and `scan-shift` on the final database, `signoff run
@@ -483,9 +624,12 @@ but the tree-database clock report, `signoff run
 signoff/carthage_dil_eco.toml`), release 1.4 (the same on the filled
 database with `fill-timing`, `signoff run signoff/carthage_dil_fill.toml`),
 release 1.5 (the same as 1.4 with `spare-wires-final` and
-`spare-inventory`, `signoff run signoff/carthage_dil_spare.toml`), and the
-two density runs (signoff/carthage_dil_density.toml and
-carthage_dil_spare_density.toml), four jobs at a time. The four release runs take SIGNOFF_ARGS, `--release` unless given, and must end
+`spare-inventory`, `signoff run signoff/carthage_dil_spare.toml`), release
+1.6 (the same as 1.5 with its own steps, `signoff run
+signoff/carthage_dil_gap.toml`), and the three density runs
+(signoff/carthage_dil_density.toml, carthage_dil_spare_density.toml and
+carthage_dil_gap_density.toml), four jobs at a time, and it prints each
+density run's verdict and failing rules at the end. The five release runs take SIGNOFF_ARGS, `--release` unless given, and must end
 SIGNOFF PASS; the density runs are not release runs, since they keep the
 chip's TopMetal2 rule open, and must end SIGNOFF OPEN or PASS. Each signoff
 run has SIGNOFF_JOBS = 4. Every step runs even when one fails, and the
@@ -499,14 +643,16 @@ block of over 10,000 cells; a drc run without `--release` runs them (about
 
 ### Reproducing the releases
 
-    git clone REPOSITORY carthage_dil && cd carthage_dil && git checkout v1.5
+    git clone REPOSITORY carthage_dil && cd carthage_dil && git checkout v1.6
     make             # release 1.2's GDS, at the fixed thread counts
     make hashes      # must give runs/r18_release_1_2.rst's hashes
-    make signoff     # all four releases: databases, views, own checks and
-                     # release runs, and both density runs
+    make signoff     # all five releases: databases, views, own checks and
+                     # release runs, and the three density runs
     make eco-hashes  # must give runs/r20_release_1_3.rst's hashes
     make fill-hashes # must give runs/r22_release_1_4.rst's hashes
-    make spare-hashes  # must give runs/r24_release_1_5.rst's hashes
+    make spare-hashes  # must give runs/r25_spares_within_utilization.rst's hashes
+    make gap-hashes  # must give runs/r28_release_1_6_gap_eco.rst's hashes
+    make hashes      # (after make signoff) every release's hashes in turn
 
 v1.2 and v1.3 build their own releases in the same way (without a tag,
 check out the commit that the status table gives).
@@ -515,8 +661,9 @@ Other targets: `picture PICTURE_STAGE=6_final` (BUILD=build/eco/llr_range
 for the ECO, BUILD=build/fill for release 1.4, BUILD=build/spare_fill for
 1.5; PICTURE_BOX=x0,y0,x1,y1 in um shows one box), `pin-table`, `flow-run SCRIPT=...` (a script of one's own in
 ORFS's environment). `python3 model/make_cases.py` regenerates
-`tests/cases/`, and eco/llr_range/make_cases_patch.sh regenerates the
-ECO's cases.patch from the patched model.
+`tests/cases/`, and eco/llr_range/make_cases_patch.sh and
+eco/gap/make_cases_patch.sh regenerate the ECOs' cases.patch from the
+patched models.
 
 ## Layout of the repository
 
@@ -525,15 +672,16 @@ ECO's cases.patch from the patched model.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the top-level testbench and the benches of the own checks |
 | model/ | the Python reference model and the case generator |
-| tests/cases/ | generated bench cases, the bad inputs of the own checks, and the wiring comparison's cases (tests/cases/spare) |
+| tests/cases/ | generated bench cases, the bad inputs of the own checks, the faults' patches, and the cases of the spare and gap tools (tests/cases/spare, tests/cases/gap) |
 | constraints/ | func.sdc and shift.sdc, and flow.sdc for the flow only |
 | flow/ | ORFS configuration, our hooks, clock targets and the pin order |
-| mk/ | make targets of the views, their checks, the ECO, the fill stage and the spare stage |
+| mk/ | make targets of the views, their checks, the ECOs, the fill stage, the spare stage and the GDS XOR |
 | eco/llr_range/ | the LLR range ECO: patches, the ECO stage's scripts, the cases.patch generator |
+| eco/gap/ | the gap ECO of release 1.6: patches, the spare mapping, the edit, refill and timing scripts, the wiring comparison with listed nets, the leaf cost, the cases generators |
 | fill/ | the fill stage of release 1.4: decaps and metal fill, the fill rules, Activ fill in the GDS, timing with the fill |
 | spare/ | the spare stage of release 1.5: the plan's figures, placement and ties, held-net routing and splice, the wiring comparison, the inventory (generated) and finder, the metal-only rehearsal |
 | scripts/ | own checks, view builders and the layout picture |
-| views/ | committed LEF and Liberty abstracts (release 1.3's in views/llr_range/, release 1.4's in views/fill/, release 1.5's in views/spare/) |
-| signoff/ | signoff configurations (carthage_dil for release 1.2, carthage_dil_eco for 1.3, carthage_dil_fill and carthage_dil_density for 1.4, both including release_1_4.toml, carthage_dil_spare and carthage_dil_spare_density for 1.5, both including release_1_5.toml, and the rehearsal's trial configuration), the locked limits and the pending list |
+| views/ | committed LEF and Liberty abstracts (release 1.3's in views/llr_range/, release 1.4's in views/fill/, release 1.5's in views/spare/, release 1.6's in views/gap/) |
+| signoff/ | signoff configurations (carthage_dil for release 1.2, carthage_dil_eco for 1.3, carthage_dil_fill and carthage_dil_density for 1.4, both including release_1_4.toml, carthage_dil_spare and carthage_dil_spare_density for 1.5, both including release_1_5.toml, carthage_dil_gap and carthage_dil_gap_density for 1.6, both including release_1_6.toml, and the rehearsal's trial configuration), the locked limits and the pending list |
 | doc/ | plan, interface, integration notes, design review |
 | runs/ | the run table and a record of each run |
