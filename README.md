@@ -546,8 +546,9 @@ the patched model's tests, `signoff run signoff/carthage_dil_gap.toml
 --only lock,design,bench,mutants,faults`, `--only lock` for its density
 configuration, and `make gap-tools-test` (the wiring comparison with listed
 nets and the leaf cost on tests/cases/gap, each passing one case and
-failing another). It took 10.4 minutes in a clean clone at 915f3ce with an
-empty HOME, at nice 10 beside a rebuild of release 1.6's ECO stage. It took 7.4 minutes in a clean clone at a53e356 with an empty HOME
+failing another). It took 9.1 minutes in a clean clone at bdf8771 with an
+empty HOME and nothing else running, and 10.4 minutes at 915f3ce at nice
+10 beside a rebuild of release 1.6's ECO stage. It took 7.4 minutes in a clean clone at a53e356 with an empty HOME
 (nothing else running), and 8.4 minutes at 76b428a at nice 19 beside run
 r24's `make signoff`; 7.2 minutes in a clean clone at 593df7d with an empty HOME
 (run r22's machine, nothing else running); 11.7 minutes at 3e1b78e with an
