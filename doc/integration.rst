@@ -16,7 +16,8 @@ release 1.0 run r13's. Release 1.3 is release 1.2's database with the LLR
 range ECO, release 1.4 is release 1.3's database with fill, release 1.5 is
 release 1.3's database with spare cells and the same fill, and release 1.6
 is release 1.5's database with the gap ECO in spare cells (see below). Each figure below names its run and source (the records are in
-runs/). The README gives the sign-off verdict and what is open.
+runs/). :doc:`releases` gives each release's sign-off runs, verdict and
+known weaknesses.
 
 Release 1.6
 -----------
@@ -102,7 +103,7 @@ m_axis_tdata now lies within -15 to 15, so the decoder never receives
   each LLR lane of the demapper) are added among the demapper's registers,
   on sites that fillers held, and their nets are routed again.
 * The ports' timing, the clock insertion delays and the budgets are those
-  of release 1.2 within the figures that the README gives for each
+  of release 1.2 within the figures that :doc:`releases` gives for each
   release.
 * The views are new files of the same names: ``make eco-views`` builds them
   into build/eco/llr_range/views, and the LEF and Liberty are committed in
@@ -120,8 +121,8 @@ Hand-off views
 build/views/, and ``make signoff`` builds them too. The LEF and the Liberty
 files are small and committed in views/ (``make update-views`` copies them
 there), and sign-off holds the committed copies equal to the built ones. The
-GDS, netlists and SPEF are built, never committed. The README states whether
-the block is signed off and lists any open item.
+GDS, netlists and SPEF are built, never committed. :doc:`releases` states
+whether each release is signed off and lists every open item.
 
 =================  =====================================  ==============================================================
 View               File in build/views                    Content
