@@ -128,11 +128,16 @@ ci:
 	python3 -m pytest -q -p no:cacheprovider $(GAP_SRC)/model/test_model.py
 	signoff run $(GAP_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_gap
 	signoff run $(GAP_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_gap_density
+	signoff run $(POWER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_power
+	signoff run $(POWER_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_power_density
 	$(MAKE) --no-print-directory gap-tools-test
 	$(MAKE) --no-print-directory spare-tools-test
+	$(MAKE) --no-print-directory power-table-test
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory power-global-place
+	signoff run $(POWER_SIGNOFF_CONFIG) --early $(POWER_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory scan-shift
 
 # PICTURES
@@ -173,8 +178,8 @@ DENSITY_ARGS ?=
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 SIGNOFF_STEPS = views clock-report clock-report-routed fourstate latency-table \
 	"check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1" "scan-shift SCAN_ODB=$(RESULTS)/6_final.odb"
-SIGNOFF_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-density signoff-density-1.5 \
-	signoff-density-1.6
+SIGNOFF_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-density \
+	signoff-density-1.5 signoff-density-1.6 signoff-density-1.7
 
 # $(call signoff_verdict,CONFIG,NAME,ACCEPTED VERDICTS,ARGUMENTS): a signoff run whose verdict is not accepted is a
 # failure
@@ -205,9 +210,10 @@ signoff:
 		echo "== make $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "== make fill-final, and spare-final then gap-final, side by side"; \
+	echo "== make fill-final, and spare-final then gap-final, side by side, then power-release"; \
 	$(MAKE) --no-print-directory -j 2 -O database-fill-final database-gap-final; \
-	for step in fill-final spare-final gap-final; do \
+	$(MAKE) --no-print-directory database-power-release; \
+	for step in fill-final spare-final gap-final power-release; do \
 		[ "$$(cat $(SIGNOFF_STATUS)/database-$$step 2>/dev/null)" = passed ] || failed="$$failed $$step"; \
 	done; \
 	echo "$$failed" > $(SIGNOFF_STATUS)/databases; \
@@ -217,7 +223,7 @@ signoff:
 		[ -f $(SIGNOFF_STATUS)/$$name ] || failed="$$failed $$name(no status)"; \
 		for step in $$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null); do failed="$$failed $$step"; done; \
 	done; \
-	for name in carthage_dil_density carthage_dil_spare_density carthage_dil_gap_density; do \
+	for name in carthage_dil_density carthage_dil_spare_density carthage_dil_gap_density carthage_dil_power_density; do \
 		echo "make signoff: density $$name: $$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 			print(report["verdict"] + ", failing:", " ".join(sorted(check + ":" + item["name"] \
 				for check, result in report["checks"].items() for item in result.get("items", []) \
@@ -264,6 +270,20 @@ signoff-1.6:
 	$(call signoff_verdict,$(GAP_CONFIG),carthage_dil_gap,PASS,$(SIGNOFF_ARGS)); \
 	$(call signoff_status,signoff-1.6)
 
+signoff-1.7:
+	@failed=""; \
+	$(call signoff_steps,$(POWER_MAKE),$(POWER_CHECK_STEPS), (release 1.7)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(POWER_OWN_STEPS), (release 1.7)); \
+	echo "== signoff run (release 1.7)"; \
+	$(call signoff_verdict,$(POWER_SIGNOFF_CONFIG),carthage_dil_power,PASS,$(SIGNOFF_ARGS)); \
+	$(call signoff_status,signoff-1.7)
+
+signoff-density-1.7:
+	@failed=""; \
+	echo "== signoff run (density of release 1.7)"; \
+	$(call signoff_verdict,$(POWER_DENSITY_CONFIG),carthage_dil_power_density,OPEN PASS,$(DENSITY_ARGS)); \
+	$(call signoff_status,signoff-density-1.7)
+
 signoff-density-1.6:
 	@failed=""; \
 	echo "== signoff run (density of release 1.6)"; \
@@ -279,7 +299,7 @@ signoff-density-1.5:
 # A database target of the side-by-side step, with its outcome in the status folder. A static pattern rule, since
 # make applies no implicit rule to a phony target (the plain pattern rule did nothing, run r24). Release 1.6 starts
 # from release 1.5, so the two are built one after the other in one step.
-DATABASE_STEPS = database-fill-final database-spare-final
+DATABASE_STEPS = database-fill-final database-spare-final database-power-release
 $(DATABASE_STEPS): database-%:
 	@$(MAKE) --no-print-directory $* && echo passed > $(SIGNOFF_STATUS)/database-$* || echo failed > $(SIGNOFF_STATUS)/database-$*
 
@@ -302,11 +322,11 @@ clock-report:
 
 # STAGE HASHES
 # build/flow/hashes.txt: each stage's database hash with its thread count, for the run record
-# (scripts/stage_hashes.sh), then those of releases 1.3 to 1.6 in their own folders.
+# (scripts/stage_hashes.sh), then those of releases 1.3 to 1.7 in their own folders.
 .PHONY: hashes
 hashes:
 	scripts/stage_hashes.sh $(RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/hashes.txt
-	$(MAKE) --no-print-directory eco-hashes fill-hashes spare-hashes gap-hashes
+	$(MAKE) --no-print-directory eco-hashes fill-hashes spare-hashes gap-hashes power-hashes
 
 # A script of one's own in ORFS's environment, for a look at a stage's database: make flow-run SCRIPT=path.tcl
 .PHONY: flow-run

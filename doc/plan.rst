@@ -1365,6 +1365,90 @@ Run r28 met every goal: no cell added, removed, resized or moved, and 28
 nets rerouted, the 27 changed nets and the fill, since the first routing
 round left no marker and freed no neighbour.
 
+Power (release 1.7)
+-------------------
+
+Release 1.6 is signed off at 43.78 mW, at the typical corner on the bench's
+workload run (run r28). Release 1.7 rebuilds the same function from
+synthesis, with the same outline, pins and pin order, to reach at most
+39.4 mW (10% less) on the same workload. Every other target stays as it is.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+scripts/power_table.tcl splits sign-off's figure by group, unit and cell
+(``make power-table``, run r30):
+
+=============================================  ======  ======  =====
+Group                                          Cells   mW      %
+=============================================  ======  ======  =====
+Clock tree buffers, inverters and delay cells  1,860   16.43   37.5
+Clock gates and divider flops                  97      0.19    0.4
+Register clock pins                            6,985   13.49   30.8
+Registers, data                                        4.83    11.0
+Combinational logic                            135,808 5.28    12.1
+Repair buffers (hold, fanout, wire)            6,852   2.45    5.6
+SRAM macros                                    6       1.05    2.4
+Leakage                                                0.05    0.1
+=============================================  ======  ======  =====
+
+The cell count of the logic group includes fillers and decaps, which draw
+nothing. These are the findings:
+
+* The tree builder drives every leaf and level with sg13g2_buf_16. The 575
+  leaf buffers draw 9.00 mW and the 1,008 upper buffers 5.87 mW, mostly
+  the buffers' own internal power. A leaf drives at most eight clock pins.
+* The 3,422 clk_core registers without a functional clock gate draw
+  12.86 mW at their clock pins. The 3,339 behind one draw 0.43 mW, because
+  their gates are open in under 7% of cycles (the packer's stage gate, at
+  25%, is the busiest).
+* The SRAMs are enabled only when they are accessed. Each normal frame
+  makes 5,407 reads and 5,407 writes, against the 5,400 of each that the
+  data flow needs, so their 1.05 mW offers nothing to recover.
+* The 2.7 ns clk_core insertion delay comes from the builder's own levels,
+  which place repeaters every 250 um, together with 51 latency buffers on
+  the macro branch (0.94 mW). The root chain holds two delay cells.
+
+Change 1: leaf drivers
+~~~~~~~~~~~~~~~~~~~~~~
+
+flow/clock_leaves.tcl runs as the clock tree's hook, ahead of post_cts.tcl.
+
+* Each leaf buffer takes the smallest of sg13g2_buf_4, _8 and _16 that
+  keeps its clock pins under 0.12 ns at the slow corner.
+* Each buffer of the level above the leaves takes the smaller of
+  sg13g2_buf_8 and _16 that keeps its leaf inputs under 0.15 ns.
+
+We estimated the saving by swapping the cells in release 1.6's own database,
+with its parasitics and activity unchanged. Leaves of buf_8 gave 40.04 mW,
+leaves of buf_4 gave 38.04 mW, and leaves of buf_4 with buf_8 one level up
+gave 37.09 mW, 6.7 mW below release 1.6.
+
+The post_cts.tcl tree hooks then pad and trim the means as before, so
+insertion delay, windows and skew are held to the same targets and checked
+by the clock report. Their root tolerance rises from 0.04 to 0.05 ns in this
+configuration alone. With these leaves the ladder's neighbours put the mean
+0.042 ns under and 0.047 ns over 2.70 ns, and the trim would alternate
+between them without settling.
+
+Cell area falls by about 35,000 um2, which leaves more room for spares under
+52%. Routing sees smaller cells on the same nets.
+
+A first try gave the tree builder a buffer list of sg13g2_buf_4 and _8 for
+the whole tree. It put the SRAM clock pins at 2.63 to 3.34 ns, outside
+their 2.45 to 2.65 ns window, with clk_core skew at 0.80 ns and a clk_div2
+crossing at -0.515 ns. We dropped it.
+
+Next causes
+~~~~~~~~~~~
+
+If change 1 misses 39.4 mW, the next attempt goes after the ungated
+registers' clock pins (12.86 mW): clock gates on register banks whose
+enables the workload shows idle, as an RTL patch in eco/ with the table's
+figure as its reason. The slow transitions that r30 lists (1,659 pins over
+the flow's 1.0 ns, mostly on four inverters of the demapper's merge
+network) come after that.
+
 Verification
 ------------
 

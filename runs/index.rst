@@ -309,3 +309,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - SIGNOFF PASS for all five releases; density only TM2.c in all three; every own step passes on all five databases
      - 858,316 (51.99%)
      - :doc:`r29_release_1_6_signoff`
+   * - r30
+     - 686465b with the power table scripts, build A, ``make power-table`` on run r28's record run
+     - release 1.6's power by group, unit and cell (no database changed): 43.777 mW against sign-off's 43.784, clock tree 16.43 mW, register clock pins 13.49 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r30_power_by_group`
