@@ -31,7 +31,7 @@ latency, counters, answers, ``first``, TLAST, descriptor bits and the west
 port are release 1.5's.
 
 * The change is made of release 1.5's spare cells by metal and via changes
-  alone (:doc:`plan`, ECO: gap flag (release 1.6)): two spare flops, four
+  alone (:doc:`plan`, ECO: gap flag (release 1.6)): two spare flops, five
   spare gates, and one pin of the east port's existing gate for bit 2 moved
   from its tie to the new staging bit. No cell is added, removed, moved or
   resized, and the decaps and fillers stay.

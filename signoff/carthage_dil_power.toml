@@ -16,7 +16,7 @@ max = 39.4
 # Release 1.6's faults must still fail release 1.6's bench on release 1.7's copy.
 [[fault]]
 name = "llr_minus_16"
-patch = "tests/cases/llr_minus_16.patch"
+patch = "tests/cases/llr_minus_16_gap.patch"
 fails = "bench"
 
 [[fault]]
