@@ -1379,18 +1379,18 @@ Where the power goes
 scripts/power_table.tcl splits sign-off's figure by group, unit and cell
 (``make power-table``, run r30):
 
-=============================================  ======  ======  =====
-Group                                          Cells   mW      %
-=============================================  ======  ======  =====
-Clock tree buffers, inverters and delay cells  1,860   16.43   37.5
-Clock gates and divider flops                  97      0.19    0.4
-Register clock pins                            6,985   13.49   30.8
-Registers, data                                        4.83    11.0
-Combinational logic                            135,808 5.28    12.1
-Repair buffers (hold, fanout, wire)            6,852   2.45    5.6
-SRAM macros                                    6       1.05    2.4
-Leakage                                                0.05    0.1
-=============================================  ======  ======  =====
+=============================================  =======  ======  =====
+Group                                          Cells    mW      %
+=============================================  =======  ======  =====
+Clock tree buffers, inverters and delay cells  1,860    16.43   37.5
+Clock gates and divider flops                  97       0.19    0.4
+Register clock pins                            6,985    13.49   30.8
+Registers, data                                         4.83    11.0
+Combinational logic                            135,808  5.28    12.1
+Repair buffers (hold, fanout, wire)            6,852    2.45    5.6
+SRAM macros                                    6        1.05    2.4
+Leakage                                                 0.05    0.1
+=============================================  =======  ======  =====
 
 The cell count of the logic group includes fillers and decaps, which draw
 nothing. These are the findings:
@@ -1439,10 +1439,28 @@ the whole tree. It put the SRAM clock pins at 2.63 to 3.34 ns, outside
 their 2.45 to 2.65 ns window, with clk_core skew at 0.80 ns and a clk_div2
 crossing at -0.515 ns. We dropped it.
 
+Result of change 1
+~~~~~~~~~~~~~~~~~~
+
+Run r31 built release 1.7 with change 1. Sign-off's power check reads
+37.37 mW, 14.6% under release 1.6's 43.78 mW, and the tree falls from 16.43
+to 10.12 mW. Setup gains 0.36 ns at the slow corner. Two results are not yet
+acceptable, so release 1.7 does not replace release 1.6:
+
+* Hold at the fast corner falls from +0.0347 to +0.0320 ns (+0.0084 ns with
+  the fill in the views' extraction, against +0.0325).
+* The routed clock report leaves 17 clk_core pins outside the plan's window
+  (the earliest at 2.441 ns). One clk_div2 pin is at 3.437 ns, and 54
+  late-tap registers arrive before 2.88 ns. Insertion means, skew and
+  crossing skew stay within the specification.
+
+The next run keeps change 1 and mends these two in the tree and the routed
+ECO stage, before any change aimed at power.
+
 Next causes
 ~~~~~~~~~~~
 
-If change 1 misses 39.4 mW, the next attempt goes after the ungated
+If a later change has to give back power, the next attempt goes after the ungated
 registers' clock pins (12.86 mW): clock gates on register banks whose
 enables the workload shows idle, as an RTL patch in eco/ with the table's
 figure as its reason. The slow transitions that r30 lists (1,659 pins over

@@ -9,6 +9,7 @@ exactly.
 =======  ======  =======  ====================================================
 Release  Tag     Commit   Built on
 =======  ======  =======  ====================================================
+1.7      none    0925c22  release 1.6's function rebuilt, leaf drivers resized
 1.6      v1.6    a6a406e  release 1.5, gap ECO in spare cells (to tape out)
 1.5      v1.5    71b4184  release 1.3, spare cells, then release 1.4's fill
 1.4      v1.4    c1f8166  release 1.3, fill (built at 65dfb12)
@@ -20,6 +21,73 @@ Tags do not travel with every copy of the repository. A clone that lacks
 them finds each release at the commit above (``git checkout c1f8166`` for
 1.4). Each figure below names the run that made it, and the records are in
 runs/.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's function rebuilt from synthesis at lower power
+(:doc:`plan`, Power (release 1.7)). It is not signed off, and release 1.6
+stays the database to tape out. Because it is a new placement, release 1.7
+would need new base masks.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``make power-release`` (mk/power.mk) takes release 1.6's patched copy
+through the whole flow with flow/config_power.mk. Its tree hook resizes the
+leaf drivers (flow/clock_leaves.tcl). Then come release 1.5's spare stage
+and release 1.4's fill. The bench, model and cases are release 1.6's,
+unchanged. The one new fault file, tests/cases/llr_minus_16_gap.patch, is
+release 1.3's llr_minus_16 with its path moved to release 1.6's copy.
+
+Run r31 built it in builds A and D with the same hashes at every stage (GDS
+6ed235b9f3a6f53510e6), and ran the own checks and one signoff run without
+the release bars (runs/r31_release_1_7_leaves.rst, runs/r31_release_1_7.png).
+
+Against release 1.6
+~~~~~~~~~~~~~~~~~~~
+
+============================  ===================  ===================
+Figure                        Release 1.6 (r28)    Release 1.7 (r31)
+============================  ===================  ===================
+Power, typical, workload      43.78 mW             37.37 mW
+Clock tree                    16.43 mW             10.12 mW
+Register clock pins           13.49 mW             13.33 mW
+Setup, func slow              +0.440 ns            +0.804 ns
+Hold, fast                    +0.0347 ns           +0.0320 ns
+Hold, fast, with the fill     +0.0325 ns           +0.0084 ns
+clk_core insertion, routed    2.729 ns             2.703 ns
+clk_core skew, routed         0.531 ns             0.537 ns
+Utilization                   51.99%               50.17%
+Spares and ties               310 and 126          310 and 126
+============================  ===================  ===================
+
+Make targets
+~~~~~~~~~~~~
+
+``power-release``, ``power-views``, ``power-update-views``,
+``power-checks``, ``power-inventory``, ``power-update-inventory``,
+``power-hashes``, ``power-table`` (with ``POWER_RUN``, a signoff run's
+folder) and ``power-table-test``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Fast-corner hold fell from +0.0347 to +0.0320 ns, a reset removal check
+  into u_west_receiver. With the fill in the extraction it reads +0.0084 ns.
+- The routed clock report at the slow corner fails the plan's windows. 17
+  clk_core pins lie outside 2.45 to 3.05 ns and 1 clk_div2 pin sits at
+  3.437 ns, while 54 late-tap registers arrive before 2.88 ns. The
+  clock-tree database check also fails, with 5 clk_div2 pins out and a
+  crossing of -0.545 ns on placement parasitics. The specification's
+  insertion, skew and crossing limits are met on the routed database.
+- The trim's root tolerance is 0.05 ns in this configuration against 0.04 in
+  the base flow, since the ladder could not settle at 0.04.
+- The spares were not raised above 310, though the utilization leaves room.
+- Its release run, its density run and ``make signoff`` of six releases have
+  not run. Its record rows were not yet compared.
+- The per-register clock-pin share in the power table is an estimate (one
+  measurement a cell type, scaled by clock activity).
 
 Release 1.6
 -----------

@@ -319,3 +319,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - n/a
      - n/a
      - :doc:`r30_power_by_group`
+   * - r31
+     - daa7bf2, builds A and D side by side, ``make power-release``, ``make power-checks``, signoff run without the release bars
+     - release 1.7 (leaf drivers resized) routed, filled and signed off in trial: 37.37 mW against 43.78; the same hashes in both builds
+     - +0.804 (sign-off)
+     - 0.00 (sign-off)
+     - +0.0320 (sign-off; release 1.6 +0.0347)
+     - 0
+     - routed clock report fails the plan's windows (17 clk_core pins, 1 clk_div2 pin)
+     - 828,147 (50.17%)
+     - :doc:`r31_release_1_7_leaves`

@@ -89,6 +89,21 @@ carthage_dil_gap_density,setup_slack_ns,0.440435
 carthage_dil_gap_density,synth_cells,36496
 carthage_dil_gap_density,timed_endpoints,41488
 carthage_dil_gap_density,wire_length_um,3.20983e+06
+carthage_dil_power,bench_latency_cycles,26
+carthage_dil_power,bench_msym_per_s,87.5
+carthage_dil_power,cell_area_um2,828147
+carthage_dil_power,core_area_um2,4.60064e+06
+carthage_dil_power,die_area_um2,4.69574e+06
+carthage_dil_power,excepted_endpoints,13462
+carthage_dil_power,exceptions,8
+carthage_dil_power,hold_slack_ns,0.032021
+carthage_dil_power,max_delays_ns,19.4
+carthage_dil_power,period_ns,11.428
+carthage_dil_power,power_mw,37.3669
+carthage_dil_power,setup_slack_ns,0.804165
+carthage_dil_power,synth_cells,36496
+carthage_dil_power,timed_endpoints,41498
+carthage_dil_power,wire_length_um,3.19814e+06
 carthage_dil_spare,bench_latency_cycles,26
 carthage_dil_spare,bench_msym_per_s,87.5
 carthage_dil_spare,cell_area_um2,858316

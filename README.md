@@ -18,6 +18,7 @@ rows of three macros face the channel of logic, full of decaps and 436 spares an
 
 | Release | Tag | Commit | What it is | Run | Sign-off |
 |---|---|---|---|---|---|
+| 1.7 | none yet | 0925c22 (built in run r31) | release 1.6's function rebuilt from synthesis with the clock tree's leaf drivers resized, at 37.37 mW against 1.6's 43.78; needs new base masks; **not to tape out yet**: fast-corner hold fell to +0.0320 ns and the routed clock report fails the plan's windows | r30, r31 | not signed off: trial run without the release bars (signoff/carthage_dil_power.toml), own checks failing as listed below |
 | 1.6 | `v1.6` | a6a406e (make signoff in run r29) | **the one to tape out**: release 1.5 with the gap flag (east TUSER bit 2) made of seven spare cells by metal and via changes alone | r28, r29 | SIGNOFF PASS (signoff/carthage_dil_gap.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_gap_density.toml); every own check passes, the GDS layer XOR among them |
 | 1.5 | `v1.5` | 71b4184 (make signoff in run r27) | release 1.3 with 310 spare gates and flops and 126 ties in free sites, then release 1.4's fill | r25, r26, r27 | SIGNOFF PASS (signoff/carthage_dil_spare.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_spare_density.toml); every own check passes |
 | 1.4 | `v1.4` | c1f8166 (built at 65dfb12) | release 1.3 with fill: decaps in the rows, metal fill on Metal2 to TopMetal1, Activ fill in the GDS | r21, r22 | SIGNOFF PASS (signoff/carthage_dil_fill.toml); density SIGNOFF OPEN on TopMetal2 only (signoff/carthage_dil_density.toml) |
@@ -62,11 +63,15 @@ release runs repeated sign-off's figures. doc/releases.rst has earlier releases'
 
 Closed: every target above, the design from specification to hand-off views, a build
 that repeats, the stages of releases 1.3 to 1.6 with their own sign-off configurations,
-and `make signoff` of all five from a clean checkout (run r29). Nothing of release 1.6's
+and `make signoff` of all five from a clean checkout (run r29), release 1.6's power split
+by group (run r30), and release 1.7's database, built twice with the same hashes (run r31).
+Nothing of release 1.6's
 targets is open. Its open items and known weaknesses follow. A release in parentheses
 names the section of doc/releases.rst that explains it, and rNN the record in runs/.
 
-* Open: TopMetal2's global density (TM2.c), the chip's layer, in all three density configurations; signoff/pending holds one row each.
+* Open: release 1.7, the power recovery (doc/plan.rst, Power (release 1.7), r31). Its 37.37 mW meets the 39.4 mW goal, and builds A and D gave the same hashes at every stage. Fast-corner hold fell from +0.0347 to +0.0320 ns (+0.0084 ns with the fill in the extraction), and the routed clock report leaves 17 clk_core pins and 1 clk_div2 pin outside the plan's windows, with the specification's skew and crossing limits met. Its release run, its density run and `make signoff` of six releases have not run.
+* Open: release 1.7 keeps release 1.5's 310 spares, though its utilization (50.17%) leaves room for more (r31).
+* Open: TopMetal2's global density (TM2.c), the chip's layer, in all density configurations; signoff/pending holds one row each.
 * Open: release 1.5's 310 spares (0.7% of the logic) are half the 1.5% first planned, since more does not fit under 52%, and 303 are left (Release 1.5).
 
 * The gap flag's same-cycle rule cannot occur at the ports and is tested in the model only, so an RTL fault in it would survive the bench. A phase drop with the flag set is tested in the model only too (Release 1.6, r28).
@@ -102,25 +107,30 @@ module in `$PYTHON_EXE`), and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 The test command, which CI runs, is `make ci`. It runs the model tests, sign-off's
 lock, design, bench, coverage and mutants checks (faults in place of coverage on the
-patched copies of releases 1.3 and 1.6, lock alone for the other configurations), the
+patched copies of releases 1.3 and 1.6 and on release 1.7's configuration, lock alone for the other configurations), the
 spare and gap tools' tests, the four-state check, the flow through global placement with
-the floorplan check, `signoff run --early` on the placed database and the scan shift
-check. It took 9.1 minutes in a clean clone at bdf8771 with an empty HOME and nothing
+the floorplan check, `signoff run --early` on the placed database, release 1.7's flow through
+global placement with `signoff run --early` on it, the power table's own test and the scan
+shift check. It took 9.1 minutes in a clean clone at bdf8771 with an empty HOME and nothing
 else running.
 
 `make` with no target builds release 1.2's GDS, and `make views` its hand-off
-views (doc/integration.rst, Hand-off views). `make signoff` builds all five
+views (doc/integration.rst, Hand-off views). `make signoff` builds all six
 releases with their views, own checks and release runs, which must end SIGNOFF
-PASS, and the three density runs, which must end SIGNOFF OPEN or PASS:
+PASS, and the four density runs, which must end SIGNOFF OPEN or PASS. Until
+release 1.7's misses are mended it fails on release 1.7's clock report. It has
+not been run since release 1.7 joined it. `make power-table` splits a signoff
+run's power by group (run r30):
 
     git clone REPOSITORY carthage_dil && cd carthage_dil && git checkout v1.6
     make             # release 1.2's GDS, at the fixed thread counts
     make hashes      # must give runs/r18_release_1_2.rst's hashes
-    make signoff     # all five releases and the three density runs
+    make signoff     # all six releases and the four density runs
     make eco-hashes  # must give runs/r20_release_1_3.rst's hashes
     make fill-hashes # must give runs/r22_release_1_4.rst's hashes
     make spare-hashes  # must give runs/r25_spares_within_utilization.rst's hashes
     make gap-hashes  # must give runs/r28_release_1_6_gap_eco.rst's hashes
+    make power-hashes  # must give runs/r31_release_1_7_leaves.rst's hashes
     make hashes      # (after make signoff) every release's hashes in turn
 
 Each release's own targets (doc/releases.rst gives them all):
@@ -128,6 +138,7 @@ Each release's own targets (doc/releases.rst gives them all):
 * Release 1.4 (mk/fill.mk): `fill-route`, `fill-final`, `fill-views`, `fill-timing`, `fill-checks`.
 * Release 1.5 (mk/spare.mk): `spare-route`, `spare-final`, `spare-views`, `spare-checks`, `spare-rehearsal`.
 * Release 1.6 (mk/spare_gap.mk): `gap-source`, `gap-route`, `gap-final`, `gap-views`, `gap-checks`, `gds-xor`.
+* Release 1.7 (mk/power.mk): `power-release`, `power-views`, `power-checks`, `power-inventory`, `power-hashes`, `power-table`.
 
 ## Layout of the repository
 
@@ -139,12 +150,12 @@ Each release's own targets (doc/releases.rst gives them all):
 | tests/cases/ | generated bench cases, the bad inputs of the own checks, the faults' patches, and the cases of the spare and gap tools (tests/cases/spare, tests/cases/gap) |
 | constraints/ | func.sdc and shift.sdc, and flow.sdc for the flow only |
 | flow/ | ORFS configuration, our hooks, clock targets and the pin order |
-| mk/ | make targets of the views, their checks, the ECOs, the fill stage, the spare stage and the GDS XOR |
+| mk/ | make targets of the views, their checks, the ECOs, the fill stage, the spare stage, the GDS XOR and release 1.7's rebuild |
 | eco/ | llr_range/, the LLR range ECO of release 1.3: patches, the ECO stage's scripts, the cases.patch generator; gap/, the gap ECO of release 1.6: patches, the spare mapping, the edit, refill and timing scripts, the wiring comparison with listed nets, the leaf cost, the cases generators |
 | fill/ | the fill stage of release 1.4: decaps and metal fill, the fill rules, Activ fill in the GDS, timing with the fill |
 | spare/ | the spare stage of release 1.5: the plan's figures, placement and ties, held-net routing and splice, the wiring comparison, the inventory (generated) and finder, the metal-only rehearsal |
 | scripts/ | own checks, view builders and the layout picture |
-| views/ | committed LEF and Liberty abstracts (release 1.3's in views/llr_range/, release 1.4's in views/fill/, release 1.5's in views/spare/, release 1.6's in views/gap/) |
-| signoff/ | signoff configurations (carthage_dil for release 1.2, carthage_dil_eco for 1.3, carthage_dil_fill and carthage_dil_density for 1.4, both including release_1_4.toml, carthage_dil_spare and carthage_dil_spare_density for 1.5, both including release_1_5.toml, carthage_dil_gap and carthage_dil_gap_density for 1.6, both including release_1_6.toml, and the rehearsal's trial configuration), the locked limits and the pending list |
+| views/ | committed LEF and Liberty abstracts (release 1.3's in views/llr_range/, release 1.4's in views/fill/, release 1.5's in views/spare/, release 1.6's in views/gap/, release 1.7's in views/power/) |
+| signoff/ | signoff configurations (carthage_dil for release 1.2, carthage_dil_eco for 1.3, carthage_dil_fill and carthage_dil_density for 1.4, both including release_1_4.toml, carthage_dil_spare and carthage_dil_spare_density for 1.5, both including release_1_5.toml, carthage_dil_gap and carthage_dil_gap_density for 1.6, both including release_1_6.toml, carthage_dil_power and carthage_dil_power_density for 1.7, both including release_1_7.toml, and the rehearsal's trial configuration), the locked limits and the pending list |
 | doc/ | plan, interface, integration notes, design review, releases |
 | runs/ | the run table and a record of each run |
