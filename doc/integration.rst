@@ -19,6 +19,26 @@ is release 1.5's database with the gap ECO in spare cells (see below). Each figu
 runs/). :doc:`releases` gives each release's sign-off runs, verdict and
 known weaknesses.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's function rebuilt from synthesis with smaller
+clock leaf drivers (:doc:`plan`, Power (release 1.7)). It is not yet a
+release to take. Its fast-corner hold margin and the plan's clock windows
+are still open (:doc:`releases`, Release 1.7). When it is taken, the chip
+must know the following against release 1.6:
+
+* Nothing at the ports changes. The interface, the latency (24 cycles on
+  every acceptance frame), the throughput and the eight scan chains of 846
+  and 847 flops stay as they are. The LEF equals release 1.6's byte for byte
+  (views/power), with the same outline, pins and pin order.
+* It is a new placement, so every base mask is new.
+* Power on the workload falls from 43.78 to 37.37 mW (sign-off, typical
+  corner, run r31), and the static drop from 0.082% to 0.070% (0.84 mV).
+* The Liberty views are new (views/power). They pass check-abstract within
+  the same limits. The clk_core insertion delay on the routed database is
+  2.703 ns (release 1.6: 2.729 ns).
+
 Release 1.6
 -----------
 
