@@ -88,6 +88,9 @@ Known weaknesses
   not run. Its record rows were not yet compared.
 - The per-register clock-pin share in the power table is an estimate (one
   measurement a cell type, scaled by clock activity).
+- mk/power.mk repeats the recipes of the base flow's stages, the spare
+  stage and release 1.4's views and checks, with other folders, rather than
+  sharing them as macros (``duplicates`` lists the pairs).
 
 Release 1.6
 -----------

@@ -111,8 +111,8 @@ patched copies of releases 1.3 and 1.6 and on release 1.7's configuration, lock 
 spare and gap tools' tests, the four-state check, the flow through global placement with
 the floorplan check, `signoff run --early` on the placed database, release 1.7's flow through
 global placement with `signoff run --early` on it, the power table's own test and the scan
-shift check. It took 9.1 minutes in a clean clone at bdf8771 with an empty HOME and nothing
-else running.
+shift check. It took 13.8 minutes in a clean clone at 0925c22 with an empty HOME, while
+two signoff runs shared the machine (9.1 minutes at bdf8771 with nothing else running).
 
 `make` with no target builds release 1.2's GDS, and `make views` its hand-off
 views (doc/integration.rst, Hand-off views). `make signoff` builds all six
