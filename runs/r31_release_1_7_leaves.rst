@@ -122,6 +122,26 @@ Own checks
   5 clk_div2 pins are outside their window and the clk_div2 crossing reads
   -0.545 ns with placement parasitics. The routed database reads +0.476.
 
+Sign-off
+--------
+
+The first signoff run (``build/signoff/power_trial1``, without the release
+bars) failed only rebuilt and record, since the views and the record rows
+were not yet committed. After ``make power-update-views`` and a record run
+(``--record --only bench,size,placement,exceptions,constrained,power,slack,routing``),
+the release run at commit 3bb31ba ended as follows:
+
+::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 47 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS carthage_dil_power: 33 passed; not applicable: levels
+
+Sign-off's own bars hold everywhere, the 39.4 mW goal and [frozen] among
+them. The misses below are of the project's own checks and of the hold
+margin condition.
+
 Still open
 ----------
 
@@ -132,4 +152,4 @@ Still open
 - The spares stay at release 1.5's 310. The freed area (utilization 50.17%,
   down from 51.99%) was not used to raise the count.
 - ``make signoff`` for releases 1.2 to 1.7 from a clean checkout was not
-  run.
+  run. The density run had not finished when this was written.
