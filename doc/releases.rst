@@ -85,8 +85,9 @@ Known weaknesses
 - The trim's root tolerance is 0.05 ns in this configuration against 0.04 in
   the base flow, since the ladder could not settle at 0.04.
 - The spares were not raised above 310, though the utilization leaves room.
-- ``make signoff`` of six releases has not run. The density run was not
-  finished when this was written.
+- ``make signoff`` of six releases has not run. The density run's DRC
+  failed TM2.c alone, and its remaining checks were still running when this
+  was written.
 - The per-register clock-pin share in the power table is an estimate (one
   measurement a cell type, scaled by clock activity).
 - mk/power.mk repeats the recipes of the base flow's stages, the spare

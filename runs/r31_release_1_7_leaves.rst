@@ -152,4 +152,6 @@ Still open
 - The spares stay at release 1.5's 310. The freed area (utilization 50.17%,
   down from 51.99%) was not used to raise the count.
 - ``make signoff`` for releases 1.2 to 1.7 from a clean checkout was not
-  run. The density run had not finished when this was written.
+  run. The density run's DRC failed TM2.c alone (the chip's layer, on the
+  pending list); its remaining checks were still running when this was
+  written.

@@ -69,7 +69,7 @@ Nothing of release 1.6's
 targets is open. Its open items and known weaknesses follow. A release in parentheses
 names the section of doc/releases.rst that explains it, and rNN the record in runs/.
 
-* Open: release 1.7, the power recovery (doc/plan.rst, Power (release 1.7), r31). Its 37.37 mW meets the 39.4 mW goal, and builds A and D gave the same hashes at every stage. Fast-corner hold fell from +0.0347 to +0.0320 ns (+0.0084 ns with the fill in the extraction), and the routed clock report leaves 17 clk_core pins and 1 clk_div2 pin outside the plan's windows, with the specification's skew and crossing limits met. Its release run ended SIGNOFF PASS (33 checks, the 39.4 mW goal among them); its density run and `make signoff` of six releases are not yet complete.
+* Open: release 1.7, the power recovery (doc/plan.rst, Power (release 1.7), r31). Its 37.37 mW meets the 39.4 mW goal, and builds A and D gave the same hashes at every stage. Fast-corner hold fell from +0.0347 to +0.0320 ns (+0.0084 ns with the fill in the extraction), and the routed clock report leaves 17 clk_core pins and 1 clk_div2 pin outside the plan's windows, with the specification's skew and crossing limits met. Its release run ended SIGNOFF PASS (33 checks, the 39.4 mW goal among them); its density run's DRC fails TM2.c alone (the run's last checks were still going), and `make signoff` of six releases has not run.
 * Open: release 1.7 keeps release 1.5's 310 spares, though its utilization (50.17%) leaves room for more (r31).
 * Open: TopMetal2's global density (TM2.c), the chip's layer, in all density configurations; signoff/pending holds one row each.
 * Open: release 1.5's 310 spares (0.7% of the logic) are half the 1.5% first planned, since more does not fit under 52%, and 303 are left (Release 1.5).
