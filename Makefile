@@ -51,10 +51,50 @@ stage_at = mkdir -p $(1); \
 	else \
 		rm -f $(1)/$(2).sha && $(4) && echo $$hash > $(1)/$(2).sha; \
 	fi
-# $(call stage,NAME,INPUTS,ORFS TARGETS)
-stage = $(call stage_at,$(STAMPS),$(1),$(2),$(ORFS) $(3))
+# THE FLOW'S STAGES
+# One set of stage rules for each layout from synthesis: the base flow here, releases 1.7 and 1.8 in mk/power.mk and
+# mk/labels.mk. The tree is held to 130 ps of clock-pin slew at the typical corner before routing starts
+# (flow/clock_slew.tcl). The router's database is kept as 5_2_route_drt.odb. The clock trim works on it at the slow
+# corner alone (flow/eco_clock.tcl, 5_2_route_trim.odb); the ECO stage then mends that with both corners loaded
+# (flow/eco.tcl) and writes 5_2_route.odb, which ORFS's fill step then reads.
+# $(call flow_stages,STAMPS,RESULTS,ORFS COMMAND,SYNTH INPUTS,SYNTH PREREQUISITE,INPUTS OF EVERY STAGE,MORE CTS INPUTS)
+define flow_stages
+$(1)/synth.sha: $(5) FORCE
+	@$$(call stage_at,$(1),synth,$(4) $(6),$(3) do-yosys-canonicalize do-yosys do-1_synth)
 
-.DEFAULT_GOAL := final
+$(1)/floorplan.sha: $(1)/synth.sha FORCE
+	@$$(call stage_at,$(1),floorplan,$(1)/synth.sha $$(FLOORPLAN_INPUTS) $(6),$(3) do-floorplan)
+
+$(1)/global_place.sha: $(1)/floorplan.sha FORCE
+	@$$(call stage_at,$(1),global_place,$(1)/floorplan.sha $$(GLOBAL_PLACE_INPUTS) $(6),\
+		$(3) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(1)/place.sha: $(1)/global_place.sha FORCE
+	@$$(call stage_at,$(1),place,$(1)/global_place.sha $$(PLACE_INPUTS) $(6),\
+		$(3) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$(1)/cts.sha: $(1)/place.sha FORCE
+	@$$(call stage_at,$(1),cts,$(1)/place.sha $$(CTS_INPUTS) $(7) $(6),$(3) do-cts && \
+		CLOCK_SLEW_ODB=$(2)/4_cts.odb openroad -exit -no_init -threads $$(FLOW_THREADS) flow/clock_slew.tcl)
+
+$(1)/route.sha: $(1)/cts.sha FORCE
+	@$$(call stage_at,$(1),route,$(1)/cts.sha $$(ROUTE_INPUTS) $(6),$(3) do-5_1_grt do-5_2_route && \
+		cp $(2)/5_2_route.odb $(2)/5_2_route_drt.odb)
+
+$(1)/clock_trim.sha: $(1)/route.sha FORCE
+	@$$(call stage_at,$(1),clock_trim,$(1)/route.sha $$(CLOCK_TRIM_INPUTS) $(6),\
+		$(3) run RUN_SCRIPT=$$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow)
+
+$(1)/eco.sha: $(1)/clock_trim.sha FORCE
+	@$$(call stage_at,$(1),eco,$(1)/clock_trim.sha $$(ECO_INPUTS) $(6),\
+		$(3) run RUN_SCRIPT=$$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco && $(3) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(1)/final.sha: $(1)/eco.sha FORCE
+	@$$(call stage_at,$(1),final,$(1)/eco.sha $$(FINAL_INPUTS) $(6),$(3) do-finish do-gds)
+endef
+
+# With no arguments, make builds release 1.8's final database and GDS (mk/labels.mk).
+.DEFAULT_GOAL := labels-release
 
 # HAND-OFF VIEWS AND THEIR CHECKS
 include $(sort $(wildcard mk/*.mk))
@@ -70,40 +110,12 @@ clock_trim: $(STAMPS)/clock_trim.sha
 eco: $(STAMPS)/eco.sha
 final: $(STAMPS)/final.sha
 
-$(STAMPS)/synth.sha: FORCE
-	@$(call stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
-
-$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	@$(call stage,floorplan,$(STAMPS)/synth.sha $(FLOORPLAN_INPUTS),do-floorplan)
-
-$(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
-	@$(call stage,global_place,$(STAMPS)/floorplan.sha $(GLOBAL_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-
-$(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
-	@$(call stage,place,$(STAMPS)/global_place.sha $(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-
-# The tree is held to 130 ps of clock-pin slew at the typical corner before routing starts (flow/clock_slew.tcl).
-$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(call stage,cts,$(STAMPS)/place.sha $(CTS_INPUTS),do-cts && CLOCK_SLEW_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_init -threads $(FLOW_THREADS) flow/clock_slew.tcl)
-
-# The router's database is kept as 5_2_route_drt.odb. The clock trim works on it at the slow corner alone
-# (flow/eco_clock.tcl, 5_2_route_trim.odb); the ECO stage then mends that with both corners loaded (flow/eco.tcl)
-# and writes 5_2_route.odb, which ORFS's fill step then reads.
-$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	@$(call stage,route,$(STAMPS)/cts.sha $(ROUTE_INPUTS),do-5_1_grt do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb)
-
-$(STAMPS)/clock_trim.sha: $(STAMPS)/route.sha FORCE
-	@$(call stage,clock_trim,$(STAMPS)/route.sha $(CLOCK_TRIM_INPUTS),run RUN_SCRIPT=$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow)
-
-$(STAMPS)/eco.sha: $(STAMPS)/clock_trim.sha FORCE
-	@$(call stage,eco,$(STAMPS)/clock_trim.sha $(ECO_INPUTS),run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
-
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
-	@$(call stage,final,$(STAMPS)/eco.sha $(FINAL_INPUTS),do-finish do-gds)
+$(eval $(call flow_stages,$(STAMPS),$(RESULTS),$(ORFS),$(SYNTH_INPUTS),,,))
 
 # CI
-# The flow through global placement, then the floorplan and scan targets and signoff's early checks on the placed
-# database.
+# Release 1.8's patched copy: its model tests, sign-off's lock, design, bench, coverage, mutants and faults, the tool
+# tests, the four-state run, then its flow through global placement with the floorplan check, signoff's early checks
+# and the scan shift on the placed database. The earlier releases' stages are not run here (doc/releases.rst).
 SIGNOFF_CONFIG = signoff/carthage_dil.toml
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_LEGAL ?= 0
@@ -115,30 +127,17 @@ check-floorplan:
 	CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL) CHECK_CONFIG=$(CONFIG) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
 
 ci:
-	python3 -m pytest -q -p no:cacheprovider model/test_model.py
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) --no-print-directory eco-source
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/test_model.py
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_eco
-	signoff run $(FILL_SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/ci_fill
-	signoff run $(DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_density
-	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/ci_spare
-	signoff run $(SPARE_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_spare_density
-	$(MAKE) --no-print-directory gap-source
-	python3 -m pytest -q -p no:cacheprovider $(GAP_SRC)/model/test_model.py
-	signoff run $(GAP_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_gap
-	signoff run $(GAP_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_gap_density
-	signoff run $(POWER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci_power
-	signoff run $(POWER_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_power_density
-	$(MAKE) --no-print-directory gap-tools-test
+	$(MAKE) --no-print-directory labels-source
+	python3 -m pytest -q -p no:cacheprovider $(LABELS_SRC)/model/test_model.py
+	signoff run $(LABELS_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci_labels
+	signoff run $(LABELS_DENSITY_CONFIG) --only lock --out $(BUILD)/signoff/ci_labels_density
 	$(MAKE) --no-print-directory spare-tools-test
 	$(MAKE) --no-print-directory power-table-test
-	$(MAKE) --no-print-directory fourstate
-	$(MAKE) --no-print-directory flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory power-global-place
-	signoff run $(POWER_SIGNOFF_CONFIG) --early $(POWER_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory fourstate FOURSTATE_DESIGN=$(LABELS_DESIGN)
+	$(MAKE) --no-print-directory labels-global-place labels-frozen-start
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(LABELS_RESULTS)/3_3_place_gp.odb
+	signoff run $(LABELS_SIGNOFF_CONFIG) --early $(LABELS_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/ci_labels_early
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(LABELS_RESULTS)/3_3_place_gp.odb
 
 # PICTURES
 # $(BUILD)/pictures/STAGE.png from a stage's database, e.g. make picture PICTURE_STAGE=3_place
@@ -163,14 +162,11 @@ fourstate:
 	scripts/fourstate.sh --design $(FOURSTATE_DESIGN) --out $(BUILD)/fourstate
 
 # SIGN-OFF
-# First the databases: release 1.2 (the flow above), then release 1.3 (the LLR range ECO on it, mk/eco.mk), then
-# side by side release 1.4 (the fill stage on 1.3, mk/fill.mk, at FLOW_THREADS) and release 1.5 (spares and the
-# same fill on 1.3, mk/spare.mk, at SPARE_THREADS). Then, side by side, each release's views, own checks and signoff
-# run, and the density runs on the GDS of releases 1.4 and 1.5. A step runs even when another has failed, and the
-# target fails at the end if any did. Each release run must end SIGNOFF PASS, and each density run SIGNOFF OPEN or
-# PASS, since its pending rows are the chip's layers. With no arguments the four release runs take --release; the
-# runs share the machine at SIGNOFF_JOBS each, four at a time. The record is written by runs of their own, since
-# signoff takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="--record"
+# make signoff builds release 1.8 (mk/labels.mk) and the start of its [frozen] table, then side by side its views, own
+# checks and release run, and its density run. A step runs even when another has failed, and the target fails at the
+# end if any did. The release run must end SIGNOFF PASS, and the density run SIGNOFF OPEN or PASS, since its pending
+# row is the chip's TopMetal2. With no arguments the release run takes --release. The record is written by a run of
+# its own, since signoff takes --record and --release only in separate runs: make signoff SIGNOFF_ARGS="--record"
 SIGNOFF_JOBS = 4
 SIGNOFF_ARGS ?= --release
 # The density run has open rows (the chip's TopMetal2), which a release run does not allow.
@@ -178,7 +174,9 @@ DENSITY_ARGS ?=
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 SIGNOFF_STEPS = views clock-report clock-report-routed fourstate latency-table \
 	"check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb CHECK_LEGAL=1" "scan-shift SCAN_ODB=$(RESULTS)/6_final.odb"
-SIGNOFF_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-density \
+SIGNOFF_RELEASES = signoff-1.8 signoff-density-1.8
+# Releases 1.2 to 1.7, which make signoff-earlier builds and signs off as make signoff did before release 1.8
+EARLIER_RELEASES = signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-density \
 	signoff-density-1.5 signoff-density-1.6 signoff-density-1.7
 
 # $(call signoff_verdict,CONFIG,NAME,ACCEPTED VERDICTS,ARGUMENTS): a signoff run whose verdict is not accepted is a
@@ -203,8 +201,44 @@ run_checks = failed=""; $(call signoff_steps,$(1),$(2),$(3)); \
 signoff_status = mkdir -p $(SIGNOFF_STATUS); echo "$$failed" > $(SIGNOFF_STATUS)/$(1); \
 	if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; echo "make $(1): every step passed"
 
-.PHONY: signoff signoff-databases $(SIGNOFF_RELEASES) $(DATABASE_STEPS) database-gap-final
+.PHONY: signoff $(SIGNOFF_RELEASES)
 signoff:
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); failed=""; \
+	echo "== make labels-release labels-frozen-start"; \
+	$(MAKE) --no-print-directory labels-release labels-frozen-start || failed=" labels-release"; \
+	echo "$$failed" > $(SIGNOFF_STATUS)/databases; \
+	$(MAKE) --no-print-directory -k -j 2 -O $(SIGNOFF_RELEASES); \
+	failed=""; \
+	for name in databases $(SIGNOFF_RELEASES); do \
+		[ -f $(SIGNOFF_STATUS)/$$name ] || failed="$$failed $$name(no status)"; \
+		for step in $$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null); do failed="$$failed $$step"; done; \
+	done; \
+	echo "make signoff: density carthage_dil_labels_density: $$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		print(report["verdict"] + ", failing:", " ".join(sorted(check + ":" + item["name"] \
+			for check, result in report["checks"].items() for item in result.get("items", []) \
+			if item.get("status") == "fail")) or "nothing")' \
+		$(BUILD)/signoff/carthage_dil_labels_density/report.json 2>/dev/null || echo no verdict)"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-1.8:
+	@failed=""; \
+	$(call signoff_steps,$(LABELS_MAKE),$(LABELS_CHECK_STEPS), (release 1.8)); \
+	$(call signoff_steps,$(MAKE) --no-print-directory,$(LABELS_OWN_STEPS), (release 1.8)); \
+	echo "== signoff run (release 1.8)"; \
+	$(call signoff_verdict,$(LABELS_SIGNOFF_CONFIG),carthage_dil_labels,PASS,$(SIGNOFF_ARGS)); \
+	$(call signoff_status,signoff-1.8)
+
+signoff-density-1.8:
+	@failed=""; \
+	echo "== signoff run (density of release 1.8)"; \
+	$(call signoff_verdict,$(LABELS_DENSITY_CONFIG),carthage_dil_labels_density,OPEN PASS,$(DENSITY_ARGS)); \
+	$(call signoff_status,signoff-density-1.8)
+
+# EARLIER RELEASES
+# Outside make signoff and CI. Releases 1.2 to 1.6 were last built and signed off this way at a6a406e (run r29).
+.PHONY: signoff-earlier $(EARLIER_RELEASES) $(DATABASE_STEPS) database-gap-final
+signoff-earlier:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); failed=""; \
 	for step in final eco-final; do \
 		echo "== make $$step"; \
@@ -217,21 +251,21 @@ signoff:
 		[ "$$(cat $(SIGNOFF_STATUS)/database-$$step 2>/dev/null)" = passed ] || failed="$$failed $$step"; \
 	done; \
 	echo "$$failed" > $(SIGNOFF_STATUS)/databases; \
-	$(MAKE) --no-print-directory -k -j 4 -O $(SIGNOFF_RELEASES); \
+	$(MAKE) --no-print-directory -k -j 4 -O $(EARLIER_RELEASES); \
 	failed=""; \
-	for name in databases $(SIGNOFF_RELEASES); do \
+	for name in databases $(EARLIER_RELEASES); do \
 		[ -f $(SIGNOFF_STATUS)/$$name ] || failed="$$failed $$name(no status)"; \
 		for step in $$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null); do failed="$$failed $$step"; done; \
 	done; \
 	for name in carthage_dil_density carthage_dil_spare_density carthage_dil_gap_density carthage_dil_power_density; do \
-		echo "make signoff: density $$name: $$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		echo "make signoff-earlier: density $$name: $$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 			print(report["verdict"] + ", failing:", " ".join(sorted(check + ":" + item["name"] \
 				for check, result in report["checks"].items() for item in result.get("items", []) \
 				if item.get("status") == "fail")) or "nothing")' \
 			$(BUILD)/signoff/$$name/report.json 2>/dev/null || echo no verdict)"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-earlier: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-earlier: every step passed"
 
 signoff-1.2:
 	@failed=""; \
@@ -321,10 +355,12 @@ clock-report:
 	CLOCK_ODB=$(CLOCK_ODB) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_report.tcl
 
 # STAGE HASHES
-# build/flow/hashes.txt: each stage's database hash with its thread count, for the run record
-# (scripts/stage_hashes.sh), then those of releases 1.3 to 1.7 in their own folders.
-.PHONY: hashes
-hashes:
+# Each stage's database hash with its thread count, for the run record (scripts/stage_hashes.sh): release 1.8's with
+# make hashes, releases 1.2 to 1.7's with make hashes-earlier.
+.PHONY: hashes hashes-earlier
+hashes: labels-hashes
+
+hashes-earlier:
 	scripts/stage_hashes.sh $(RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/hashes.txt
 	$(MAKE) --no-print-directory eco-hashes fill-hashes spare-hashes gap-hashes power-hashes
 

@@ -25,13 +25,16 @@ eco-route: $(ECO_STAMPS)/route.sha
 eco-final: $(ECO_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha
 
 # PATCHED COPY
-$(ECO_STAMPS)/source.sha: FORCE
-	@$(call stage_at,$(ECO_STAMPS),source,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py,\
-		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb tests design.json $(ECO_SRC)/ && \
-		for patch in $(ECO_PATCHES); do \
-			echo "applying $$patch" && patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; \
+# $(call patched_copy,STAMPS,COPY,PATCHES,DESIGN DESCRIPTION): rtl, model, tb, tests and design.json copied, the patches
+# applied in their order, and the copy's design description written. Releases 1.6 and 1.8 call it too.
+patched_copy = $(call stage_at,$(1),source,$(3) $(ECO_COPIED) scripts/eco_design.py,\
+		rm -rf $(2) && mkdir -p $(2) && cp -r rtl model tb tests design.json $(2)/ && \
+		for patch in $(3); do \
+			echo "applying $$patch" && patch -p1 -s -f --no-backup-if-mismatch -d $(2) -i $(CURDIR)/$$patch || exit 1; \
 		done && \
-		python3 scripts/eco_design.py --copy $(ECO_SRC) --out $(ECO_DESIGN))
+		python3 scripts/eco_design.py --copy $(2) --out $(4))
+$(ECO_STAMPS)/source.sha: FORCE
+	@$(call patched_copy,$(ECO_STAMPS),$(ECO_SRC),$(ECO_PATCHES),$(ECO_DESIGN))
 
 # SYNTHESIS OF THE PATCHED RTL
 # Only sign-off's equivalence check reads this netlist. The database gets its change from eco/llr_range/eco.tcl.

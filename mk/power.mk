@@ -38,54 +38,16 @@ power-spare: $(PWSPARE_STAMPS)/route.sha
 power-release: $(PWFILL_STAMPS)/final.sha
 
 # FLOW
-# The stages of the base flow, each with the same inputs and the power configuration.
-# $(call power_stage,NAME,INPUTS,ORFS TARGETS)
-power_stage = $(call stage_at,$(POWER_STAMPS),$(1),$(2) $(POWER_FLOW_CONFIG),$(ORFS_POWER) $(3))
-# The patched RTL itself, not the copy's stamp, since that changes with every file under tests/.
+# The base flow's stages with the power configuration, on the patched RTL itself, not the copy's stamp, since that
+# changes with every file under tests/.
 POWER_SYNTH_INPUTS = $(POWER_RTL) constraints/func.sdc constraints/flow.sdc $(CONFIG)
-
-$(POWER_STAMPS)/synth.sha: $(POWER_SOURCE_STAMP) FORCE
-	@$(call power_stage,synth,$(POWER_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
-
-$(POWER_STAMPS)/floorplan.sha: $(POWER_STAMPS)/synth.sha FORCE
-	@$(call power_stage,floorplan,$(POWER_STAMPS)/synth.sha $(FLOORPLAN_INPUTS),do-floorplan)
-
-$(POWER_STAMPS)/global_place.sha: $(POWER_STAMPS)/floorplan.sha FORCE
-	@$(call power_stage,global_place,$(POWER_STAMPS)/floorplan.sha $(GLOBAL_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-
-$(POWER_STAMPS)/place.sha: $(POWER_STAMPS)/global_place.sha FORCE
-	@$(call power_stage,place,$(POWER_STAMPS)/global_place.sha $(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-
-$(POWER_STAMPS)/cts.sha: $(POWER_STAMPS)/place.sha FORCE
-	@$(call power_stage,cts,$(POWER_STAMPS)/place.sha $(CTS_INPUTS) flow/clock_leaves.tcl,do-cts && \
-		CLOCK_SLEW_ODB=$(POWER_RESULTS)/4_cts.odb openroad -exit -no_init -threads $(FLOW_THREADS) flow/clock_slew.tcl)
-
-$(POWER_STAMPS)/route.sha: $(POWER_STAMPS)/cts.sha FORCE
-	@$(call power_stage,route,$(POWER_STAMPS)/cts.sha $(ROUTE_INPUTS),do-5_1_grt do-5_2_route && \
-		cp $(POWER_RESULTS)/5_2_route.odb $(POWER_RESULTS)/5_2_route_drt.odb)
-
-$(POWER_STAMPS)/clock_trim.sha: $(POWER_STAMPS)/route.sha FORCE
-	@$(call power_stage,clock_trim,$(POWER_STAMPS)/route.sha $(CLOCK_TRIM_INPUTS),\
-		run RUN_SCRIPT=$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow)
-
-$(POWER_STAMPS)/eco.sha: $(POWER_STAMPS)/clock_trim.sha FORCE
-	@$(call power_stage,eco,$(POWER_STAMPS)/clock_trim.sha $(ECO_INPUTS),\
-		run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco && $(ORFS_POWER) do-5_3_fillcell do-5_route do-5_route.sdc)
-
-$(POWER_STAMPS)/final.sha: $(POWER_STAMPS)/eco.sha FORCE
-	@$(call power_stage,final,$(POWER_STAMPS)/eco.sha $(FINAL_INPUTS),do-finish do-gds)
+$(eval $(call flow_stages,$(POWER_STAMPS),$(POWER_RESULTS),$(ORFS_POWER),$(POWER_SYNTH_INPUTS),\
+	$(POWER_SOURCE_STAMP),$(POWER_FLOW_CONFIG),flow/clock_leaves.tcl))
 
 # SPARES
 # Release 1.5's spare stage on the routed database, with its plan.
 $(PWSPARE_STAMPS)/route.sha: $(POWER_STAMPS)/final.sha FORCE
-	@$(call stage_at,$(PWSPARE_STAMPS),route,$(POWER_STAMPS)/final.sha $(SPARE_ROUTE_INPUTS),\
-		mkdir -p $(PWSPARE_RESULTS) && cp $(POWER_RESULTS)/6_final.odb $(PWSPARE_RESULTS)/spare_start.odb && \
-		cp $(POWER_RESULTS)/6_final.sdc $(PWSPARE_RESULTS)/spare_start.sdc && \
-		$(ORFS_PWSPARE) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/spare.tcl) RUN_LOG_NAME_STEM=spare \
-			SPARE_PLAN=$(abspath $(SPARE_DIR)/plan.json) SPARE_DIR=$(abspath $(SPARE_DIR)) && \
-		$(ORFS_PWSPARE) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/route.tcl) RUN_LOG_NAME_STEM=spare_route HELD_NAME=spare && \
-		$(ORFS_PWSPARE) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/splice.tcl) RUN_LOG_NAME_STEM=spare_splice HELD_NAME=spare \
-			HELD_START=spare_placed HELD_OUT=5_route SPARE_DIR=$(abspath $(SPARE_DIR)))
+	@$(call spare_stage,$(PWSPARE_STAMPS),$(PWSPARE_RESULTS),$(POWER_RESULTS),$(POWER_STAMPS)/final.sha,$(ORFS_PWSPARE))
 
 # FILL, FINAL STAGE AND ACTIV FILL
 $(PWFILL_STAMPS)/route.sha: $(PWSPARE_STAMPS)/route.sha FORCE

@@ -32,16 +32,18 @@ spare-final: $(SPFILL_STAMPS)/final.sha
 # SPARE STAGE
 SPARE_ROUTE_INPUTS = $(CONFIG) $(SPARE_DIR)/plan.json $(SPARE_DIR)/spare.tcl $(SPARE_DIR)/held.tcl $(SPARE_DIR)/route.tcl \
 	$(SPARE_DIR)/splice.tcl $(SPARE_DIR)/wires.tcl $(SPARE_DIR)/compare_wires.py
-$(SPARE_STAMPS)/route.sha: $(ECO_STAMPS)/final.sha FORCE
-	@$(call stage_at,$(SPARE_STAMPS),route,$(ECO_STAMPS)/final.sha $(SPARE_ROUTE_INPUTS),\
-		mkdir -p $(SPARE_RESULTS) && cp $(ECO_RESULTS)/6_final.odb $(SPARE_RESULTS)/spare_start.odb && \
-		cp $(ECO_RESULTS)/6_final.sdc $(SPARE_RESULTS)/spare_start.sdc && \
-		$(ORFS_SPARE) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/spare.tcl) RUN_LOG_NAME_STEM=spare \
+# $(call spare_stage,STAMPS,RESULTS,START RESULTS,START STAMP,ORFS COMMAND,AFTER): the spare stage on START
+# RESULTS/6_final.odb, then the command AFTER (with its leading &&) if given. Releases 1.7 and 1.8 call it too.
+spare_stage = $(call stage_at,$(1),route,$(4) $(SPARE_ROUTE_INPUTS),\
+		mkdir -p $(2) && cp $(3)/6_final.odb $(2)/spare_start.odb && cp $(3)/6_final.sdc $(2)/spare_start.sdc && \
+		$(5) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/spare.tcl) RUN_LOG_NAME_STEM=spare \
 			SPARE_PLAN=$(abspath $(SPARE_DIR)/plan.json) SPARE_DIR=$(abspath $(SPARE_DIR)) && \
-		$(ORFS_SPARE) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/route.tcl) RUN_LOG_NAME_STEM=spare_route HELD_NAME=spare && \
-		$(ORFS_SPARE) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/splice.tcl) RUN_LOG_NAME_STEM=spare_splice HELD_NAME=spare \
-			HELD_START=spare_placed HELD_OUT=5_route SPARE_DIR=$(abspath $(SPARE_DIR)) && \
-		$(MAKE) --no-print-directory spare-wires)
+		$(5) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/route.tcl) RUN_LOG_NAME_STEM=spare_route HELD_NAME=spare && \
+		$(5) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/splice.tcl) RUN_LOG_NAME_STEM=spare_splice HELD_NAME=spare \
+			HELD_START=spare_placed HELD_OUT=5_route SPARE_DIR=$(abspath $(SPARE_DIR)) $(6))
+$(SPARE_STAMPS)/route.sha: $(ECO_STAMPS)/final.sha FORCE
+	@$(call spare_stage,$(SPARE_STAMPS),$(SPARE_RESULTS),$(ECO_RESULTS),$(ECO_STAMPS)/final.sha,$(ORFS_SPARE),\
+		&& $(MAKE) --no-print-directory spare-wires)
 
 # WIRING BEFORE AND AFTER
 # $(call spare_wires,DATABASE,DUMP): the wiring of every net of a database, one line a net (spare/wires.tcl)

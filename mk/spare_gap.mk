@@ -27,12 +27,7 @@ gap-synth: $(GAP_STAMPS)/synth.sha
 # PATCHED COPY
 # Release 1.3's patches first, then release 1.6's, each in its order.
 $(GAP_STAMPS)/source.sha: FORCE
-	@$(call stage_at,$(GAP_STAMPS),source,$(GAP_PATCHES) $(ECO_COPIED) scripts/eco_design.py,\
-		rm -rf $(GAP_SRC) && mkdir -p $(GAP_SRC) && cp -r rtl model tb tests design.json $(GAP_SRC)/ && \
-		for patch in $(GAP_PATCHES); do \
-			echo "applying $$patch" && patch -p1 -s -f --no-backup-if-mismatch -d $(GAP_SRC) -i $(CURDIR)/$$patch || exit 1; \
-		done && \
-		python3 scripts/eco_design.py --copy $(GAP_SRC) --out $(GAP_DESIGN))
+	@$(call patched_copy,$(GAP_STAMPS),$(GAP_SRC),$(GAP_PATCHES),$(GAP_DESIGN))
 
 # SYNTHESIS OF THE PATCHED RTL
 # Sign-off's equivalence check reads this netlist, and doc/plan.rst (ECO: gap flag) reads the logic that it gives the
