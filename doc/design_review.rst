@@ -63,11 +63,11 @@ First review
      - With every flop scanned, a reset synchronizer's second stage carries
        scan data in shift. Each 0 clears its whole domain, chains included.
      - serious
-     - With test_mode at 1 the synchronizer passes the port straight
-       through, and the tester holds it inactive. Sign-off has a shift-mode
-       crossing entry for it.
-     - Our scan shift simulation through every chain, and sign-off's
-       crossings check in shift.
+     - With test_mode at 1 the synchronizer is bypassed and passes the port
+       straight through, and the tester holds the reset ports inactive in
+       shift.
+     - Our scan shift simulation through every chain, with the resets
+       inactive.
    * - R5
      - A clk_core reset alone restarted the core's copy of the divider phase
        while clk_div4 kept its own, so east beats left 1 to 3 cycles late

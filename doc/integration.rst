@@ -492,12 +492,14 @@ stage without an asynchronous path, so both assertion and release take
 effect only on the domain's own clock edges. A reset therefore acts only
 while clk_core runs. Each reset port has a synchronizer in every domain that
 acts on it, and another domain's reset reaches clk_core only as registered
-data.
+data. The west port registers take clk_core's synchronized reset as
+synchronous data, since clk_div2 is gated from the clk_core tree.
 
 Let ``e1`` be the first rising edge of a domain's clock at least 1 ns after
 the port changes, and ``e2`` and ``e3`` the next two. When the port falls the
 domain still acts normally at ``e2`` and is in reset from ``e3``. When it
 rises the domain is still in reset at ``e2`` and acts normally from ``e3``.
+The west port is the one exception when rst_core_n falls (see below).
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +510,7 @@ rises the domain is still in reset at ``e2`` and acts normally from ``e3``.
      - First activity after release
    * - rst_core_n
      - clk_core, clk_div2 and clk_div4 (u_core_sync, u_div2_core_sync,
-       u_div4_core_sync)
+       u_div4_core_sync). The west port also takes u_core_sync's output.
      - context and modcod tables to their reset values, status counters,
        answer queue and every frame in flight. Both ports are held in
        reset.
@@ -530,11 +532,16 @@ rises the domain is still in reset at ``e2`` and acts normally from ``e3``.
        m_axis_tuser[1] set on its first beat, and waiting answers leave
 
 The west port is in reset while clk_div2 sees rst_div2_n or rst_core_n
-asserted, and the east port while clk_div4 sees rst_div4_n or rst_core_n.
-In reset the west port captures no beat, configuration beats included, so
-such a request gets no answer and is not counted. The east port holds
-m_axis_tvalid low. Its registers clear synchronously, so a beat launched at
-``e2`` is held for its whole clk_div4 cycle.
+asserted, and also while the clk_core logic is in reset. The east port is in
+reset while clk_div4 sees rst_div4_n or rst_core_n. When rst_core_n falls,
+the clk_core logic is in reset from its own ``e3`` and the west port
+captures no beat from that edge on, so its last possible capture is at
+clk_div2 ``e1``. Its release comes from its own clk_div2 synchronizer, after
+clk_core's (:doc:`interface`, Resets). In reset the west port captures no
+beat, configuration beats included, so such a request gets no answer and is
+not counted. The east port holds m_axis_tvalid low. Its registers clear
+synchronously, so a beat launched at ``e2`` is held for its whole clk_div4
+cycle.
 
 A reset must be held low for at least 8 clk_core cycles (two clk_div4
 cycles). A shorter pulse can fall between the edges of a divided domain and
@@ -571,9 +578,10 @@ started to leave. Such a frame stops without m_axis_tlast.
 * m_axis_tuser[0] marks an answer, a single beat with m_axis_tlast set.
 
 Configuration requests travel in the west stream and are answered on the
-east port. Answers leave only between frames and can wait for the whole of a
-normal frame (148.1 us), so the host must keep at most eight requests
-without an answer. A request beyond that still takes effect, and its answer
+east port. Answers leave only between frames. An answer can wait while
+frames leave back to back, at most a normal, a medium and a short frame
+(5,670 beats, 259.2 us). The host must keep at most eight requests without
+an answer. A request beyond that still takes effect, and its answer
 is dropped and counted as a lost answer (counter 6). A configuration write
 captured before a frame's frame-start beat applies to that frame.
 

@@ -45,15 +45,13 @@ nearest to 31,000 cells. Throughput does not depend on it. A context entry
 holds 23 bits (superframe format, LLR shift, gold_init), and the modcod table
 holds 40 entries of 18 bits (five modulations by eight rates).
 
-The flow's synthesis (ABC mapped for delay, hierarchy kept) counted 36,301
+The flow's synthesis (ABC's area script, hierarchy kept) counted 36,301
 cells at depth 16 in run r01. Each entry costs about 60 cells, so every
 allowed depth is above 31,000, and depth 8 comes nearest. CONTEXT_DEPTH is
 8. Run r03, with the retimed RTL, counted 36,206 cells, about 17% above the
 plan. The demapper accounts for most of the difference: about 17,900 cells
-where we planned 12,000, because the delay-driven mapping takes about 1.4
-times the cells of an area mapping (a plain Yosys and ABC area mapping of
-the same RTL gave 12,100 for the demapper). We add nothing to reach a count
-and cut no function to meet one.
+where we planned 12,000. The cause of the difference has not been found. We
+add nothing to reach a count and cut no function to meet one.
 
 For one frame:
 
@@ -140,6 +138,10 @@ clk_core logic that keeps running, and can miss its setup window.
   output, so clk_core never sees the port ready before the port can launch a
   beat.
 * Registers that feed a running domain are cleared synchronously.
+* The west port registers are also cleared while the clk_core logic is in
+  reset, from the clk_core synchronizer's output, so that the port takes no
+  beat that the logic behind it cannot receive. Their release follows the
+  clk_div2 synchronizers, which come after clk_core's.
 * With test_mode at 1 the synchronizer passes its port straight through, so
   scan data in a synchronizer never clears a domain during shift.
 

@@ -45,7 +45,7 @@ release runs repeated sign-off's figures. doc/releases.rst has earlier releases'
 | Clock slew at register clock pins, 150 ps at the typical corner | worst 127.1 ps | r28 | sign-off (clocks) |
 | Antennas | no net over | r28 | sign-off (antenna) |
 | Port budgets (input 10.3/1.0 ns on clk_div2, output 18.3/1.0 ns on clk_div4, 5.7/1.0 ns on clk_core) | all port paths met | r28 | sign-off (sdc, slack) |
-| Latency at most 28 cycles, the same for every frame | 24 cycles, RTL and ECO netlist | r28 | bench, latency table |
+| Latency at most 28 cycles, the same for every frame | 24 cycles from E; 24 or 26 from the last symbol's capture (sign-off: 26), RTL and ECO netlist | r28 | bench, latency table |
 | Throughput up to 80 Msym/s | 87.5 Msym/s | r28 | bench (workload run) |
 | Insertion delay 2.7 ns (clk_core), 3.2 ns (divided), slow corner | clk_core 2.729 ns, clk_div2 3.183 ns, clk_div4 3.227 ns (with the fill in the extraction) | r28 | own clock report |
 | Skew 0.6 ns in a domain, macro clock pins included | clk_core 0.531 ns (slow), 0.214 ns (fast); divided 0.129 and 0.068 ns | r28 | own clock report |
