@@ -371,7 +371,14 @@ dict for {leaf pins} $crossing {
 # A leaf net that reaches far sinks gives them slow edges, up to 144 ps at the typical corner behind a leaf buffer
 # with 190 fF of wire. Clock
 # pins over 0.14 ns at the slow corner (about 130 ps at the typical corner on such wire-dominated nets) get a buffer
-# of their own among them.
+# of their own among them. The buffer goes to the mean of the pins themselves, not of their cells' origins, since an
+# SRAM's clock pin lies hundreds of microns from its macro's origin.
+proc pin_xy {pin} {
+  set name [string map {\\ ""} $pin]
+  set iterm [[[ord::get_db_block] findInst [file dirname $name]] findITerm [file tail $name]]
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
 estimate_parasitics -placement
 worst_slack -max
 set slow_pins {}
@@ -381,8 +388,8 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 dict for {net_name pins} $slow_pins {
-  set xs [lmap pin $pins {lindex [[$block findInst [file dirname [string map {\\ ""} $pin]]] getLocation] 0}]
-  set ys [lmap pin $pins {lindex [[$block findInst [file dirname [string map {\\ ""} $pin]]] getLocation] 1}]
+  set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_xy $pin] 1}]
   set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
     [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
   insert_buffer -net $net_name -load_pins [pin_objects $pins] -buffer_cell sg13g2_buf_4 -location $location \
