@@ -89,6 +89,47 @@ if {[llength $moves]} {
   summary "macro output loads moved"
 }
 
+# CLOCK PIN SLEW
+# A leaf buffer that the tree left far from some of its sinks gives them slow edges once the wire is routed: 234 ps at
+# the slow corner (188 ps at the typical one, against sign-off's 150 ps) on release 1.8's clk_div2 reset synchronizers,
+# 400 um from their leaf buffer, which the placement estimate had put under the tree stage's 130 ps. Register clock
+# pins over 0.18 ns at the slow corner get an sg13g2_buf_4 of their own among them, as post_cts.tcl does before routing.
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.18} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+puts $report_file "clock pins over 0.18 ns at the slow corner: [llength [concat {*}[dict values $slow_pins]]]"
+if {[dict size $slow_pins]} {
+  set before [net_pins]
+  set added {}
+  dict for {net_name pins} $slow_pins {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set name [string map {\\ ""} [get_full_name $pin]]
+      lassign [[[$block findInst [file dirname $name]] findITerm [file tail $name]] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+      [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    set buffer [get_full_name [get_cells [insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name clock_pin_eco_buffer -net_name clock_pin_eco_net]]]
+    dict set added $buffer 1
+    puts $report_file "[llength $pins] clock pins of $net_name behind $buffer at $location um"
+  }
+  legalize_changed $added
+  destroy_changed $before
+  global_route
+  global_connect
+  reroute
+  write_db $::env(RESULTS_DIR)/5_2_eco_clock_pins.odb
+  extract $::env(RESULTS_DIR)/5_2_eco_clock_pins.odb {slow fast}
+  summary "clock pins buffered"
+}
+
 # ANTENNAS
 # flow/antenna_rounds.tcl gives every gate pin above 80% of its antenna limit a diode beside it, in up to six rounds,
 # and stops the stage if a net still breaks the rule.
