@@ -66,9 +66,10 @@ $(eval $(call flow_stages,$(LABELS_STAMPS),$(LABELS_RESULTS),$(ORFS_LABELS),$(LA
 	$(LABELS_SOURCE_STAMPS)/source.sha,,))
 
 # SPARES
-# Release 1.5's spare stage on the routed database, with its plan.
+# Release 1.5's spare stage on the routed database, with its plan and one more cluster (spare/plan_1_8.json).
 $(LBSPARE_STAMPS)/route.sha: $(LABELS_STAMPS)/final.sha FORCE
-	@$(call spare_stage,$(LBSPARE_STAMPS),$(LBSPARE_RESULTS),$(LABELS_RESULTS),$(LABELS_STAMPS)/final.sha,$(ORFS_LBSPARE))
+	@$(call spare_stage,$(LBSPARE_STAMPS),$(LBSPARE_RESULTS),$(LABELS_RESULTS),$(LABELS_STAMPS)/final.sha,$(ORFS_LBSPARE),,\
+		$(SPARE_DIR)/plan_1_8.json)
 
 # FILL, FINAL STAGE AND ACTIV FILL
 $(LBFILL_STAMPS)/route.sha: $(LBSPARE_STAMPS)/route.sha FORCE

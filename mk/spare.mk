@@ -32,12 +32,13 @@ spare-final: $(SPFILL_STAMPS)/final.sha
 # SPARE STAGE
 SPARE_ROUTE_INPUTS = $(CONFIG) $(SPARE_DIR)/plan.json $(SPARE_DIR)/spare.tcl $(SPARE_DIR)/held.tcl $(SPARE_DIR)/route.tcl \
 	$(SPARE_DIR)/splice.tcl $(SPARE_DIR)/wires.tcl $(SPARE_DIR)/compare_wires.py
-# $(call spare_stage,STAMPS,RESULTS,START RESULTS,START STAMP,ORFS COMMAND,AFTER): the spare stage on START
-# RESULTS/6_final.odb, then the command AFTER (with its leading &&) if given. Releases 1.7 and 1.8 call it too.
-spare_stage = $(call stage_at,$(1),route,$(4) $(SPARE_ROUTE_INPUTS),\
+# $(call spare_stage,STAMPS,RESULTS,START RESULTS,START STAMP,ORFS COMMAND,AFTER,PLAN): the spare stage on START
+# RESULTS/6_final.odb with PLAN (spare/plan.json if not given), then the command AFTER (with its leading &&) if given.
+# Releases 1.7 and 1.8 call it too.
+spare_stage = $(call stage_at,$(1),route,$(4) $(SPARE_ROUTE_INPUTS) $(7),\
 		mkdir -p $(2) && cp $(3)/6_final.odb $(2)/spare_start.odb && cp $(3)/6_final.sdc $(2)/spare_start.sdc && \
 		$(5) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/spare.tcl) RUN_LOG_NAME_STEM=spare \
-			SPARE_PLAN=$(abspath $(SPARE_DIR)/plan.json) SPARE_DIR=$(abspath $(SPARE_DIR)) && \
+			SPARE_PLAN=$(abspath $(or $(7),$(SPARE_DIR)/plan.json)) SPARE_DIR=$(abspath $(SPARE_DIR)) && \
 		$(5) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/route.tcl) RUN_LOG_NAME_STEM=spare_route HELD_NAME=spare && \
 		$(5) run RUN_SCRIPT=$(abspath $(SPARE_DIR)/splice.tcl) RUN_LOG_NAME_STEM=spare_splice HELD_NAME=spare \
 			HELD_START=spare_placed HELD_OUT=5_route SPARE_DIR=$(abspath $(SPARE_DIR)) $(6))
