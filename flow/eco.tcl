@@ -89,6 +89,109 @@ if {[llength $moves]} {
   summary "macro output loads moved"
 }
 
+# SCAN ORDER AT SYNCHRONIZERS
+# A synchronizer's first stage must feed one flop of its own clock and nothing else, and flow/scan_stitch.tcl keeps
+# first stages off chain ends only. On release 1.8 a first stage was the last clk_div2 flop of chain 2, so its Q fed
+# the lock-up latch to the next clock. Such a first stage gets the nearest flop before it in its chain that is not a
+# first stage moved behind it, so that this flop launches into the latch: three scan pins change nets and the changed
+# nets are routed again.
+proc scan_driver {iterm} {
+  # The cell behind a scan input, through buffers, with the load pin that the path takes on the cell's output net
+  set load $iterm
+  while 1 {
+    set net [$load getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" || [[$inst getMaster] findMTerm GATE_N] ne "NULL"} {
+      return [list $inst $load]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set load $input
+  }
+}
+
+set ::reset_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match rst_* [$bterm getName]]} {
+    lappend ::reset_nets [$bterm getNet]
+  }
+}
+for {set level 0} {$level < 3} {incr level} {
+  foreach net $::reset_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] findMTerm CLK] ne "NULL"} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $::reset_nets} {
+          lappend ::reset_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+# A first stage takes its D from a reset port through at most three gates and feeds one D pin besides its scan path.
+proc first_stage {inst scan_load} {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [[$inst findITerm D] getNet] ni $::reset_nets} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $scan_load} {
+      lappend loads [[$iterm getMTerm] getName]
+    }
+  }
+  return [expr {$loads eq "D"}]
+}
+
+set moves {}
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]] || [[$latch getMaster] findMTerm GATE_N] eq "NULL"} continue
+  lassign [scan_driver [$latch findITerm D]] first first_load
+  if {$first eq "" || ![first_stage $first $first_load]} continue
+  lassign [scan_driver [$first findITerm SCD]] moved moved_load
+  while {$moved ne "" && [first_stage $moved $moved_load]} {
+    lassign [scan_driver [$moved findITerm SCD]] moved moved_load
+  }
+  if {$moved eq "" || [[$moved getMaster] findMTerm SCD] eq "NULL"} {
+    error "ECO: no flop to move behind the synchronizer first stage [$first getName] before [$latch getName]"
+  }
+  lappend moves [list $latch $first $first_load $moved $moved_load]
+}
+puts $report_file "synchronizer first stages that launch into a lock-up latch: [llength $moves]"
+if {[llength $moves]} {
+  set before [net_pins]
+  foreach move $moves {
+    lassign $move latch first first_load moved moved_load
+    set moved_scan [$moved findITerm SCD]
+    set into_moved [$moved_scan getNet]
+    $moved_load disconnect
+    $moved_load connect $into_moved
+    $moved_scan disconnect
+    $moved_scan connect [[$first findITerm Q] getNet]
+    $first_load disconnect
+    $first_load connect [[$moved findITerm Q] getNet]
+    puts $report_file "[$moved getName] moved behind [$first getName], ahead of [$latch getName]"
+  }
+  destroy_changed $before
+  global_route
+  global_connect
+  reroute
+  write_db $::env(RESULTS_DIR)/5_2_eco_scan.odb
+  extract $::env(RESULTS_DIR)/5_2_eco_scan.odb {slow fast}
+  summary "scan order at synchronizers"
+}
+
 # CLOCK PIN SLEW
 # A leaf buffer that the tree left far from some of its sinks gives them slow edges once the wire is routed: 234 ps at
 # the slow corner (188 ps at the typical one, against sign-off's 150 ps) on release 1.8's clk_div2 reset synchronizers,
