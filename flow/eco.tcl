@@ -196,7 +196,10 @@ if {[llength $moves]} {
 # A leaf buffer that the tree left far from some of its sinks gives them slow edges once the wire is routed: 234 ps at
 # the slow corner (188 ps at the typical one, against sign-off's 150 ps) on release 1.8's clk_div2 reset synchronizers,
 # 400 um from their leaf buffer, which the placement estimate had put under the tree stage's 130 ps. Register clock
-# pins over 0.18 ns at the slow corner get an sg13g2_buf_4 of their own among them, as post_cts.tcl does before routing.
+# pins over 0.18 ns at the slow corner move to a twin of their leaf buffer, placed among them and fed from the leaf
+# buffer's input, so that they keep their stage count and arrive within the plan's windows. A buffer of their own
+# behind the leaf buffer, 0.12 ns later, put three clk_div2 pins at up to 3.402 ns against the window's 3.38. Pins
+# whose driver is not a buffer get an sg13g2_buf_4 among them, as post_cts.tcl does before routing.
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > 0.18} {
@@ -206,31 +209,55 @@ foreach pin [all_registers -clock_pins] {
 puts $report_file "clock pins over 0.18 ns at the slow corner: [llength [concat {*}[dict values $slow_pins]]]"
 if {[dict size $slow_pins]} {
   set before [net_pins]
-  set added {}
+  set changed {}
+  set twins 0
   dict for {net_name pins} $slow_pins {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
+    set iterms [lmap pin $pins {
       set name [string map {\\ ""} [get_full_name $pin]]
-      lassign [[[$block findInst [file dirname $name]] findITerm [file tail $name]] getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+      [$block findInst [file dirname $name]] findITerm [file tail $name]
+    }]
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set driver ""
+    foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-    set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
-      [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-    set buffer [get_full_name [get_cells [insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_4 -location $location \
-      -buffer_name clock_pin_eco_buffer -net_name clock_pin_eco_net]]]
-    dict set added $buffer 1
-    puts $report_file "[llength $pins] clock pins of $net_name behind $buffer at $location um"
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      incr twins
+      set twin [odb::dbInst_create $block [$driver getMaster] clock_pin_twin_$twins]
+      $twin setLocation $x $y
+      $twin setPlacementStatus PLACED
+      [$twin findITerm A] connect [[$driver findITerm A] getNet]
+      set twin_net [odb::dbNet_create $block clock_pin_twin_net_$twins]
+      $twin_net setSigType CLOCK
+      [$twin findITerm X] connect $twin_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      dict set changed [$twin getName] 1
+      puts $report_file "[llength $pins] clock pins of $net_name moved to [$twin getName], a twin of [$driver getName],\
+        at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+    } else {
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set buffer [get_full_name [get_cells [insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_4 \
+        -location $location -buffer_name clock_pin_eco_buffer -net_name clock_pin_eco_net]]]
+      dict set changed $buffer 1
+      puts $report_file "[llength $pins] clock pins of $net_name behind $buffer at $location um"
+    }
   }
-  legalize_changed $added
+  legalize_changed $changed
+  global_connect
   destroy_changed $before
   global_route
-  global_connect
   reroute
   write_db $::env(RESULTS_DIR)/5_2_eco_clock_pins.odb
   extract $::env(RESULTS_DIR)/5_2_eco_clock_pins.odb {slow fast}
-  summary "clock pins buffered"
+  summary "clock pins mended"
 }
 
 # ANTENNAS
