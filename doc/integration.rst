@@ -15,9 +15,42 @@ commit with the same database at every stage; release 1.1 was run r15's and
 release 1.0 run r13's. Release 1.3 is release 1.2's database with the LLR
 range ECO, release 1.4 is release 1.3's database with fill, release 1.5 is
 release 1.3's database with spare cells and the same fill, and release 1.6
-is release 1.5's database with the gap ECO in spare cells (see below). Each figure below names its run and source (the records are in
+is release 1.5's database with the gap ECO in spare cells. Release 1.8 is
+release 1.6's function with two repairs, laid out again (see below). Each figure below names its run and source (the records are in
 runs/). :doc:`releases` gives each release's sign-off runs, verdict and
 known weaknesses.
+
+Release 1.8
+-----------
+
+Release 1.8 is the release to take. It is release 1.6's function with two
+repairs, laid out again from synthesis, then given release 1.5's spare
+stage and release 1.4's fill (:doc:`releases`, Release 1.8). Against
+release 1.6 the chip must know the following:
+
+* 16APSK and 32APSK symbols are demapped with the labels of EN 302 307-1
+  (:doc:`interface`, Demapping). The decoder gets the standard's LLRs on
+  every 16APSK and 32APSK frame. pi/2-BPSK, QPSK and 8PSK are unchanged.
+* When rst_core_n falls, the west port captures no beat from the clk_core
+  edge at which the logic behind it enters reset (:doc:`interface`,
+  Resets). Release is unchanged. Nothing else at the ports changes: latency,
+  throughput, counters, answers and TUSER are release 1.6's.
+* The outline, pins and pin order are release 1.6's (sign-off's [frozen]
+  table against release 1.6's committed LEF). The LEF in views/labels
+  equals release 1.6's byte for byte.
+* It is a new placement, so every base mask is new.
+* The Liberty views are new (views/labels) and pass check-abstract. The
+  clk_core insertion delay on the routed database is 2.694 ns (release
+  1.6: 2.729 ns). Power on the workload is 43.79 mW and the static drop
+  0.090% (sign-off, run r32).
+* It has 313 spares and 128 ties (spare/inventory_1_8.csv), placed by
+  spare/plan_1_8.json.
+* The eight scan chains hold 845 to 846 flops each (31 spare flops are off
+  the chains, with tied clock and scan pins).
+* A chip that takes release 1.8 takes its GDS, netlist, SPEF, LEF and
+  Liberty together: ``make labels-views`` builds them in
+  build/labels_fill/views, and the LEF and Liberty are committed in
+  views/labels.
 
 Release 1.7
 -----------

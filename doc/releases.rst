@@ -2,15 +2,16 @@ Carthage-DIL releases
 =====================
 
 Carthage-DIL is built in releases. Release 1.2 is the block as the flow
-builds it, and every later release is a scripted stage on the final
-database of an earlier one, so that ``make`` still rebuilds release 1.2
-exactly.
+builds it. Releases 1.3 to 1.6 are scripted stages on the final database of
+an earlier one. Releases 1.7 and 1.8 lay a patched copy of release 1.6's
+RTL out again from synthesis, and ``make`` builds release 1.8.
 
 =======  ======  =======  ====================================================
 Release  Tag     Commit   Built on
 =======  ======  =======  ====================================================
+1.8      none    c20db4e  release 1.6's function relaid, labels, west reset
 1.7      none    0925c22  release 1.6's function rebuilt, leaf drivers resized
-1.6      v1.6    a6a406e  release 1.5, gap ECO in spare cells (to tape out)
+1.6      v1.6    a6a406e  release 1.5, gap ECO in spare cells
 1.5      v1.5    71b4184  release 1.3, spare cells, then release 1.4's fill
 1.4      v1.4    c1f8166  release 1.3, fill (built at 65dfb12)
 1.3      v1.3    95c4e98  release 1.2, LLR range ECO (built at cbd02d4)
@@ -22,14 +23,179 @@ them finds each release at the commit above (``git checkout c1f8166`` for
 1.4). Each figure below names the run that made it, and the records are in
 runs/.
 
+Release 1.8
+-----------
+
+Release 1.8 is the database to tape out. It is release 1.6's function with
+two repairs, laid out again from synthesis. 16APSK and 32APSK are demapped
+with the labels of EN 302 307-1, and the west port captures no beat from
+the clk_core edge at which the logic behind it enters reset
+(:doc:`interface`, Demapping and Resets). It keeps release 1.6's outline,
+pins and pin order. Because it is a new placement, it needs new base
+masks.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+The patches in eco/labels are applied after release 1.3's and release
+1.6's to a copy in build/eco/labels/src (``make labels-source``):
+
+* rtl.patch gives rtl/demapper_metrics.sv the standard's label tables,
+  takes the west port's reset from the clk_core synchronizer too
+  (``west_rst_n = core_rst_n & div2_core_rst_n & div2_own_rst_n`` in
+  rtl/clock_reset.sv), and adds an assertion in rtl/west_receiver.sv that
+  no beat is captured at a clk_div2 edge while ``core_rst_n`` is low.
+  Sign-off's bench may not reach inside the design, so the check on the
+  west port is this assertion, which every RTL run of the bench evaluates.
+* model.patch gives the model the standard's labels and adds nine model
+  tests. Six compare the model's LLRs with max-log LLRs computed from the
+  standard's tables written out in the test, and three check the worked
+  figures (LLR 3 of (71, 71) at shift 6 is +15, east LLR 12,150 in beat
+  607) and the west port's capture around rst_core_n. The short_frames
+  case gains a short 16APSK and a short 32APSK frame that begin with every
+  point of their constellation, in label order and without noise.
+* tb.patch points the bench at this copy's cases, and cases.patch holds the
+  regenerated cases (eco/labels/make_cases_patch.sh), 8.9 MB, since every
+  16APSK and 32APSK frame of the ten cases that carry them changes.
+
+``make labels-release`` (mk/labels.mk) lays the copy out with the base
+flow's configuration (flow/config.mk), then runs release 1.5's spare stage
+with spare/plan_1_8.json and release 1.4's fill. Four changes came up in
+this layout, each with its cause in its commit:
+
+* flow/post_cts.tcl puts the clock pin slew buffer at the mean of the slow
+  pins, not of their cells' origins. An SRAM's A_CLK lies up to 386 um from
+  its macro's origin, and sram_a0's pin read 146.3 ps against the tree
+  stage's 130 ps.
+* flow/eco.tcl gives register clock pins over 0.18 ns at the slow corner a
+  buffer among them on the routed database. The tree left clk_div2's reset
+  synchronizers 400 um from their leaf buffer, and three clock pins read
+  188 ps at the typical corner against sign-off's 150 ps.
+* flow/eco.tcl moves a flop behind a synchronizer first stage that launches
+  into a scan lock-up latch, which sign-off's crossings check refuses
+  (u_div2_own_sync/stage1 in chain 2).
+* spare/plan_1_8.json adds a third cluster of type C (x2), since two logic
+  cells lay 172.9 um from the nearest spare NOR2 against the reach of
+  170 um.
+
+The sign-off configurations are signoff/carthage_dil_labels.toml and
+signoff/carthage_dil_labels_density.toml, both including
+signoff/release_1_8.toml. The [frozen] table holds ports, pins, pin order
+and outline to release 1.6's. Its start is written by ``make
+labels-frozen-start`` (scripts/frozen_start.py) from release 1.6's
+committed LEF (views/gap/lef) and the flow's die and core, since release
+1.6's database is no longer built. The check passed on the new floorplan
+and failed on a start with clk_core moved by one track. The faults are
+labels_1_6 (release 1.6's labels, caught in 11 of 12 runs), west_reset_lag
+(release 1.6's west reset, caught by the assertion in reset_core) and
+release 1.6's three faults moved to this copy.
+
+Against release 1.6
+~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.8 come from run r32: sign-off's release run
+(build/signoff/carthage_dil_labels) and ``make labels-checks``. Release
+1.6's come from runs r28 and r29.
+
+=======================================  ===================  ===================
+Figure                                   Release 1.6          Release 1.8
+=======================================  ===================  ===================
+Setup, func slow                         +0.440 ns            +0.735 ns
+Setup, shift slow                        +7.888 ns            +8.831 ns
+Hold, fast                               +0.0347 ns           +0.0323 ns
+Setup, func slow, with the fill          +0.3942 ns           +0.3351 ns
+Hold, fast, with the fill                +0.0325 ns           +0.0045 ns
+Clock slew, worst, typical corner        127.1 ps             110.0 ps
+clk_core insertion, routed               2.729 ns             2.694 ns
+clk_core skew, routed                    0.531 ns             0.569 ns
+Power, typical, workload                 43.78 mW             43.79 mW
+IR drop                                  0.082%               0.090% (1.08 mV)
+Utilization                              51.99%               51.81%
+Spares and ties                          310 and 126          313 and 128
+Cells in the resynthesis                 36,496               36,387
+DRC, LVS                                 0 markers, 10 of 10  0 markers, 10 of 10
+=======================================  ===================  ===================
+
+Latency (24 cycles from E on RTL and netlist, 26 from the last symbol's
+capture in sign-off's bench) and throughput (87.5 Msym/s) are release
+1.6's. The LEF equals release 1.6's byte for byte.
+
+Make targets
+~~~~~~~~~~~~
+
+``labels-source``, ``labels-synth`` to ``labels-final`` (the flow's
+stages), ``labels-spare``, ``labels-release``, ``labels-frozen-start``,
+``labels-views``, ``labels-update-views``, ``labels-checks``,
+``labels-inventory``, ``labels-update-inventory`` and ``labels-hashes``.
+``make``, ``make signoff``, ``make hashes`` and ``make ci`` now build and
+check release 1.8 alone.
+
+Releases 1.2 to 1.7 stay in the tree with their stages, ECO scripts,
+patches and configurations, outside ``make signoff`` and CI. ``make
+signoff-earlier`` and ``make hashes-earlier`` run them as ``make signoff``
+and ``make hashes`` did before. ``make signoff`` last built and signed off
+releases 1.2 to 1.6 at a6a406e (run r29), and release 1.7's stage ran at
+3bb31ba (run r31). The patches of releases 1.3 and 1.6 stay in use, since
+release 1.8's copy is built on them.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+A first full run with ``--record`` (build/signoff/labels_record), on the
+database before the scan order and the clock twin were added, wrote the
+record rows and failed crossings (the first stage in chain 2) and rebuilt
+(no views committed yet). A density run with ``--record`` on the database
+with the scan order, and before the twin, wrote the density rows and failed
+TM2.c alone, now in signoff/pending.
+
+The release run (``--release``) at c20db4e, on the final database, ended
+SIGNOFF PASS with 33 checks passed and levels not applicable, the record
+within its 2% among them. ``make labels-checks`` passed every step but the
+tree-stage clock report (see below). The density run at c20db4e (build/signoff/carthage_dil_labels_density) ended
+SIGNOFF OPEN, with drc open on TM2.c alone, the row that signoff/pending
+lists, and 29 checks passed. The Metal2 and Activ density figures of its
+deck were not read.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The west port's check is an RTL assertion, since the bench may not reach
+  inside the design. Of the twelve runs, only reset_core catches the old
+  west reset (fault west_reset_lag), and gate-level runs do not carry the
+  assertion. A beat captured late
+  leaves no trace at the ports, so no port test can see the fault.
+* flow/scan_stitch.tcl keeps synchronizer first stages off chain ends only,
+  and the routed ECO stage moves a flop where one would launch into a
+  lock-up latch. Mending the stitcher would lay the block out again from
+  global placement.
+* The tree stage's clock slew check reads the placement estimate, which put
+  the three clk_div2 synchronizer pins under 130 ps that read 188 ps
+  routed. The routed ECO stage mends such pins after routing.
+* cases.patch is 8.9 MB, as the labels change most frames of ten cases.
+* On the tree database, 1 of 6,765 clk_core pins lies under the plan's
+  window of 2.45 to 3.05 ns (min 2.450 ns as printed, under by less than
+  0.5 ps), on placement-estimate parasitics. The routed database passes the
+  same report (2.479 to 3.047 ns). The miss is listed in signoff/pending.
+  Mending it means laying the block out again from the tree stage.
+* Hold at the fast corner with the fill in the extraction is +0.0045 ns
+  (fill-timing), against +0.0325 ns in release 1.6. Sign-off's extraction
+  does not see the fill (release 1.4).
+* The record rows were written on the database before the last two ECO
+  steps. The release run compares them within 2%, and the final figures
+  differ by less than 0.5% (setup 0.7386 against 0.7352 ns).
+* The dummy-frame counting rule of the interface is qualified by "once its
+  frame start is honoured", since the RTL counts a dummy frame start that
+  is lost inside superframe fields or to an unsupported descriptor as a
+  descriptor drop (counter 1).
+
 Release 1.7
 -----------
 
 Release 1.7 is release 1.6's function rebuilt from synthesis at lower power
 (:doc:`plan`, Power (release 1.7)). Its release run ends SIGNOFF PASS, but
-its own clock checks fail and its hold margin fell, so release 1.6 stays
-the database to tape out. Because it is a new placement, release 1.7
-would need new base masks.
+its own clock checks fail and its hold margin fell, and it keeps release
+1.6's 16APSK and 32APSK labels, so it is not to tape out. Because it is a
+new placement, release 1.7 would need new base masks.
 
 Build and checks
 ~~~~~~~~~~~~~~~~
@@ -97,7 +263,7 @@ Known weaknesses
 Release 1.6
 -----------
 
-Release 1.6 is the database to tape out. It is release 1.5's database with
+Release 1.6 is release 1.5's database with
 the gap ECO (:doc:`plan`, ECO: gap flag (release 1.6)). East TUSER bit 2 is
 1 on the first beat of the first frame after an overlap drop
 (:doc:`interface`, East TUSER).
@@ -1196,6 +1362,8 @@ CI times
 =========  =======  ============================================================
 Commit     Minutes  Conditions
 =========  =======  ============================================================
+af24ab1    5.7      clean clone, empty HOME, release 1.8's CI, beside a second
+                    build and a density run
 bdf8771    9.1      clean clone, empty HOME, nothing else running
 915f3ce    10.4     nice 10 beside a rebuild of release 1.6's ECO stage
 a53e356    7.4      clean clone, empty HOME, nothing else running

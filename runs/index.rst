@@ -329,3 +329,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - routed clock report fails the plan's windows (17 clk_core pins, 1 clk_div2 pin)
      - 828,147 (50.17%)
      - :doc:`r31_release_1_7_leaves`
+   * - r32
+     - 7540bb9 to c20db4e, development build, ``make labels-release``, ``make labels-checks``, signoff record and release runs
+     - release 1.8 (standard 16APSK and 32APSK labels, west reset) laid out from synthesis, spares and fill, SIGNOFF PASS with --release
+     - +0.735 (sign-off)
+     - 0.00 (sign-off)
+     - +0.0323 (sign-off)
+     - 0
+     - 0 (sign-off drc); tree-stage clock report misses 1 pin by under 0.5 ps
+     - 855,348 (51.81%)
+     - :doc:`r32_release_1_8`
