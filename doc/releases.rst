@@ -156,6 +156,14 @@ SIGNOFF OPEN, with drc open on TM2.c alone, the row that signoff/pending
 lists, and 29 checks passed. The Metal2 and Activ density figures of its
 deck were not read.
 
+In run r32 build D, a clean clone pulled to 9631f2f, ran ``make signoff``
+once with no arguments in 48 minutes. It found release 1.8 built with build
+A's hashes, ran the views and own checks, and gave SIGNOFF PASS for
+carthage_dil_labels (33 passed, --release) and SIGNOFF OPEN for
+carthage_dil_labels_density (drc open on TM2.c alone). Every own step passed
+but the tree-stage clock report, so the target ended with "make signoff:
+failed: clock-report (release 1.8)".
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -172,6 +180,12 @@ Known weaknesses
   the three clk_div2 synchronizer pins under 130 ps that read 188 ps
   routed. The routed ECO stage mends such pins after routing.
 * cases.patch is 8.9 MB, as the labels change most frames of ten cases.
+* eco/labels/make_cases_patch.sh repeats the copy, patch and diff steps of
+  the earlier generators, flow/eco.tcl's three edit steps repeat their
+  legalize, reroute and extract sequence, and mk/labels.mk repeats release
+  1.7's views, checks and inventory recipes (``duplicates`` lists the
+  pairs). Moving flow/eco.tcl's sequence into a procedure would change an
+  input of the ECO stage and rebuild it.
 * On the tree database, 1 of 6,765 clk_core pins lies under the plan's
   window of 2.45 to 3.05 ns (min 2.450 ns as printed, under by less than
   0.5 ps), on placement-estimate parasitics. The routed database passes the

@@ -132,6 +132,16 @@ SIGNOFF OPEN, with drc open on TM2.c alone, the row that signoff/pending
 lists, and 29 checks passed. The Metal2 and Activ density figures of its
 deck were not read.
 
+make signoff in a clean clone
+-----------------------------
+
+Build D, a clean clone pulled to 9631f2f, ran ``make signoff`` once with no
+arguments in 48 minutes. It found release 1.8 built with build A's hashes,
+ran the views and own checks, and gave SIGNOFF PASS for carthage_dil_labels
+(33 passed, --release) and SIGNOFF OPEN for carthage_dil_labels_density (drc
+open on TM2.c alone). Every own step passed but the tree-stage clock report,
+so the target ended with "make signoff: failed: clock-report (release 1.8)".
+
 Not run or not checked
 ----------------------
 

@@ -73,7 +73,7 @@ doc/releases.rst that explains an item, and rNN the record in runs/.
 
 * Open: the tree-stage clock report of release 1.8 finds 1 of 6,765 clk_core pins under the plan's 2.45 ns window, by less than 0.5 ps, on placement parasitics. The routed report passes. It stands in signoff/pending, and `make signoff` fails on it (Release 1.8, r32).
 * Open: TopMetal2's global density (TM2.c), the chip's layer, in every density configuration; signoff/pending holds one row each.
-* Open: release 1.8 has no tag yet. `make signoff` from a clean checkout was started on build D at the commit of this page; see doc/releases.rst (Release 1.8) for its outcome.
+* Open: release 1.8 has no tag yet. `make signoff` in a clean clone at 9631f2f gave SIGNOFF PASS for the release run and SIGNOFF OPEN (TM2.c) for the density run, and failed only on the tree-stage clock report above (Release 1.8, r32).
 * Open: hold at the fast corner with the fill in the extraction is +0.0045 ns (+0.0323 ns in sign-off, whose extraction does not see the fill) (Release 1.8).
 * Open: release 1.7's power recovery (37.37 mW against 43.79) is not in release 1.8, since its hold margin and clock windows were never mended (Release 1.7, r31).
 * Open: the 313 spares (0.7% of the logic) are half the 1.5% first planned, since more does not fit under 52% (Release 1.5).
