@@ -73,10 +73,11 @@ nothing. Otherwise it moves the phase, and every frame in flight (being
 received, waiting for its first beat, or being sent) is dropped and counted
 as a phase drop. A frame-start beat captured at ``S + 1`` or ``S + 2`` is in
 flight. A leaving frame may launch beats up to edge ``S + 2``, and is
-delivered if its last beat is among them. Frames whose frame-start beat is
-captured after edge ``S + 2`` are not affected. Superframe fields run on. A
-strobe may shorten one clk_div2 or clk_div4 cycle, so the neighbours are
-expected to strobe only at start-up, while the resets are asserted.
+delivered if its last beat is among them. No answer is launched at edge
+``S + 2``. Frames whose frame-start beat is captured after edge ``S + 2``
+are not affected. Superframe fields run on. A strobe may shorten one
+clk_div2 or clk_div4 cycle, so the neighbours are expected to strobe only at
+start-up, while the resets are asserted.
 
 In scan shift (test_mode = 1) scan_clk replaces clk_core at the root of the
 tree and both divider gates are held open, so scan_clk clocks every flop.

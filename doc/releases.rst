@@ -197,10 +197,6 @@ Known weaknesses
 * The record rows were written on the database before the last two ECO
   steps. The release run compares them within 2%, and the final figures
   differ by less than 0.5% (setup 0.7386 against 0.7352 ns).
-* The dummy-frame counting rule of the interface is qualified by "once its
-  frame start is honoured", since the RTL counts a dummy frame start that
-  is lost inside superframe fields or to an unsupported descriptor as a
-  descriptor drop (counter 1).
 
 Release 1.7
 -----------

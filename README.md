@@ -83,7 +83,6 @@ doc/releases.rst that explains an item, and rNN the record in runs/.
 * The tree stage's clock slew check reads the placement estimate, which missed three routed clock pins at 188 ps; the routed ECO stage mends such pins (Release 1.8).
 * The record rows were written on the database before the last two ECO steps, within 0.5% of the final figures (Release 1.8).
 * eco/labels/cases.patch is 8.9 MB, since the labels change most frames of ten cases (Release 1.8).
-* The interface counts a dummy frame only once its frame start is honoured; a dummy frame start lost in superframe fields or to an unsupported descriptor counts as a descriptor drop (Release 1.8).
 * The gap flag's same-cycle rule cannot occur at the ports and is tested in the model only, as is a phase drop with the flag set (Release 1.6).
 * The clamp frame and the two label frames are in short_frames, since sign-off takes at most twelve bench runs (Releases 1.3 and 1.8).
 * Five mutants survive, listed in doc/plan.rst with the reason no port test reaches them (Release 1.2).
