@@ -408,6 +408,13 @@ puts "clock pin slew: [llength [concat {*}[dict values $slow_pins]]] pins over 0
 # moves one step a round along a ladder from the slowest delay cell to the strongest buffer, in the direction that
 # the clk_core mean asks for. Hold at the crossings is repaired again after
 # global routing.
+# The tree builder balances a gated branch against the free ones coarsely, and on release 1.8's tree database the
+# branches of three modcod-table entry gates came out at 2.450 to 2.467 ns, one clock pin 0.5 ps under clk_core's
+# window (run r32). Each round therefore also measures every clk_core clock gate's branch, and a gate whose earliest
+# clock pin lies less than early_margin above the window gets a buffer in front of its clock input, placed at the
+# gate, about 0.1 ns; a branch still early gets another. The margin covers the drift that legalizing the repair
+# buffers brings after the trim. Gates are judged only in a round that leaves the root chain alone, since a root
+# swap moves every branch.
 proc root_chain {} {
   set chain {}
   set net $::root_net
@@ -449,6 +456,11 @@ proc trim_clock_tree {label} {
     set tap_arrivals {}
     dict for {tap group} $::tap_pins {
       dict set tap_arrivals $tap [lmap pin $group {pin_arrival $pin}]
+    }
+
+    set gate_arrivals {}
+    dict for {gate sinks} $::gate_sinks {
+      dict set gate_arrivals $gate [tcl::mathfunc::min {*}[lmap pin $sinks {pin_arrival $pin}]]
     }
 
     # Root
@@ -503,12 +515,28 @@ proc trim_clock_tree {label} {
       }
       dict set ::tap_step $tap $next
     }
-    puts [format "clock trim %s, round %d: clk_core mean %.3f ns, %d of %d taps out of %.2f to %.2f ns, registers %.3f to %.3f ns" \
-      $label $round $mean $misses [dict size $::tap_pins] $::late_low $::late_high $low $high]
-    if {$misses == 0 && !$root_miss} break
+    # Gated branches
+    set early 0
+    set earliest_gate inf
+    dict for {gate earliest} $gate_arrivals {
+      set earliest_gate [expr {min($earliest_gate, $earliest)}]
+      if {$earliest >= $::core_low + $::early_margin} continue
+      incr early
+      if {$root_miss} continue
+      edit_ready
+      set clock_pin [get_pins $gate/CLK]
+      insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin \
+        -buffer_cell $::gate_delay_cell -location [dict get $::gate_location $gate] -buffer_name clk_gate_delay \
+        -net_name clk_gate_delay_net
+      set ::parasitics_stale 1
+    }
+    puts [format "clock trim %s, round %d: clk_core mean %.3f ns, %d of %d taps out of %.2f to %.2f ns, registers %.3f to %.3f ns, %d of %d gated branches under %.3f ns (earliest %.3f ns)" \
+      $label $round $mean $misses [dict size $::tap_pins] $::late_low $::late_high $low $high \
+      $early [dict size $::gate_sinks] [expr {$::core_low + $::early_margin}] $earliest_gate]
+    if {$misses == 0 && !$root_miss && $early == 0} break
   }
   estimate_parasitics -placement
-  return [expr {$misses + $root_miss}]
+  return [expr {$misses + $root_miss + $early}]
 }
 
 set ::root_net $root_net
@@ -518,6 +546,22 @@ set ::root_tolerance 0.04
 set ::root_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
   sg13g2_buf_8 sg13g2_buf_16}
 set ::core_sinks [tree_sinks $root_net $all_copies]
+lassign $clock_window(clk_core) ::core_low ::core_high
+set ::early_margin 0.02
+set ::gate_delay_cell sg13g2_buf_4
+# Every clock gate on the clk_core tree, the divider gates left out, with the clock pins of its branch.
+set ::gate_sinks {}
+set ::gate_location {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] in $all_copies} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set sinks [tree_sinks $gclk]
+  if {![llength $sinks]} continue
+  dict set ::gate_sinks [$inst getName] $sinks
+  dict set ::gate_location [$inst getName] [lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}]
+}
+puts "clock trim: [dict size $::gate_sinks] clock gates on the clk_core tree"
 if {[trim_clock_tree "before repair"]} {
   puts "clock trim: still out before the repair"
 }
