@@ -461,6 +461,15 @@ trims, up to eight rounds each time:
 * Each tap whose registers leave the late-tap window moves by the chain
   step that comes closest to the window's middle. A tap with an empty chain
   that is still late is removed.
+* Each clk_core clock gate (the divider gates left out) whose earliest
+  clock pin lies less than 0.02 ns above clk_core's window gets an
+  sg13g2_buf_4 ahead of its clock input, placed at the gate, and another in
+  a later round if the branch is still early. Gates are judged only in a
+  round that leaves the root chain alone, since a root swap moves every
+  branch. The tree builder balances gated branches against free ones
+  coarsely: in run r32 three modcod-table entry gates came out at 2.450 to
+  2.467 ns, one clock pin under the window by less than 0.5 ps. The margin
+  covers the drift that legalizing the repair buffers brings after a trim.
 
 In run r12 the taps were in their window after the first trim and 0.1 to
 0.3 ns late after the hold buffers, whose legalization had moved them up to

@@ -212,10 +212,8 @@ if {[dict size $slow_pins]} {
   set changed {}
   set twins 0
   dict for {net_name pins} $slow_pins {
-    set iterms [lmap pin $pins {
-      set name [string map {\\ ""} [get_full_name $pin]]
-      [$block findInst [file dirname $name]] findITerm [file tail $name]
-    }]
+    # The database keeps the escapes of bracketed names, so each pin is taken from the timer's object itself.
+    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
     set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
