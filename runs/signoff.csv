@@ -91,34 +91,34 @@ carthage_dil_gap_density,timed_endpoints,41488
 carthage_dil_gap_density,wire_length_um,3.20983e+06
 carthage_dil_labels,bench_latency_cycles,26
 carthage_dil_labels,bench_msym_per_s,87.5
-carthage_dil_labels,cell_area_um2,855323
+carthage_dil_labels,cell_area_um2,855455
 carthage_dil_labels,core_area_um2,4.60064e+06
 carthage_dil_labels,die_area_um2,4.69574e+06
-carthage_dil_labels,excepted_endpoints,13442
+carthage_dil_labels,excepted_endpoints,13446
 carthage_dil_labels,exceptions,8
-carthage_dil_labels,hold_slack_ns,0.03227
+carthage_dil_labels,hold_slack_ns,0.027691
 carthage_dil_labels,max_delays_ns,19.4
 carthage_dil_labels,period_ns,11.428
-carthage_dil_labels,power_mw,43.7845
-carthage_dil_labels,setup_slack_ns,0.738601
+carthage_dil_labels,power_mw,43.819
+carthage_dil_labels,setup_slack_ns,0.714305
 carthage_dil_labels,synth_cells,36387
-carthage_dil_labels,timed_endpoints,41434
-carthage_dil_labels,wire_length_um,3.183e+06
+carthage_dil_labels,timed_endpoints,41436
+carthage_dil_labels,wire_length_um,3.18238e+06
 carthage_dil_labels_density,bench_latency_cycles,26
 carthage_dil_labels_density,bench_msym_per_s,87.5
-carthage_dil_labels_density,cell_area_um2,855317
+carthage_dil_labels_density,cell_area_um2,855455
 carthage_dil_labels_density,core_area_um2,4.60064e+06
 carthage_dil_labels_density,die_area_um2,4.69574e+06
-carthage_dil_labels_density,excepted_endpoints,13442
+carthage_dil_labels_density,excepted_endpoints,13446
 carthage_dil_labels_density,exceptions,8
-carthage_dil_labels_density,hold_slack_ns,0.032277
+carthage_dil_labels_density,hold_slack_ns,0.027691
 carthage_dil_labels_density,max_delays_ns,19.4
 carthage_dil_labels_density,period_ns,11.428
-carthage_dil_labels_density,power_mw,43.7857
-carthage_dil_labels_density,setup_slack_ns,0.738241
+carthage_dil_labels_density,power_mw,43.819
+carthage_dil_labels_density,setup_slack_ns,0.714305
 carthage_dil_labels_density,synth_cells,36387
-carthage_dil_labels_density,timed_endpoints,41434
-carthage_dil_labels_density,wire_length_um,3.18293e+06
+carthage_dil_labels_density,timed_endpoints,41436
+carthage_dil_labels_density,wire_length_um,3.18238e+06
 carthage_dil_power,bench_latency_cycles,26
 carthage_dil_power,bench_msym_per_s,87.5
 carthage_dil_power,cell_area_um2,828147
