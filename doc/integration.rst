@@ -24,8 +24,10 @@ Release 1.8
 -----------
 
 Release 1.8 is the release to take. It is release 1.6's function with two
-repairs, laid out again from synthesis, then given release 1.5's spare
-stage and release 1.4's fill (:doc:`releases`, Release 1.8). Against
+repairs, laid out again from synthesis (run r32) and from the tree stage
+(run r33, tag v1.8), then given release 1.5's spare stage and release 1.4's
+fill (:doc:`releases`, Release 1.8). The views in views/labels are run
+r33's. Against
 release 1.6 the chip must know the following:
 
 * 16APSK and 32APSK symbols are demapped with the labels of EN 302 307-1
@@ -40,9 +42,14 @@ release 1.6 the chip must know the following:
   equals release 1.6's byte for byte.
 * It is a new placement, so every base mask is new.
 * The Liberty views are new (views/labels) and pass check-abstract. The
-  clk_core insertion delay on the routed database is 2.694 ns (release
-  1.6: 2.729 ns). Power on the workload is 43.79 mW and the static drop
-  0.090% (sign-off, run r32).
+  clk_core insertion delay on the routed database is 2.693 ns (release
+  1.6: 2.729 ns). Power on the workload is 43.82 mW and the static drop
+  0.088% (sign-off, run r33).
+* With the fill in the extraction (fill-timing, run r33) hold at the fast
+  corner is +0.0011 ns and setup at the slow corner +0.0839 ns; sign-off's
+  extraction, which does not see the fill, reads +0.0277 and +0.714 ns.
+  A chip fill that adds more coupling than release 1.4's fill on the
+  block's nets can take that margin.
 * It has 313 spares and 128 ties (spare/inventory_1_8.csv), placed by
   spare/plan_1_8.json.
 * The eight scan chains hold 845 to 846 flops each (31 spare flops are off

@@ -32,7 +32,10 @@ with the labels of EN 302 307-1, and the west port captures no beat from
 the clk_core edge at which the logic behind it enters reset
 (:doc:`interface`, Demapping and Resets). It keeps release 1.6's outline,
 pins and pin order. Because it is a new placement, it needs new base
-masks.
+masks. Run r32 laid it out from synthesis; run r33 laid it out again from
+the tree stage, with the same synthesis, so that the tree stage meets the
+plan's clk_core window. The database of run r33 is release 1.8, and r32's
+is superseded.
 
 Build and checks
 ~~~~~~~~~~~~~~~~
@@ -78,6 +81,18 @@ this layout, each with its cause in its commit:
   cells lay 172.9 um from the nearest spare NOR2 against the reach of
   170 um.
 
+Run r33 added two more, both traced on release 1.8's databases:
+
+* flow/post_cts.tcl measures each clk_core clock gate's branch with the
+  trim and gives a gate whose earliest clock pin lies within 0.02 ns of the
+  window's low end a buffer ahead of its clock input. In r32 the branches
+  of two modcod-table entry gates came out at 2.4495 ns and up, one pin
+  under the window; three gates got a buffer, and the tree database then
+  read 2.496 to 3.034 ns.
+* flow/eco.tcl's clock pin step takes each slow pin from the timer's own
+  object. It had looked pins up in the database by names without escapes,
+  which fails for bracketed names, and stopped on r33's six clk_div2 pins.
+
 The sign-off configurations are signoff/carthage_dil_labels.toml and
 signoff/carthage_dil_labels_density.toml, both including
 signoff/release_1_8.toml. The [frozen] table holds ports, pins, pin order
@@ -93,24 +108,24 @@ release 1.6's three faults moved to this copy.
 Against release 1.6
 ~~~~~~~~~~~~~~~~~~~
 
-The figures of release 1.8 come from run r32: sign-off's release run
-(build/signoff/carthage_dil_labels) and ``make labels-checks``. Release
-1.6's come from runs r28 and r29.
+The figures of release 1.8 come from run r33: sign-off's runs
+(build/signoff/carthage_dil_labels and rec_labels) and the own checks of
+``make signoff``. Release 1.6's come from runs r28 and r29.
 
 =======================================  ===================  ===================
 Figure                                   Release 1.6          Release 1.8
 =======================================  ===================  ===================
-Setup, func slow                         +0.440 ns            +0.735 ns
-Setup, shift slow                        +7.888 ns            +8.831 ns
-Hold, fast                               +0.0347 ns           +0.0323 ns
-Setup, func slow, with the fill          +0.3942 ns           +0.3351 ns
-Hold, fast, with the fill                +0.0325 ns           +0.0045 ns
-Clock slew, worst, typical corner        127.1 ps             110.0 ps
-clk_core insertion, routed               2.729 ns             2.694 ns
+Setup, func slow                         +0.440 ns            +0.714 ns
+Setup, shift slow                        +7.888 ns            +8.644 ns
+Hold, fast                               +0.0347 ns           +0.0277 ns
+Setup, func slow, with the fill          +0.3942 ns           +0.0839 ns
+Hold, fast, with the fill                +0.0325 ns           +0.0011 ns
+Clock slew, worst, typical corner        127.1 ps             104.3 ps
+clk_core insertion, routed               2.729 ns             2.693 ns
 clk_core skew, routed                    0.531 ns             0.569 ns
-Power, typical, workload                 43.78 mW             43.79 mW
-IR drop                                  0.082%               0.090% (1.08 mV)
-Utilization                              51.99%               51.81%
+Power, typical, workload                 43.78 mW             43.82 mW
+IR drop                                  0.082%               0.088% (1.06 mV)
+Utilization                              51.99%               51.82%
 Spares and ties                          310 and 126          313 and 128
 Cells in the resynthesis                 36,496               36,387
 DRC, LVS                                 0 markers, 10 of 10  0 markers, 10 of 10
@@ -141,28 +156,18 @@ release 1.8's copy is built on them.
 Sign-off runs
 ~~~~~~~~~~~~~
 
-A first full run with ``--record`` (build/signoff/labels_record), on the
-database before the scan order and the clock twin were added, wrote the
-record rows and failed crossings (the first stage in chain 2) and rebuilt
-(no views committed yet). A density run with ``--record`` on the database
-with the scan order, and before the twin, wrote the density rows and failed
-TM2.c alone, now in signoff/pending.
+Run r33's ``make signoff`` at 25ef9a7 passed every own step, the
+tree-stage clock report among them, and both sign-off runs failed only on
+the record (excepted endpoints 13,446 against 13,442 recorded on r32's
+database). A run with ``--record`` of each configuration, on the final
+database, renewed the rows: carthage_dil_labels ended SIGNOFF PASS (32
+passed) and carthage_dil_labels_density SIGNOFF OPEN on TM2.c alone. The
+Metal2 and Activ density figures of its deck were not read. ``make
+signoff`` at 2fc622c then ran as the section Sign-off of
+runs/r33_release_1_8_tree.rst records.
 
-The release run (``--release``) at c20db4e, on the final database, ended
-SIGNOFF PASS with 33 checks passed and levels not applicable, the record
-within its 2% among them. ``make labels-checks`` passed every step but the
-tree-stage clock report (see below). The density run at c20db4e (build/signoff/carthage_dil_labels_density) ended
-SIGNOFF OPEN, with drc open on TM2.c alone, the row that signoff/pending
-lists, and 29 checks passed. The Metal2 and Activ density figures of its
-deck were not read.
-
-In run r32 build D, a clean clone pulled to 9631f2f, ran ``make signoff``
-once with no arguments in 48 minutes. It found release 1.8 built with build
-A's hashes, ran the views and own checks, and gave SIGNOFF PASS for
-carthage_dil_labels (33 passed, --release) and SIGNOFF OPEN for
-carthage_dil_labels_density (drc open on TM2.c alone). Every own step passed
-but the tree-stage clock report, so the target ended with "make signoff:
-failed: clock-report (release 1.8)".
+Run r32's sign-off runs, on its own database, are in
+runs/r32_release_1_8.rst.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -177,8 +182,9 @@ Known weaknesses
   lock-up latch. Mending the stitcher would lay the block out again from
   global placement.
 * The tree stage's clock slew check reads the placement estimate, which put
-  the three clk_div2 synchronizer pins under 130 ps that read 188 ps
-  routed. The routed ECO stage mends such pins after routing.
+  clk_div2 clock pins under 130 ps that read over 0.18 ns at the slow
+  corner once routed (three in r32, six in r33). The routed ECO stage mends
+  such pins after routing.
 * cases.patch is 8.9 MB, as the labels change most frames of ten cases.
 * eco/labels/make_cases_patch.sh repeats the copy, patch and diff steps of
   the earlier generators, flow/eco.tcl's three edit steps repeat their
@@ -186,17 +192,15 @@ Known weaknesses
   1.7's views, checks and inventory recipes (``duplicates`` lists the
   pairs). Moving flow/eco.tcl's sequence into a procedure would change an
   input of the ECO stage and rebuild it.
-* On the tree database, 1 of 6,765 clk_core pins lies under the plan's
-  window of 2.45 to 3.05 ns (min 2.450 ns as printed, under by less than
-  0.5 ps), on placement-estimate parasitics. The routed database passes the
-  same report (2.479 to 3.047 ns). The miss is listed in signoff/pending.
-  Mending it means laying the block out again from the tree stage.
-* Hold at the fast corner with the fill in the extraction is +0.0045 ns
-  (fill-timing), against +0.0325 ns in release 1.6. Sign-off's extraction
-  does not see the fill (release 1.4).
-* The record rows were written on the database before the last two ECO
-  steps. The release run compares them within 2%, and the final figures
-  differ by less than 0.5% (setup 0.7386 against 0.7352 ns).
+* With the fill in the extraction (fill-timing), hold at the fast corner
+  is +0.0011 ns and setup at the slow corner +0.0839 ns, against +0.0325
+  and +0.3942 ns in release 1.6. Sign-off's extraction does not see the
+  fill (release 1.4). The setup path, from u_demapper/align[116] to
+  g_metric[4].twice_u[14], runs through fanout buffers of size 1 that
+  drive up to 0.15 pF; they were not resized.
+* Build E, a clean clone, gave a global route database (5_1_grt) that
+  differs from the development build's, and the same databases from
+  detailed routing on, GDS included. The cause was not studied.
 
 Release 1.7
 -----------

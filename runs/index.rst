@@ -339,3 +339,13 @@ unless the record says otherwise. Area is standard-cell area without fill.
      - 0 (sign-off drc); tree-stage clock report misses 1 pin by under 0.5 ps
      - 855,348 (51.81%)
      - :doc:`r32_release_1_8`
+   * - r33
+     - 6eb7348 to 2fc622c, development build, ``make labels-release`` from the tree stage, ``make signoff``, record runs; build E at 25ef9a7
+     - release 1.8 laid out again from the tree stage with the gated-branch trim, spares and fill, SIGNOFF PASS
+     - +0.714 (sign-off)
+     - 0.00 (sign-off)
+     - +0.0277 (sign-off)
+     - 0
+     - 0 (sign-off drc); tree-stage clock report passes (2.496 to 3.034 ns)
+     - 855,455 (51.82%)
+     - :doc:`r33_release_1_8_tree`

@@ -118,7 +118,16 @@ fill's coupling on those long, weakly driven nets is what costs the
 difference. It was read, not mended: every figure above passes, and
 resizing those buffers means another ECO and another sign-off.
 
-The other own steps of ``make signoff`` passed: views (check-lef with the
+``make signoff`` at 2fc622c, with the renewed rows, then passed in full
+(about 36 minutes on the built database, with CI's clean clone beside it)::
+
+    SIGNOFF OPEN carthage_dil_labels_density (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS carthage_dil_labels: 33 passed; not applicable: levels
+    make signoff: density carthage_dil_labels_density: OPEN, failing: drc:rule/TM2.c
+    make signoff: every step passed
+
+The release run took --release; the density run's one open item is the
+TM2.c row of signoff/pending. The other own steps of ``make signoff`` passed: views (check-lef with the
 LEF byte-identical to release 1.6's, check-abstract with 0 failing groups),
 the routed clock report at both corners, fill-timing, the four-state run,
 the latency table (24 cycles on RTL and netlist), the floorplan check, the
@@ -131,6 +140,12 @@ The stricter copy of the kit's antenna deck that 'signoff help closing'
 gives (a driver joined only through a higher metal does not protect a gate)
 ran on the GDS of r32 and of r33, each in about 17 minutes. Both reports
 hold its 31 rule categories and no marker.
+
+CI
+--
+
+.ci/run in a clean clone at 2fc622c, with an empty HOME, passed in 7.0
+minutes.
 
 Not run or not checked
 ----------------------
