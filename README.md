@@ -70,13 +70,13 @@ Closed: every target above, the design from specification to hand-off views, rel
 fill, its tree stage's clock window (run r33), its sign-off configurations and `make
 signoff` passing in full, and the documents' corrections (the interface's label
 tables, reset timing, answer wait bound and rules left open, the answers at a strobe
-that moves the phase, the latency row, the plan's cell count, review item R4). Release 1.6's power split by group (run r30) and release
-1.7's database (run r31) stay as records. A release in parentheses names the section of
+that moves the phase, the latency row, the plan's cell count, review item R4). Release
+1.6's power split by group (run r30) and release 1.7's database (run r31) stay as records. A release in parentheses names the section of
 doc/releases.rst that explains an item, and rNN the record in runs/.
 
 * Open: TopMetal2's global density (TM2.c), the chip's layer, in every density configuration; signoff/pending holds one row each.
 * Open: with the fill in the extraction (fill-timing), release 1.8 holds at the fast corner by +0.0011 ns and meets setup by +0.084 ns, against +0.028 and +0.714 ns in sign-off, whose extraction does not see the fill. The setup path runs through fanout buffers of size 1 with loads up to 0.15 pF; they were not resized (Release 1.8, r33).
-* Open: release 1.7's power recovery (37.37 mW against 43.79) is not in release 1.8, since its hold margin and clock windows were never mended (Release 1.7, r31).
+* Open: release 1.7's power recovery (37.37 mW against 43.82) is not in release 1.8, since its hold margin and clock windows were never mended (Release 1.7, r31).
 * Open: the 313 spares (0.7% of the logic) are half the 1.5% first planned, since more does not fit under 52% (Release 1.5).
 
 * The west port's check is an RTL assertion, since the bench may not reach inside the design; only reset_core catches the old reset, and gate-level runs do not carry the assertion (Release 1.8).
@@ -88,7 +88,7 @@ doc/releases.rst that explains an item, and rNN the record in runs/.
 * The clamp frame and the two label frames are in short_frames, since sign-off takes at most twelve bench runs (Releases 1.3 and 1.8).
 * Five mutants survive, listed in doc/plan.rst with the reason no port test reaches them (Release 1.2).
 * Only the inverter, NAND2 and NOR2 spares lie within 170 um of every logic cell; spare flops have tied clock and scan pins (Release 1.5).
-* Sign-off's extraction does not see the fill, and fill/timing.tcl reports 62 pins over the fanout limit without judging them, while sign-off's electrical check passes (Release 1.4).
+* Sign-off's extraction does not see the fill, and fill/timing.tcl reports 66 pins over the fanout limit on release 1.8 (r33) without judging them, while sign-off's electrical check passes (Release 1.4).
 * The abstract reads the divided-clock ports up to 0.34 ns pessimistic, cause not studied (Release 1.2; doc/integration.rst, Timing abstract).
 * The flow's own ECO stage reads hold at -0.143 ns with both corners loaded, where sign-off, one corner at a time, reads +0.028 ns. 'signoff help closing' names the likely cause (with several corners loaded, a divided clock takes the slow corner's latency up to its divider at the fast corner too); this was not checked on the block (Release 1.2, r33).
 * Thread counts are fixed, and whether another count routes differently was not measured; the antenna margin (80% of each limit) is the flow's own choice (Release 1.2).
